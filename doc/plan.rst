@@ -1,0 +1,449 @@
+Clutter-map detector and plot extractor
+=======================================
+
+The ``cmd`` block is the detector of the radar processor. It takes two 16-bit
+magnitudes per ``clk`` cycle, keeps a clutter map of two gamma hypotheses per cell
+in external memory, detects the bins that exceed both hypotheses' thresholds, and
+groups the detections into plots. It is built flat on IHP SG13G2 with ten
+single-port SRAMs, at 115 MHz (8.70 ns) for ``clk`` and 20 MHz for ``ring_clk``.
+The ports, registers, record layouts and reset behaviour are given in the interface
+document (*Interface of the cmd block*). This document gives the function exactly
+enough for the reference model, and the structure, schedules and budgets of the
+implementation.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   smp_* --> sample_input --> detector ----------------> run_builder --> run_walker
+                 |   |          ^  (thresholds)              |              |
+                 |   |          |                       run lists      merge queue
+                 |   +--> accumulator --> map_update --> mwr_*           |
+                 |                          ^                  label_table / feature_store
+   mrd_* ----> map_prefetch --------------+                          |
+                 |                                              plot_closer --> plot_*
+                 +--> threshold_unit --> detector (threshold row)
+   ring_* <--> ring_node <==> control_registers (configuration, shape table, status)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Unit
+     - Job
+     - Memories
+   * - ``sample_input``
+     - Port registers, sweep header, row and scan sequencing, column counter
+     -
+   * - ``detector``
+     - Compares each bin with both thresholds of its column
+     - ``u_thr_row`` 512x32
+   * - ``accumulator``
+     - Sum and sum of squares per cell over the sweeps of a row
+     - ``u_acc_row`` 512x64
+   * - ``map_prefetch``
+     - Checks and holds the next row's map words, column valid bits
+     - ``u_map_lo`` 512x64, ``u_map_hi`` 512x32
+   * - ``threshold_unit``
+     - Shape index, table factor and thresholds of each arriving word
+     -
+   * - ``map_update``
+     - Moment update, hit history, map word out, write queue
+     -
+   * - ``run_builder``
+     - Runs of detected bins with their amplitude sums
+     -
+   * - ``run_walker``
+     - Overlap of the current sweep's runs with the previous sweep's, labels
+     - ``u_run_list0``, ``u_run_list1`` 512x64
+   * - ``label_table``
+     - Union-find, free labels, open and closed state
+     - ``u_parent`` 512x16
+   * - ``feature_store``
+     - Feature sums per label, merges
+     - ``u_feature0`` to ``u_feature2`` 512x64
+   * - ``plot_closer``
+     - Closure, two centroid divisions, plot record, plot queue
+     -
+   * - ``ring_node``, ``control_registers``
+     - Ring protocol, register bridge, configuration, shape table, status
+     -
+
+Sweeps, rows and scans
+----------------------
+
+A sweep is 4,096 beats of two bins (8,192 bins). Bin ``i`` of beat ``b`` is
+``2b`` (low half of ``smp_data``) or ``2b+1``. A map cell is 16 bins, which is
+8 beats, by the sweeps of one row, so a sweep crosses 512 cells. Range cell
+``k = i / 16`` of a sweep lies in map column ``c = (k + o) mod 512``, where ``o``
+is the ``smp_offset`` of the first sweep of the row and is held for the row.
+
+A scan runs from one north crossing to the next, and is divided into rows of K
+sweeps, numbered from 0 at north. Every scan has exactly R rows in the map streams.
+K, R and the rest of the configuration are taken from the pending registers at the
+sweep where a scan begins (the ``north`` pulse). The rules below decide, when each
+sweep starts, which row it belongs to and whether it is the row's last sweep. All
+cells of a row close during its last sweep, so this must be known when that sweep
+starts.
+
+For each sweep, with azimuth ``a``, the previous sweep's azimuth ``p`` and
+``step = (a - p) mod 4096``:
+
+* ``cross`` is true when a previous sweep exists since reset and ``a < p``.
+* If the previous sweep was not the last of its row (a row is open):
+
+  - if ``cross``, the sweep is the last of the open row, and the next sweep
+    begins a scan (*early north*, see below);
+  - otherwise it joins the row, and it is the last if it is the K-th sweep of the
+    row or if ``a + step >= 4096`` (north predicted before the next sweep).
+
+* Otherwise a row begins:
+
+  - if ``cross``, or an early north is pending, a scan begins and the row is row
+    0 (``north`` pulse, configuration applied);
+  - else if the previous row was row ``r`` of this scan and ``r + 1 < R``, the
+    row is ``r + 1``;
+  - else the sweep is not mapped (``scan_long``), and no row begins.
+
+  The sweep is the last of the new row under the same two conditions as above
+  (K-th sweep, with K at least 2, or north predicted).
+
+* After reset no sweep is mapped until the first ``cross``.
+
+A sweep that is not mapped detects nothing and adds to no cell. It still passes
+through the plot extractor, as a sweep without runs.
+
+When a scan ends after row ``r`` with ``r + 1 < R`` (``scan_short``), rows
+``r + 1`` to ``R - 1`` are written as uninitialized words (``init`` low, moments
+and hits zero, ``row`` and ``column`` as for a full row, range order from the
+offset of row ``r``), after the last word of row ``r`` and before any word of the
+new scan. Their words in the read stream are taken and dropped without a flag.
+These words leave at one per cycle as the write queue allows, so the last row of
+a scan that is short by more than seven rows pushes the first words of the next
+scan beyond the latency limit. This only happens after a change of K or of the
+antenna speed that R does not follow.
+
+Early north keeps every row's last sweep known at its start: the sweep that
+crosses north unannounced is counted in the row that was open, and the new scan
+begins with the sweep after it. With north one sweep late, the predicted last sweep
+closes the row, the next sweep begins a row of its own (again predicted last), and
+the scan begins at the crossing.
+
+Detection
+---------
+
+For bin ``i`` with magnitude ``x`` in column ``c`` of a mapped sweep, the bin
+detects when ``CONTROL.detect`` is set, column ``c`` holds a word of the row
+(``valid[c]``), and ``x > thr_slow[c]`` and ``x > thr_fast[c]``. Thresholds are
+16 bits, and a column whose word is uninitialized has both at 65,535, so it
+cannot detect.
+
+The detector reads ``u_thr_row`` once per cell, one slot ahead, and passes the
+thresholds through a bypass from the threshold unit when the entry for the
+column is written later than that read (see *Map prefetch*).
+
+Accumulation
+------------
+
+For each range cell ``k`` of a mapped sweep, over its 16 bins:
+
+* ``s = sum(x)``, 20 bits
+* ``q = sum(x * x >> 8)``, 28 bits
+* ``h = OR(detect)``
+
+and over the ``n`` sweeps of the row so far ``S = sum(s)`` (24 bits),
+``Q = sum(q)`` (32 bits), ``H = OR(h)`` and ``n`` (5 bits). The first sweep of a
+row starts the sums from zero. ``u_acc_row`` holds S, Q, H and n per column
+between sweeps.
+
+Map update
+----------
+
+When a cell closes in the last sweep of its row, the engine forms its new word
+from S, Q, H, n and the cell's old word, if one came. Integer arithmetic,
+``>>`` is a floor shift of a two's complement value:
+
+.. code-block:: text
+
+   rn  = (65536 + n/2) / n                 # 17 bits, n = 1..16, integer division
+   mu  = min((S * rn + 2^17) >> 18, 2^18 - 1)   # mean magnitude, 16.2
+   nu  = min((Q * rn + 2^22) >> 23, 2^21 - 1)   # mean square / 2^11
+
+   if no old word, or old.init == 0:
+       mean = mu, square = nu for both hypotheses, hits = 0
+   else:
+       hits = {old.hits[2:0], H}
+       for each hypothesis with factor alpha (ALPHA_SLOW or ALPHA_FAST):
+           if hits != 0:
+               mean, square unchanged
+           else:
+               mean   = clamp(m + ((alpha * (mu - m) + 2^15) >> 16), 0, 2^18 - 1)
+               square = clamp(v + ((alpha * (nu - v) + 2^15) >> 16), 0, 2^21 - 1)
+
+   new word: column, row (low 4 bits), init = 1, hits, both hypotheses
+
+``m`` and ``v`` are the old word's mean and square for that hypothesis. The
+factors are those active in the scan in which the cell closes. Note that H can
+only be set in a cell that had thresholds, which means an initialized old word.
+
+Thresholds
+----------
+
+The threshold unit makes both thresholds from every word that the prefetch
+takes, as it is taken, with the shape table active at that time. For a word with
+``init`` high, for each hypothesis with mean ``m`` and square ``v``:
+
+.. code-block:: text
+
+   L(0) = 0
+   L(x) = 8 * p + f      # p = index of the leading one of x, f = the next three bits below it
+                         # (padded with zeros when p < 3)
+   index = clamp(L(v) + 120 - 2 * L(m), 0, 63)
+   thr   = min((m * SHAPE[index]) >> 10, 65535)
+
+The index is eight times log2 of ``E[x^2] / E[x]^2``, which is 1 + 1/shape for a
+gamma distribution. A word with ``init`` low, or marked uninitialized by the
+wrap rule below, gives 65,535 for both.
+
+Map prefetch
+------------
+
+Each column has a slot in ``u_map_lo`` and ``u_map_hi`` (96 bits) and a valid
+bit in flip-flops (512, cleared by reset). During row ``n`` the slots hold row
+``n``'s old words. A slot becomes free when its cell closes in the last sweep of
+row ``n`` and its word has been read for the update. Row ``n+1``'s word for the
+column is then written into it, its thresholds into ``u_thr_row``, and the valid
+bit is set again.
+
+The read stream of row ``n+1`` comes in the range order of the previous scan,
+which is rotated against the current one by the own-ship motion over a scan. A
+word whose slot is not yet free waits in an eight-word holding buffer, with its
+thresholds already made, and the words behind it can pass. The block therefore
+keeps up with a rotation of up to 7 cells in either direction without stopping
+the stream. A larger rotation fills the holding buffer and stops ``mrd_ready``
+until slots free, so some words arrive after the cells that needed their
+thresholds. For a cell whose slot frees at the last beat of row ``n`` and which
+opens row ``n+1`` two cycles later (offset step of -1 between rows), the detector
+takes the thresholds by a bypass from the holding buffer or the write pipeline.
+
+A word is checked against the row being fetched, as the interface document says
+(stale rows discarded, later rows held off, duplicates and late words discarded).
+The block counts the words of each row in the stream. The first word of a row
+gives the offset ``ow = column - position`` at which that row was written. When
+the row opens with offset ``o`` and ``d = o - ow`` is not zero, the cells whose
+range cell wrapped since the row was written are marked uninitialized: for
+``d > 0`` the columns ``ow`` to ``ow + d - 1``, for ``d < 0`` the columns
+``ow + 512 + d`` to ``ow + 511`` (modulo 512). Their thresholds are 65,535 and
+they close as new cells. The rule is applied to words already taken when the row
+opens and to later words of the row as they arrive. It is meant for steps of up
+to 7 cells, and holds for any step.
+
+Map write
+---------
+
+Words leave through a four-deep queue to ``mwr_*``. A cell that closes while the
+queue is full, or while replacement words are owed, is owed a replacement word, as
+the interface document describes. Every scan thus writes exactly R x 512 words.
+
+Latency
+-------
+
+The latency limit is 15 cycles from the beat that closes a cell, at the pins, to
+``mwr_valid`` of its word at the pins. Old words and the accumulated sums of the
+earlier sweeps are read before the closing beat, so the chain is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 15 15
+
+   * - Edge
+     - Stage
+     - 2 engines
+     - 1 engine
+   * - 1
+     - ``smp_*`` port register
+     - 1
+     - 1
+   * - 2
+     - Detection and squares, first stage
+     - 2
+     - 2
+   * - 3
+     - Squares, second stage
+     - 3
+     - 3
+   * - 4
+     - Cell sums of the sweep
+     - 4
+     - 4
+   * - 5
+     - Row totals from ``u_acc_row`` data held beside the macro
+     - 5
+     - 5
+   * - 6, 7
+     - Reciprocal of the sample count, multiply and round
+     - 7
+     - 7
+   * - 8
+     - Difference from the old moments
+     - 8
+     - 8 (slow), 9 (fast)
+   * - 9, 10
+     - Forgetting multiply, two stages
+     - 10
+     - 10, 11
+   * - 11
+     - Round, add, saturate
+     - 11
+     - 12
+   * - 12
+     - Word assembly into the write queue
+     - 12
+     - 13
+   * - 13
+     - ``mwr_*`` output register
+     - 13
+     - 14
+
+With one engine the two hypotheses share one datapath and issue in consecutive
+cycles, so the fast hypothesis finishes one cycle later. Both meet the limit,
+with two cycles to spare for two engines and one for one. An empty write queue is
+assumed. A word queued behind others leaves later, one per cycle.
+
+Plot extractor
+--------------
+
+Runs
+~~~~
+
+A run is a maximal set of consecutive detected bins of one sweep, with its first
+bin ``start``, last bin ``end`` and amplitude ``amp``, the sum of its magnitudes.
+At most one run ends per beat. Only the first 512 runs of a sweep are kept, and
+later ones are dropped with ``runs_dropped``. A run of the current sweep overlaps
+a run of the previous sweep when ``start_c <= end_p`` and ``start_p <= end_c``.
+The previous sweep is the one before in time, mapped or not.
+
+A component is a set of runs joined by overlaps. It closes after the first sweep
+that has no run overlapping it, and its plot is then computed from the sums of
+its runs:
+
+.. code-block:: text
+
+   A    = sum(amp)                               # 32 bits, saturating
+   RM   = sum(amp * (start + end))               # 46 bits
+   AM   = sum(amp * ((azimuth - first_azimuth) mod 4096))   # 44 bits
+   range   = (RM * 4) / A                        # 13.3 bins, integer division
+   azimuth = (first_azimuth * 16 + (AM * 16) / A) mod 65536  # 12.4
+
+``first_azimuth`` is the azimuth of the component's first sweep. The other fields
+are defined in the interface document. If A would exceed 2^32 - 1, or RM or AM
+their widths, the sums stop at their largest values and the plot has
+``saturated``.
+
+A component whose span reaches 4,095 sweeps is closed with ``split`` at the sweep
+that would make it 4,095: its plot is sent without that sweep's runs, and the
+component goes on as a new one from that sweep, with ``continued``.
+
+Labels
+~~~~~~
+
+Each component has a root label (0 to 511). A run is written into the current
+run list with a label:
+
+* A run that overlaps no previous run takes a new label, the lowest free one. If
+  none is free it is dropped with ``labels_full``.
+* A run that overlaps previous runs takes the label stored with the first of them,
+  and a merge of its label with the label of each further one is queued.
+
+The labels stored in the lists need not be roots. ``u_parent`` holds, for each
+label that is not a root, a parent label. A find follows parents to the root at
+one SRAM read per hop (two cycles). A root flag per label in flip-flops makes a
+find on a root free. After a find of two or more hops, the root is written back
+into the starting label, so the next find from it takes one hop.
+
+A merge joins two roots. The root of lower rank goes under the other, and equal
+ranks put the merged label under the held root and raise its rank. The rank is
+kept with the root's features (4 bits). With union by rank a tree is at most 9
+levels deep, and the write-back keeps repeated finds short. The features of the
+root that the current run joins are held in registers while further components
+join it, so a run that bridges many components costs one read per joined
+component and one write at the end.
+
+When two components merge, the merged first azimuth is that of the older
+component, the one whose first sweep is further back (larger
+``(sweep - first_sweep) mod 4096``, the older root on a tie). Only the younger
+component's AM is moved, by ``A_young * ((first_azimuth_young -
+first_azimuth_old) mod 4096)``, which is never negative. Moving by the difference
+of first azimuths without choosing the older reference puts the centroid up to
+half a turn away when the younger component is met first.
+
+Label life cycle
+~~~~~~~~~~~~~~~~
+
+A label is in use from its allocation to its release, and at most 512 are in use
+at once. This counts every label that a stored run or a parent can still refer
+to, which are the labels of the components open in the previous and the current
+sweep.
+
+* Allocation: by the walker, for a run that overlaps nothing.
+* Merge: the label goes under another root and stays in use, because runs of the
+  previous and current sweep still carry it.
+* Release of merged labels: a label merged while sweep ``t`` is processed is
+  released when the processing of sweep ``t + 1`` ends. By then neither run list
+  holds a run that carries it, and every label under it was merged no later, so it
+  is released too.
+* Release at closure: a root that closes after sweep ``t`` is released when the
+  processing of sweep ``t`` ends, once its features have been read for the plot.
+
+The processing of a sweep ends when all its runs have been added and all its
+merges done. This is at most D cycles after the next sweep's first beat, with D
+given under *Budgets*. The number of runs dropped by ``labels_full`` is exact for
+runs that end outside those first D cycles.
+
+Processing order
+~~~~~~~~~~~~~~~~
+
+The run list is the queue between the walker and the feature store, so no run
+waits in flip-flops. The builder writes each run once, with its label, into the
+current list. The feature store reads the runs back from that list in the cycles
+that the builder leaves free, finds each label's root, and adds the run's sums to
+the root's features. Merges from the walker wait in a 16-deep queue and are done
+ahead of the adds. When the processing of sweep ``t`` ends, every root that had a
+run in sweep ``t - 1`` and none in sweep ``t`` closes, and the closer reads its
+features, divides and queues the plot.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 20 45
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Contents
+   * - ``clk``
+     - 8.70 ns
+     - 40 ns
+     - Everything but the ring node
+   * - ``ring_clk``
+     - 50 ns
+     - 40 ns
+     - Ring node and its half of the register bridge
+
+The clocks are asynchronous. Register accesses cross by a request and acknowledge
+handshake with held data, the request and acknowledge through two-stage
+synchronizers. Every crossing is bounded by ``set_max_delay -ignore_clock_latency``
+of one ``clk`` period with ``set_false_path -hold``, and no clock groups are used.
+Each domain's reset is asserted asynchronously and released through a
+``reset_sync``. Each domain's reset also reaches the other domain through a
+``reset_sync`` of its own there, so that either side sees the other in reset for
+at least two of its own cycles.
+
+Clock gates (``sg13g2_slgcp_1`` behind ``clock_gate``) switch the shape table,
+the configuration registers and the update engines. ``scan_en`` drives their test
+enable. In ``shift`` both clocks run at 25 MHz and ``scan_en`` and ``test_mode``
+are held at 1. ``test_mode`` bypasses the reset synchronizers. There are eight
+scan chains on ``clk`` and one on ``ring_clk``, stitched by location.
