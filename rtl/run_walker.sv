@@ -1,0 +1,441 @@
+// Labels each run from the previous sweep's runs it overlaps and keeps both run lists.
+module run_walker (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // BEAT STREAM
+  input  logic        beat_valid,
+  input  logic        beat_first,
+  input  logic        beat_last,
+  input  logic [11:0] beat_index,
+  input  logic [1:0]  beat_hit,
+  input  logic        beat_run_new,
+  input  logic        beat_run_end,
+  input  logic [12:0] run_start,
+  input  logic [12:0] run_end,
+  input  logic [28:0] run_amp,
+  input  logic [11:0] sweep_azimuth,
+
+  // NEW LABELS
+  input  logic        alloc_ready,
+  input  logic [8:0]  alloc_label,
+  output logic        alloc_take,
+
+  // MERGE QUEUE
+  output logic        merge_push,
+  output logic [8:0]  merge_a,
+  output logic [8:0]  merge_b,
+  output logic        merge_parity,
+  input  logic        merge_full,
+
+  // SWEEP AND LIST STATE
+  output logic        sweep_start,
+  output logic [11:0] sweep_number,
+  output logic [11:0] sweep_start_azimuth,
+  output logic [9:0]  list_count0,
+  output logic [9:0]  list_count1,
+  output logic        list_closed0,
+  output logic        list_closed1,
+
+  // PREVIOUS LIST READS, FOR THE LABEL TABLE'S ORDER CHECK
+  output logic        walk_read,
+  output logic        walk_read_list,
+  output logic [8:0]  walk_read_index,
+
+  // ENGINE ACCESS TO THE LISTS
+  input  logic        eng_rd_req,
+  input  logic        eng_rd_list,
+  input  logic [8:0]  eng_rd_index,
+  output logic        eng_rd_grant,
+  output logic [63:0] eng_rd_data,
+  input  logic        eng_wr_req,
+  input  logic        eng_wr_list,
+  input  logic [8:0]  eng_wr_index,
+  input  logic [8:0]  eng_wr_label,
+  output logic        eng_wr_grant,
+
+  // FLAGS
+  output logic        labels_full,
+  output logic        merge_dropped
+);
+
+  localparam int HeadRuns  = 4;   // first runs of a sweep kept in flip-flops
+  localparam int FifoDepth = 6;
+
+  // LIST SELECTION
+  logic       cur_sel;            // list written by the current sweep
+  logic       prev_sel;
+  logic [9:0] cur_count;          // runs labelled in the current sweep
+  logic [9:0] prev_count;
+  logic [9:0] written [2];        // runs written into each list
+  logic [1:0] closed;
+  logic       close_pending;
+  logic       close_list;
+
+  assign prev_sel = ~cur_sel;
+
+  // PREVIOUS RUN FIFO
+  logic [12:0] fifo_start [FifoDepth];
+  logic [12:0] fifo_end   [FifoDepth];
+  logic [8:0]  fifo_label [FifoDepth];
+  logic [2:0]  fifo_count;
+
+  logic [12:0] head_start;
+  logic [12:0] head_end;
+  logic [8:0]  head_label;
+  logic        head_valid;
+
+  assign head_start = fifo_start[0];
+  assign head_end   = fifo_end[0];
+  assign head_label = fifo_label[0];
+  assign head_valid = fifo_count != 3'd0;
+
+  // HEAD RUNS OF THE CURRENT SWEEP
+  logic [12:0] next_start [HeadRuns];
+  logic [12:0] next_end   [HeadRuns];
+  logic [8:0]  next_label [HeadRuns];
+
+  // OVERLAP
+  logic [12:0] low_bin;
+  logic [12:0] high_bin;
+  logic        touch_low;
+  logic        touch_high;
+  logic        overlap;
+  logic        pop;
+
+  assign low_bin    = {beat_index, 1'b0};
+  assign high_bin   = {beat_index, 1'b1};
+  assign touch_low  = head_valid & (head_start <= low_bin) & (low_bin <= head_end);
+  assign touch_high = head_valid & (head_start <= high_bin) & (high_bin <= head_end);
+  assign overlap    = beat_valid & ((beat_hit[0] & touch_low) | (beat_hit[1] & touch_high));
+  assign pop        = beat_valid & head_valid & (head_end <= high_bin);
+
+  // RUN STATE
+  logic       run_has;            // the open run overlaps a previous run
+  logic [8:0] run_label;
+  logic       merged_valid;
+  logic [8:0] merged_label;       // label of the last merge queued for this run
+
+  logic       has_now;
+  logic [8:0] label_now;
+  logic       further;
+
+  assign has_now   = beat_run_new ? overlap : (run_has | overlap);
+  assign label_now = (beat_run_new | ~run_has) ? head_label : run_label;
+  assign further   = overlap & ~beat_run_new & run_has & (head_label != run_label)
+                   & ~(merged_valid & (head_label == merged_label));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_has      <= 1'b0;
+      merged_valid <= 1'b0;
+    end else if (beat_valid) begin
+      if (beat_run_new) begin
+        run_has      <= overlap;
+        merged_valid <= 1'b0;
+      end else begin
+        run_has <= run_has | overlap;
+        if (further & ~merge_full) begin
+          merged_valid <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_valid & has_now) begin
+      run_label <= label_now;
+    end
+    if (merge_push) begin
+      merged_label <= head_label;
+    end
+  end
+
+  assign merge_push    = beat_valid & further & ~merge_full;
+  assign merge_a       = run_label;
+  assign merge_b       = head_label;
+  assign merge_parity  = cur_sel;
+
+  // RUN END
+  logic       finish;
+  logic       keep;
+  logic [8:0] final_label;
+
+  assign finish      = beat_valid & beat_run_end;
+  assign alloc_take  = finish & ~has_now & alloc_ready;
+  assign keep        = finish & (has_now | alloc_ready);
+  assign final_label = has_now ? label_now : alloc_label;
+
+  // LIST WRITE
+  logic        write_valid;
+  logic        write_list;
+  logic [8:0]  write_index;
+  logic [63:0] write_word;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= keep;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (keep) begin
+      write_list  <= cur_sel;
+      write_index <= cur_count[8:0];
+      write_word  <= {final_label, run_amp, run_end, run_start};
+    end
+  end
+
+  // SWEEP BOUNDARY
+  logic       boundary;
+  logic [9:0] count_next;
+  logic [2:0] head_count;
+
+  assign boundary   = beat_valid & beat_last;
+  assign count_next = cur_count + {9'd0, keep};
+  assign head_count = (count_next > 10'(HeadRuns)) ? 3'(HeadRuns) : count_next[2:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cur_sel       <= 1'b0;
+      cur_count     <= 10'd0;
+      prev_count    <= 10'd0;
+      sweep_number  <= 12'd0;
+      close_pending <= 1'b0;
+      close_list    <= 1'b0;
+    end else begin
+      close_pending <= boundary;
+      if (boundary) begin
+        close_list   <= cur_sel;
+        cur_sel      <= ~cur_sel;
+        cur_count    <= 10'd0;
+        prev_count   <= count_next;
+        sweep_number <= sweep_number + 12'd1;
+      end else if (beat_valid & beat_first) begin
+        cur_count <= {9'd0, keep};
+      end else begin
+        cur_count <= count_next;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sweep_start         <= 1'b0;
+      sweep_start_azimuth <= 12'd0;
+    end else begin
+      sweep_start <= beat_valid & beat_first;
+      if (beat_valid & beat_first) begin
+        sweep_start_azimuth <= sweep_azimuth;
+      end
+    end
+  end
+
+  // Counts and closed flags follow the performed writes, so the engine never
+  // reads an entry before it is in the macro. A list is emptied when the
+  // sweep before the one that fills it ends.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      written[0] <= 10'd0;
+      written[1] <= 10'd0;
+      closed     <= 2'b00;
+    end else begin
+      for (int l = 0; l < 2; l++) begin
+        if (boundary & (cur_sel != l[0])) begin
+          written[l] <= 10'd0;
+          closed[l]  <= 1'b0;
+        end else if (write_valid & (write_list == l[0])) begin
+          written[l] <= written[l] + 10'd1;
+        end
+        if (close_pending & (close_list == l[0])) begin
+          closed[l] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  assign list_count0  = written[0];
+  assign list_count1  = written[1];
+  assign list_closed0 = closed[0];
+  assign list_closed1 = closed[1];
+
+  // MACRO ARBITRATION
+  // Walker writes, then walker reads, then engine writes, then engine reads.
+  logic [1:0] walk_wr_use;
+  logic [1:0] walk_rd_use;
+  logic [1:0] eng_wr_use;
+  logic [1:0] eng_rd_use;
+  logic       prefetch;
+  logic [2:0] fifo_room;
+  logic [1:0] prefetch_pending;
+  logic [8:0] prefetch_index;
+
+  assign walk_wr_use[0] = write_valid & ~write_list;
+  assign walk_wr_use[1] = write_valid & write_list;
+
+  assign fifo_room = 3'(FifoDepth) - fifo_count - {2'd0, prefetch_pending[0]} - {2'd0, prefetch_pending[1]};
+  assign prefetch  = ~boundary & (prev_count > {1'b0, prefetch_index}) & (fifo_room != 3'd0)
+                   & ~walk_wr_use[prev_sel];
+
+  assign walk_rd_use[0] = prefetch & ~prev_sel;
+  assign walk_rd_use[1] = prefetch & prev_sel;
+
+  assign eng_wr_grant  = eng_wr_req & ~walk_wr_use[eng_wr_list] & ~walk_rd_use[eng_wr_list];
+  assign eng_wr_use[0] = eng_wr_grant & ~eng_wr_list;
+  assign eng_wr_use[1] = eng_wr_grant & eng_wr_list;
+
+  assign eng_rd_grant  = eng_rd_req & ~walk_wr_use[eng_rd_list] & ~walk_rd_use[eng_rd_list]
+                       & ~eng_wr_use[eng_rd_list];
+  assign eng_rd_use[0] = eng_rd_grant & ~eng_rd_list;
+  assign eng_rd_use[1] = eng_rd_grant & eng_rd_list;
+
+  // PREFETCH
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prefetch_index   <= 9'd0;
+      prefetch_pending <= 2'b00;
+    end else if (boundary) begin
+      prefetch_index   <= {6'd0, head_count};
+      prefetch_pending <= 2'b00;
+    end else begin
+      prefetch_pending <= {prefetch_pending[0], prefetch};
+      if (prefetch) begin
+        prefetch_index <= prefetch_index + 9'd1;
+      end
+    end
+  end
+
+  assign walk_read       = prefetch | (boundary & (head_count != 3'd0));
+  assign walk_read_list  = boundary ? cur_sel : prev_sel;
+  assign walk_read_index = boundary ? {6'd0, head_count - 3'd1} : prefetch_index;
+
+  // LIST MACROS
+  logic [63:0] list_read_data [2];
+
+  for (genvar l = 0; l < 2; l++) begin : g_list
+    logic        select;
+    logic        write;
+    logic [8:0]  address;
+    logic [63:0] data;
+    logic [63:0] mask;
+
+    always_comb begin
+      select  = walk_wr_use[l] | walk_rd_use[l] | eng_wr_use[l] | eng_rd_use[l];
+      write   = walk_wr_use[l] | eng_wr_use[l];
+      address = eng_rd_index;
+      data    = write_word;
+      mask    = {64{1'b1}};
+      if (walk_wr_use[l]) begin
+        address = write_index;
+      end else if (walk_rd_use[l]) begin
+        address = prefetch_index;
+      end else if (eng_wr_use[l]) begin
+        address = eng_wr_index;
+        data    = {eng_wr_label, 55'd0};
+        mask    = {{9{1'b1}}, 55'd0};
+      end
+    end
+
+    if (l == 0) begin : g_list0
+      sram_512x64 u_run_list0 (
+        .clk        (clk),
+        .select     (select),
+        .write      (write),
+        .address    (address),
+        .write_data (data),
+        .write_mask (mask),
+        .read_data  (list_read_data[0])
+      );
+    end else begin : g_list1
+      sram_512x64 u_run_list1 (
+        .clk        (clk),
+        .select     (select),
+        .write      (write),
+        .address    (address),
+        .write_data (data),
+        .write_mask (mask),
+        .read_data  (list_read_data[1])
+      );
+    end
+  end
+
+  // ENGINE READ DATA
+  logic [1:0] eng_rd_list_delay;
+
+  always_ff @(posedge clk) begin
+    eng_rd_list_delay <= {eng_rd_list_delay[0], eng_rd_list};
+  end
+
+  assign eng_rd_data = eng_rd_list_delay[1] ? list_read_data[1] : list_read_data[0];
+
+  // FIFO UPDATE
+  logic [63:0] prefetch_word;
+  logic [2:0]  after_pop;
+
+  assign prefetch_word = prev_sel ? list_read_data[1] : list_read_data[0];
+  assign after_pop     = fifo_count - {2'd0, pop};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fifo_count <= 3'd0;
+    end else if (boundary) begin
+      fifo_count <= head_count;
+    end else begin
+      fifo_count <= after_pop + {2'd0, prefetch_pending[1]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < FifoDepth; e++) begin
+      if (boundary) begin
+        if (e < HeadRuns) begin
+          if (keep & (cur_count == 10'(e))) begin
+            fifo_start[e] <= run_start;
+            fifo_end[e]   <= run_end;
+            fifo_label[e] <= final_label;
+          end else begin
+            fifo_start[e] <= next_start[e];
+            fifo_end[e]   <= next_end[e];
+            fifo_label[e] <= next_label[e];
+          end
+        end
+      end else if (prefetch_pending[1] & (after_pop == 3'(e))) begin
+        fifo_start[e] <= prefetch_word[12:0];
+        fifo_end[e]   <= prefetch_word[25:13];
+        fifo_label[e] <= prefetch_word[63:55];
+      end else if (pop & (e < FifoDepth - 1)) begin
+        fifo_start[e] <= fifo_start[(e + 1) % FifoDepth];
+        fifo_end[e]   <= fifo_end[(e + 1) % FifoDepth];
+        fifo_label[e] <= fifo_label[(e + 1) % FifoDepth];
+      end
+    end
+  end
+
+  // HEAD RUN CAPTURE
+  // Rewrites of the current list by the engine keep the copies up to date.
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < HeadRuns; e++) begin
+      if (keep & (cur_count == 10'(e))) begin
+        next_start[e] <= run_start;
+        next_end[e]   <= run_end;
+        next_label[e] <= final_label;
+      end else if (eng_wr_grant & (eng_wr_list == cur_sel) & (eng_wr_index == 9'(e))) begin
+        next_label[e] <= eng_wr_label;
+      end
+    end
+  end
+
+  // FLAGS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      labels_full   <= 1'b0;
+      merge_dropped <= 1'b0;
+    end else begin
+      labels_full   <= finish & ~has_now & ~alloc_ready;
+      merge_dropped <= beat_valid & further & merge_full;
+    end
+  end
+
+endmodule
