@@ -211,7 +211,6 @@ module cmd #(
   logic [8:0]     link_loser;
   logic [8:0]     link_winner;
   logic           add_valid;
-  logic [8:0]     add_root;
   logic           wb_valid;
   logic [8:0]     wb_addr;
   logic           wb_aging;
@@ -526,7 +525,6 @@ module cmd #(
     .link_loser               (link_loser),
     .link_winner              (link_winner),
     .add_valid                (add_valid),
-    .add_root                 (add_root),
     .wb_valid                 (wb_valid),
     .wb_addr                  (wb_addr),
     .wb_aging                 (wb_aging),
@@ -562,7 +560,6 @@ module cmd #(
     .link_loser               (link_loser),
     .link_winner              (link_winner),
     .add_valid                (add_valid),
-    .add_root                 (add_root),
     .wb_valid                 (wb_valid),
     .wb_addr                  (wb_addr),
     .wb_aging                 (wb_aging),

@@ -25,7 +25,6 @@ module feature_store (
   output logic [8:0]  link_loser,
   output logic [8:0]  link_winner,
   output logic        add_valid,
-  output logic [8:0]  add_root,
   output logic        wb_valid,
   output logic [8:0]  wb_addr,
   output logic        wb_aging,
@@ -204,17 +203,15 @@ module feature_store (
   logic [31:0] held_amplitude;    // saturated
 
   // The moments are held in carry-save form. The write-back resolves them
-  // through its own adder. A registered copy of the resolved sums, one cycle
-  // late, keeps the overflow bits.
+  // through its own adder, and the overflow of the resolved sums is also
+  // registered, one cycle late, for the sticky bits.
   logic [47:0] range_save_held;
   logic [47:0] range_carry_held;
   logic [45:0] azimuth_save_held;
   logic [45:0] azimuth_carry_held;
-  logic [47:0] range_total;
-  logic [45:0] azimuth_total;
   logic [47:0] range_resolved;
   logic [45:0] azimuth_resolved;
-  logic        range_high;
+  logic        range_high;        // resolved sums of the cycle before overflowed
   logic        azimuth_high;
   logic        range_over_out;
   logic        azimuth_over_out;
@@ -238,8 +235,6 @@ module feature_store (
 
   assign range_resolved   = range_save_held + range_carry_held;
   assign azimuth_resolved = azimuth_save_held + azimuth_carry_held;
-  assign range_high       = range_total[47:46] != 2'd0;
-  assign azimuth_high     = azimuth_total[45:44] != 2'd0;
   assign range_over_out   = held_over[1] | range_high | (range_resolved[47:46] != 2'd0);
   assign azimuth_over_out = held_over[2] | azimuth_high | (azimuth_resolved[45:44] != 2'd0);
   assign saturated_out    = held.saturated | range_over_out | azimuth_over_out;
@@ -488,28 +483,37 @@ module feature_store (
     end
   end
 
+  logic [47:0] range_first_major;
+  logic [47:0] range_next_major;
+  logic [45:0] azimuth_first_major;
+  logic [45:0] azimuth_next_major;
+
   assign range_term          = range_land_valid ? {5'd0, range_land} : 48'd0;
   assign range_first_save    = range_base_save ^ range_base_carry ^ {2'd0, add_range};
-  assign range_first_carry   = {((range_base_save & range_base_carry) | (range_base_save & {2'd0, add_range})
-                                 | (range_base_carry & {2'd0, add_range})), 1'b0} [47:0];
+  assign range_first_major   = (range_base_save & range_base_carry) | (range_base_save & {2'd0, add_range})
+                             | (range_base_carry & {2'd0, add_range});
+  assign range_first_carry   = {range_first_major[46:0], 1'b0};
   assign range_next_save     = range_first_save ^ range_first_carry ^ range_term;
-  assign range_next_carry    = {((range_first_save & range_first_carry) | (range_first_save & range_term)
-                                 | (range_first_carry & range_term)), 1'b0} [47:0];
+  assign range_next_major    = (range_first_save & range_first_carry) | (range_first_save & range_term)
+                             | (range_first_carry & range_term);
+  assign range_next_carry    = {range_next_major[46:0], 1'b0};
   assign azimuth_term        = azimuth_land_valid ? {2'd0, azimuth_land} : 46'd0;
   assign azimuth_first_save  = azimuth_base_save ^ azimuth_base_carry ^ {2'd0, add_azimuth};
-  assign azimuth_first_carry = {((azimuth_base_save & azimuth_base_carry) | (azimuth_base_save & {2'd0, add_azimuth})
-                                 | (azimuth_base_carry & {2'd0, add_azimuth})), 1'b0} [45:0];
+  assign azimuth_first_major = (azimuth_base_save & azimuth_base_carry) | (azimuth_base_save & {2'd0, add_azimuth})
+                             | (azimuth_base_carry & {2'd0, add_azimuth});
+  assign azimuth_first_carry = {azimuth_first_major[44:0], 1'b0};
   assign azimuth_next_save   = azimuth_first_save ^ azimuth_first_carry ^ azimuth_term;
-  assign azimuth_next_carry  = {((azimuth_first_save & azimuth_first_carry) | (azimuth_first_save & azimuth_term)
-                                 | (azimuth_first_carry & azimuth_term)), 1'b0} [45:0];
+  assign azimuth_next_major  = (azimuth_first_save & azimuth_first_carry) | (azimuth_first_save & azimuth_term)
+                             | (azimuth_first_carry & azimuth_term);
+  assign azimuth_next_carry  = {azimuth_next_major[44:0], 1'b0};
 
   always_ff @(posedge clk) begin
     range_save_held    <= range_next_save;
     range_carry_held   <= range_next_carry;
     azimuth_save_held  <= azimuth_next_save;
     azimuth_carry_held <= azimuth_next_carry;
-    range_total        <= range_resolved;
-    azimuth_total      <= azimuth_resolved;
+    range_high         <= range_resolved[47:46] != 2'd0;
+    azimuth_high       <= azimuth_resolved[45:44] != 2'd0;
   end
 
   assign runs_sum      = {1'b0, base.runs} + {1'b0, add_runs};
@@ -630,7 +634,6 @@ module feature_store (
   always_ff @(posedge clk) begin
     link_loser  <= incoming_wins ? held_addr : execute.root;
     link_winner <= incoming_wins ? execute.root : held_addr;
-    add_root    <= switch_in ? execute.root : held_addr;
     wb_addr     <= held_addr;
     wb_aging    <= held_age == 12'd4094;
     wb_active   <= held_added;

@@ -56,7 +56,6 @@ module label_table (
   input  logic [8:0]  link_loser,
   input  logic [8:0]  link_winner,
   input  logic        add_valid,
-  input  logic [8:0]  add_root,
   input  logic        wb_valid,
   input  logic [8:0]  wb_addr,
   input  logic        wb_aging,
@@ -173,7 +172,7 @@ module label_table (
   logic [1:0]  scan_pending;
   logic [8:0]  scan_delay [2];
   logic [8:0]  scan_labels [3];
-  logic [15:0] scan_words  [3];
+  logic [6:0]  scan_words  [3];   // spare bits of the u_parent word
   logic [2:0]  scan_linked;       // word rewritten after it was read
   logic [1:0]  pending_linked;
 
@@ -190,7 +189,7 @@ module label_table (
   logic        scan_closing;
   logic        scan_old;
   logic [8:0]  scan_label;
-  logic [15:0] scan_word;
+  logic [6:0]  scan_word;
   logic [1:0]  scan_level;
 
   // RUN WORD FIFO
@@ -954,9 +953,9 @@ module label_table (
     is_fresh  = fresh[scan_label];
     is_merged = merged[scan_label];
     scan_closing = (scan_count != 2'd0) & used & ~is_fresh & ~is_merged & ~scan_linked[0]
-                 & (scan_word[15:9] == proc_sweep[6:0] - 7'd2);
+                 & (scan_word == proc_sweep[6:0] - 7'd2);
     scan_old     = (scan_count != 2'd0) & used & is_merged & ~scan_keep & ~scan_linked[0]
-                 & (scan_word[15:13] != proc_sweep[2:0]) & (scan_word[15:13] != proc_sweep[2:0] - 3'd1);
+                 & (scan_word[6:4] != proc_sweep[2:0]) & (scan_word[6:4] != proc_sweep[2:0] - 3'd1);
     scan_release = scan_old & ~close_valid;
     scan_pop     = (scan_count != 2'd0) & (scan_closing ? ~close_candidate_valid : ~(scan_old & close_valid));
   end
@@ -1015,7 +1014,7 @@ module label_table (
     for (int e = 0; e < 3; e++) begin
       if (scan_pending[1] & (scan_level == 2'(e))) begin
         scan_labels[e] <= scan_delay[1];
-        scan_words[e]  <= parent_read_data;
+        scan_words[e]  <= parent_read_data[15:9];
       end else if (scan_pop & (e < 2)) begin
         scan_labels[e] <= scan_labels[(e + 1) % 3];
         scan_words[e]  <= scan_words[(e + 1) % 3];
