@@ -1,0 +1,92 @@
+export DESIGN_NAME = cmd
+export PLATFORM = ihp-sg13g2
+export PLATFORM_DIR = build/platform/ihp-sg13g2
+
+DESIGN_JSON ?= design.json
+export VERILOG_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+export VERILOG_INCLUDE_DIRS = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get("inc") or []))' $(DESIGN_JSON))
+ifneq ($(UPDATE_ENGINES),)
+export VERILOG_TOP_PARAMS = UPDATE_ENGINES $(UPDATE_ENGINES)
+endif
+
+export SDC_FILE = flow/constraints/cmd_flow.sdc
+# SDC_FILE is unset once the flow is past synthesis, and the SDC is read again after the tree
+export CMD_SDC_FILE = $(SDC_FILE)
+
+# VIEWS
+SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/gds/$(sram).gds)
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+# The SRAMs are characterized at -55 C, the nearest the kit has to the cells' -40 C
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                       $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
+export ADDITIONAL_LIBS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+export CORNERS = slow fast
+# Synthesis maps against the setup corner
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+# Flat: ABC sees paths across module boundaries, and instance names keep their
+# hierarchical path (u_accumulator.u_acc_row.u_macro), which is all the later steps need
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_ARGS = -flatten
+export ABC_CLOCK_PERIOD_IN_PS = 8700
+# On this kit the area script, which maps for delay, gives faster logic than the speed script
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# FLOORPLAN
+# The outline is derived from the synthesized area in the PRE_FLOORPLAN hook.
+# CORE_SIZE = "WIDTH HEIGHT" in um fixes it instead.
+export CORE_SIZE ?=
+export CORE_GROWTH = 1.30
+export CORE_TARGET_UTILIZATION = 0.52
+export CORE_ASPECT = 1.7
+export CORE_TO_DIE = 7.0
+export PRE_FLOORPLAN_TCL = flow/scripts/floorplan.tcl
+export MAKE_TRACKS = flow/scripts/make_tracks.tcl
+export FASTROUTE_TCL = flow/scripts/fastroute.tcl
+export POST_FLOORPLAN_TCL = flow/scripts/scan_replace.tcl
+
+export MACRO_PLACEMENT_TCL = flow/scripts/macro_place.tcl
+export MACRO_PLACE_HALO = 20 20
+export MACRO_CHANNEL = 40
+# Planned orientation of each SRAM, by instance name. MX turns the pins north.
+export MACRO_ORIENTATIONS = *u_acc_row* R0 *u_feature0* R0 *u_feature1* R0 *u_feature2* MX \
+	*u_parent* R0 *u_run_list1* R0 *u_run_list0* MX *u_thr_row* MX *u_map_hi* MX *u_map_lo* MX
+export TAPCELL_TCL = flow/scripts/tapcell.tcl
+export PDN_TCL = flow/scripts/pdn.tcl
+
+# PLACEMENT
+# Below the stock 0.65, so that logic spreads over the channels between the macros
+export PLACE_DENSITY = 0.50
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scripts/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = flow/scripts/pins.tcl
+# South pins from west, each bus LSB first. The four groups fill the pin channels
+# west of thr_row, between thr_row and map_hi, between map_hi and map_lo and east of map_lo.
+export PINS_SOUTH = smp_valid smp_sweep smp_data smp_azimuth smp_offset \
+	| mrd_valid mrd_ready mrd_data | clk mwr_valid mwr_ready mwr_data | plot_valid plot_ready plot_data
+export PINS_WEST = ring_in ring_in_frame ring_out ring_out_frame ring_clk ring_rst_n rst_n \
+	scan_en test_mode scan_in scan_out
+export PLACE_PINS_ARGS = -exclude top:* -exclude right:*
+export SCAN_CHAINS_CLK = 8
+export SCAN_CHAINS_RING_CLK = 1
+
+# CLOCK TREE
+# Liberty's fanout limit of 8 binds the tree too
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+# Port budgets follow the built tree, so timing is repaired only after the SDC is read again
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/scripts/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.0
+
+# ROUTING
+export MIN_ROUTING_LAYER = Metal2

@@ -1,0 +1,145 @@
+FLOW_THREADS ?= 4
+FLOW_VARIANT ?= base
+FLOW_WORK = build/flow
+FLOW_STAMPS = $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
+FLOW_PLATFORM = build/platform/ihp-sg13g2
+DESIGN_JSON ?= design.json
+
+FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/cmd/$(FLOW_VARIANT)
+FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/cmd/$(FLOW_VARIANT)
+FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/cmd/$(FLOW_VARIANT)
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS) \
+	FLOW_VARIANT=$(FLOW_VARIANT) DESIGN_JSON=$(DESIGN_JSON) TMPDIR=/tmp
+OPENROAD = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
+
+RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+
+# STAGE INPUTS
+# A stage reads the lines of config.mk above the first heading and those under its own headings
+SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) flow/constraints/cmd_flow.sdc flow/constraints/cmd_func.sdc \
+	flow/constraints/cmd_interfaces.sdc
+FLOORPLAN_INPUTS = flow/scripts/floorplan.tcl flow/scripts/make_tracks.tcl flow/scripts/fastroute.tcl \
+	flow/scripts/scan_replace.tcl flow/scripts/macro_place.tcl flow/scripts/tapcell.tcl flow/scripts/pdn.tcl
+GLOBAL_PLACE_INPUTS = flow/scripts/scan_stitch.tcl flow/scripts/pins.tcl
+PLACE_INPUTS =
+CTS_INPUTS = flow/scripts/post_cts.tcl
+ROUTE_INPUTS =
+FINAL_INPUTS =
+
+config_lines = awk -v wanted='$(1)' '/^\# [A-Z ]+$$/ { section = substr($$0, 3) } \
+	section == "" || index("+" wanted "+", "+" section "+")' flow/config.mk
+
+# Runs an ORFS stage unless the content hash of its inputs, settings and
+# preceding stage equals the one stored when it last passed.
+# $(1) stage, $(2) preceding stage, $(3) inputs, $(4) config.mk headings, $(5) ORFS targets, $(6) result
+define flow_stage
+.PHONY: flow-$(1)
+flow-$(1): $(if $(2),flow-$(2),flow-platform)
+	@mkdir -p $(FLOW_STAMPS)
+	@hash=$$$$( { cat $(3) $(if $(2),$(FLOW_STAMPS)/$(2).sha256,$(FLOW_PLATFORM)/.inputs.sha256); \
+		$$(call config_lines,$(4)); echo "$(UPDATE_ENGINES) $(CORE_SIZE)"; \
+		openroad -version; yosys -V; } | sha256sum | cut -d' ' -f1 ); \
+	if [ -f $(FLOW_STAMPS)/$(1).sha256 ] && [ "$$$$(cat $(FLOW_STAMPS)/$(1).sha256)" = "$$$$hash" ] \
+		&& [ -f $(6) ]; then \
+		echo "flow-$(1): up to date"; \
+	else \
+		rm -f $(FLOW_STAMPS)/$(1).sha256; \
+		start=$$$$(date +%s); \
+		$(ORFS) $(5) || exit 1; \
+		echo "flow-$(1): $$$$(( $$$$(date +%s) - start )) s" | tee -a $(FLOW_STAMPS)/times.log; \
+		echo $$$$hash > $(FLOW_STAMPS)/$(1).sha256; \
+	fi
+endef
+
+.PHONY: flow-platform
+flow-platform:
+	@tclsh flow/setup_platform.tcl $(FLOW_PLATFORM)
+
+$(eval $(call flow_stage,synth,,$(SYNTH_INPUTS),VIEWS+SYNTHESIS,clean_synth synth,$(FLOW_RESULTS)/1_synth.odb))
+$(eval $(call flow_stage,floorplan,synth,$(FLOORPLAN_INPUTS),FLOORPLAN,do-floorplan,$(FLOW_RESULTS)/2_floorplan.odb))
+$(eval $(call flow_stage,global-place,floorplan,$(GLOBAL_PLACE_INPUTS),PLACEMENT,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,$(FLOW_RESULTS)/3_3_place_gp.odb))
+$(eval $(call flow_stage,place,global-place,$(PLACE_INPUTS),PLACEMENT,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,$(FLOW_RESULTS)/3_place.odb))
+$(eval $(call flow_stage,cts,place,$(CTS_INPUTS),CLOCK TREE,do-cts,$(FLOW_RESULTS)/4_cts.odb))
+$(eval $(call flow_stage,route,cts,$(ROUTE_INPUTS),ROUTING,do-route,$(FLOW_RESULTS)/5_route.odb))
+$(eval $(call flow_stage,final,route,$(FINAL_INPUTS),ROUTING,do-final,$(FLOW_RESULTS)/6_final.odb))
+
+# CHECKS
+# The checks run inside the ORFS environment, so they read the same settings and views as the flow
+ORFS_RUN = $(ORFS) --eval 'flow-run: ; $$(OPENROAD_CMD) -no_splash $$(FLOW_RUN_SCRIPT)' flow-run
+CHECK_DB ?= $(FLOW_RESULTS)/3_3_place_gp.odb
+CHECK_SDC = flow/constraints/cmd_flow.sdc flow/constraints/cmd_func.sdc flow/constraints/cmd_shift.sdc
+FLOW_CHECKS = $(FLOW_WORK)/checks/$(FLOW_VARIANT)
+
+.PHONY: flow-check-constraints
+flow-check-constraints:
+	@mkdir -p $(FLOW_CHECKS)
+	@test -f $(CHECK_DB) || { echo "FAIL no database $(CHECK_DB)"; exit 1; }
+	@for sdc in $(CHECK_SDC); do \
+		log=$(FLOW_CHECKS)/constraints_$$(basename $$sdc .sdc).log; \
+		CHECK_DB=$(CHECK_DB) CHECK_SDC=$$sdc $(ORFS_RUN) FLOW_RUN_SCRIPT=flow/scripts/check_constraints.tcl \
+			>$$log 2>&1 || { grep -E "^FAIL|ERROR|Error" $$log || tail -5 $$log; exit 1; }; \
+		grep -E "^PASS" $$log || { echo "FAIL no verdict in $$log"; exit 1; }; \
+	done
+
+.PHONY: flow-check-floorplan
+flow-check-floorplan:
+	@mkdir -p $(FLOW_CHECKS)
+	@test -f $(CHECK_DB) || { echo "FAIL no database $(CHECK_DB)"; exit 1; }
+	@log=$(FLOW_CHECKS)/floorplan_$$(basename $(CHECK_DB) .odb).log; \
+	CHECK_DB=$(CHECK_DB) $(ORFS_RUN) FLOW_RUN_SCRIPT=flow/scripts/check_floorplan.tcl \
+		>$$log 2>&1 || { grep -E "^FAIL|ERROR|Error" $$log || tail -5 $$log; exit 1; }; \
+	grep -E "^PASS" $$log || { echo "FAIL no verdict in $$log"; exit 1; }
+
+# Timing, congestion and pictures of a placed database, for review
+REPORT_DB ?= $(FLOW_RESULTS)/3_3_place_gp.odb
+FLOW_REVIEW = $(FLOW_WORK)/review/$(FLOW_VARIANT)
+ORFS_RUN_GUI = $(ORFS) --eval 'flow-run-gui: ; $$(OPENROAD_GUI_CMD) -no_splash $$(FLOW_RUN_SCRIPT)' flow-run-gui
+
+.PHONY: flow-report-place
+flow-report-place:
+	@mkdir -p $(FLOW_REVIEW)
+	@test -f $(REPORT_DB) || { echo "FAIL no database $(REPORT_DB)"; exit 1; }
+	@CHECK_DB=$(REPORT_DB) REPORT_DIR=$(FLOW_REVIEW) $(ORFS_RUN_GUI) \
+		FLOW_RUN_SCRIPT=flow/scripts/place_report.tcl >$(FLOW_REVIEW)/place_report.log 2>&1 \
+		|| { tail -5 $(FLOW_REVIEW)/place_report.log; exit 1; }
+	@ls $(FLOW_REVIEW)
+
+# Each case under tests/cases damages a copy of the placed database, or the
+# constraints, and names the check that must fail on it
+CASES_DB ?= $(FLOW_RESULTS)/3_3_place_gp.odb
+CASES ?= $(sort $(wildcard tests/cases/floorplan_*))
+FLOW_CASES = $(FLOW_CHECKS)/cases
+
+.PHONY: flow-check-cases
+flow-check-cases:
+	@mkdir -p $(FLOW_CASES)
+	@test -f $(CASES_DB) || { echo "FAIL no database $(CASES_DB)"; exit 1; }
+	@for case in $(filter %.tcl,$(CASES)); do \
+		name=$$(basename $$case .tcl); \
+		expect=$$(sed -n 's/^# expect: //p' $$case); \
+		CASE_DB=$(CASES_DB) CASE_SCRIPT=$$case CASE_OUT=$(FLOW_CASES)/$$name.odb \
+			$(OPENROAD) flow/scripts/apply_case.tcl >$(FLOW_CASES)/$$name.apply.log 2>&1 \
+			|| { echo "FAIL $$name could not be applied"; tail -3 $(FLOW_CASES)/$$name.apply.log; exit 1; }; \
+		if CHECK_DB=$(FLOW_CASES)/$$name.odb $(ORFS_RUN) FLOW_RUN_SCRIPT=flow/scripts/check_floorplan.tcl \
+			>$(FLOW_CASES)/$$name.log 2>&1; then echo "FAIL $$name: the check passed"; exit 1; fi; \
+		grep -q "^FAIL $$expect:" $(FLOW_CASES)/$$name.log \
+			|| { echo "FAIL $$name: no $$expect failure"; tail -3 $(FLOW_CASES)/$$name.log; exit 1; }; \
+		echo "$$name: $$(grep -m1 "^FAIL $$expect:" $(FLOW_CASES)/$$name.log)"; \
+		rm -f $(FLOW_CASES)/$$name.odb; \
+	done
+	@for case in $(filter %.sdc,$(CASES)); do \
+		name=$$(basename $$case .sdc); \
+		expect=$$(sed -n 's/^# expect: //p' $$case); \
+		if CHECK_DB=$(CASES_DB) CHECK_SDC=$$case $(ORFS_RUN) FLOW_RUN_SCRIPT=flow/scripts/check_constraints.tcl \
+			>$(FLOW_CASES)/$$name.log 2>&1; then echo "FAIL $$name: the check passed"; exit 1; fi; \
+		grep -q "^FAIL $$expect" $(FLOW_CASES)/$$name.log \
+			|| { echo "FAIL $$name: no $$expect failure"; tail -3 $(FLOW_CASES)/$$name.log; exit 1; }; \
+		echo "$$name: $$(grep -m1 "^FAIL $$expect" $(FLOW_CASES)/$$name.log)"; \
+	done
+
+.PHONY: flow-ci
+flow-ci: flow-global-place
+	@$(MAKE) --no-print-directory -f flow/flow.mk flow-check-constraints flow-check-floorplan \
+		CHECK_DB=$(FLOW_RESULTS)/3_3_place_gp.odb DESIGN_JSON=$(DESIGN_JSON) FLOW_VARIANT=$(FLOW_VARIANT)
