@@ -11,6 +11,6 @@ if {![info exists ::flow_scan_free]} {
     set_case_analysis 0 [get_ports test_mode]
 }
 
-# Scan ports are idle here and get the whole period
-set scan_port_delay 0.0
+# Scan ports are idle in functional use and get 40% of the clk period, as in shift
+set scan_port_delay 3.48
 source flow/constraints/cmd_interfaces.sdc

@@ -1,0 +1,55 @@
+# Stage targets of the cmd block. The flow stages live in flow/flow.mk.
+SHELL := /bin/bash
+THREADS ?= 8
+SIGNOFF_CONFIG = signoff/cmd.toml
+SIGNOFF = signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+
+include flow/flow.mk
+
+.DEFAULT_GOAL := test
+
+# FUNCTION
+.PHONY: lock bench mutants coverage
+lock:
+	signoff lock
+
+bench:
+	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/mutants
+
+coverage:
+	$(SIGNOFF) --only coverage --out build/signoff/coverage
+
+# IMPLEMENTATION
+.PHONY: synth floorplan place cts route final
+synth: flow-synth
+floorplan: flow-floorplan
+place: flow-place
+cts: flow-cts
+route: flow-route
+final: flow-final
+
+# CHECKS BEFORE ROUTING
+.PHONY: early
+early: flow-global-place
+	$(SIGNOFF) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff/early
+
+# CONTINUOUS INTEGRATION
+.PHONY: test
+test: mutants flow-ci early
+
+# SIGN-OFF
+.PHONY: signoff
+signoff: final
+	$(SIGNOFF)
+
+# CELL COUNT OF THE FIRST SYNTHESIS, PER UNIT
+.PHONY: count
+count:
+	@mkdir -p build/count/engines_1 build/count/engines_2
+	UPDATE_ENGINES=1 COUNT_REPORT=build/count/engines_1/cells.txt TMPDIR=/tmp yosys -q -c flow/scripts/count_cells.tcl >build/count/engines_1/yosys.log 2>&1 & \
+	UPDATE_ENGINES=2 COUNT_REPORT=build/count/engines_2/cells.txt TMPDIR=/tmp yosys -q -c flow/scripts/count_cells.tcl >build/count/engines_2/yosys.log 2>&1 & \
+	wait
+	@paste build/count/engines_1/cells.txt build/count/engines_2/cells.txt | awk '{printf "%-18s %8s %8s %8s %8s\n", $$1, $$2, $$3, $$5, $$6}'
