@@ -151,19 +151,19 @@ module label_table (
   // LOOKUP PORTS
   // The first port serves the merge label a, the run label or the find, the
   // second the merge label b. The closure scan has lookups of its own.
-  logic [8:0] look_first;
   logic [8:0] look_second;
   logic       first_root;
   logic       first_fresh;
-  logic       first_aging;
   logic       second_root;
   logic       second_aging;
 
-  assign first_root   = ~merged[look_first];
-  assign first_fresh  = fresh[look_first];
-  assign second_root  = ~merged[look_second];
-  assign first_aging  = aging_match(look_first);
-  assign second_aging = aging_match(look_second);
+  // Each source of the first port has its own lookup, so that the port
+  // select is not in the address path of the 512-entry vectors.
+  logic       merge_root;
+  logic       find_root;
+  logic       run_root;
+  logic       merge_aging;
+  logic       run_aging;
 
   // CLOSURE SCAN STATE
   logic        scan_active;
@@ -379,8 +379,18 @@ module label_table (
   logic read_ok_c;
 
   assign merge_candidate = (state == StRun) & mq_valid & (mq_parity == proc_parity);
-  assign look_first      = merge_candidate ? mq_a : ((state == StFind) ? find_parent : run_label[0]);
   assign look_second     = mq_b;
+
+  assign merge_root   = ~merged[mq_a];
+  assign find_root    = ~merged[find_parent];
+  assign run_root     = ~merged[run_label[0]];
+  assign merge_aging  = aging_match(mq_a);
+  assign run_aging    = aging_match(run_label[0]);
+
+  assign first_root   = merge_candidate ? merge_root : ((state == StFind) ? find_root : run_root);
+  assign first_fresh  = fresh[run_label[0]];
+  assign second_root  = ~merged[look_second];
+  assign second_aging = aging_match(look_second);
 
   // A split plot goes to the closer in the execute stage, after the closures
   // of the previous processing, so a checked load waits for an idle closer.
@@ -389,14 +399,14 @@ module label_table (
   always_comb begin
     ma = member(mq_a);
     mb = member(mq_b);
-    ra = first_root;
+    ra = merge_root;
     rb = second_root;
     ml = member(run_label[0]);
-    rl = first_root;
+    rl = run_root;
     fl = first_fresh;
-    read_ok_a = ~slot[2] & ~(switch_in_flight & (writeback_addr == mq_a)) & (~first_aging | split_ready);
+    read_ok_a = ~slot[2] & ~(switch_in_flight & (writeback_addr == mq_a)) & (~merge_aging | split_ready);
     read_ok_b = ~slot[2] & ~(switch_in_flight & (writeback_addr == mq_b)) & (~second_aging | split_ready);
-    read_ok_l = ~slot[2] & (~first_aging | split_ready);
+    read_ok_l = ~slot[2] & (~run_aging | split_ready);
     read_ok_c = ~slot[2] & ~(switch_in_flight & (writeback_addr == close_candidate));
   end
 
@@ -432,7 +442,7 @@ module label_table (
         if (read_ok_a) begin
           issue       = 1'b1;
           issue_root  = mq_a;
-          issue_check = first_aging;
+          issue_check = merge_aging;
           mq_pop      = 1'b1;
           cache_set   = 1'b1;
         end
@@ -472,7 +482,7 @@ module label_table (
           issue       = 1'b1;
           issue_code  = OpSwitchLoad;
           issue_root  = run_label[0];
-          issue_check = first_aging;
+          issue_check = run_aging;
           issue_add   = 1'b1;
           run_pop     = 1'b1;
         end
@@ -641,7 +651,7 @@ module label_table (
   logic [15:0] parent_mask;
   logic [15:0] parent_read_data;
 
-  assign find_done = (state == StFind) & (find_state == FindCheck) & first_root;
+  assign find_done = (state == StFind) & (find_state == FindCheck) & find_root;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1025,17 +1035,21 @@ module label_table (
   assign batch_idle = ~scan_active & ~close_candidate_valid & ~close_in_window;
 
   // FREE LABEL SEARCH
-  // Stage one finds the lowest and second lowest free label of each group of
-  // sixteen, counting the label being entered in this cycle. Stage two skips
-  // the label taken in the cycle before, which stage one has not seen yet.
-  logic [31:0] group_any;
-  logic [31:0] group_two;
-  logic [3:0]  group_low    [32];
-  logic [3:0]  group_second [32];
-  logic [31:0] scan_any;
-  logic [31:0] scan_two;
-  logic [3:0]  scan_low     [32];
-  logic [3:0]  scan_second  [32];
+  // Stage one finds the three lowest free labels of each group of sixteen,
+  // counting the label being entered in this cycle. Stage two picks three
+  // free labels from the groups and registers the offer.
+  logic [31:0]  group_any;
+  logic [31:0]  group_two;
+  logic [31:0]  group_three;
+  logic [3:0]   group_low    [32];
+  logic [3:0]   group_second [32];
+  logic [3:0]   group_third  [32];
+  logic [31:0]  scan_any;
+  logic [31:0]  scan_two;
+  logic [31:0]  scan_three;
+  logic [3:0]   scan_low     [32];
+  logic [3:0]   scan_second  [32];
+  logic [3:0]   scan_third   [32];
   logic [511:0] search_use;
 
   assign search_use = in_use | alloc_hot;
@@ -1044,9 +1058,15 @@ module label_table (
     for (int g = 0; g < 32; g++) begin
       scan_any[g]    = 1'b0;
       scan_two[g]    = 1'b0;
+      scan_three[g]  = 1'b0;
       scan_low[g]    = 4'd0;
       scan_second[g] = 4'd0;
+      scan_third[g]  = 4'd0;
       for (int i = 0; i < 16; i++) begin
+        if (~search_use[g * 16 + i] & scan_two[g] & ~scan_three[g]) begin
+          scan_three[g] = 1'b1;
+          scan_third[g] = 4'(i);
+        end
         if (~search_use[g * 16 + i] & scan_any[g] & ~scan_two[g]) begin
           scan_two[g]    = 1'b1;
           scan_second[g] = 4'(i);
@@ -1061,11 +1081,13 @@ module label_table (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      group_any <= '0;
-      group_two <= '0;
+      group_any   <= '0;
+      group_two   <= '0;
+      group_three <= '0;
     end else begin
-      group_any <= scan_any;
-      group_two <= scan_two;
+      group_any   <= scan_any;
+      group_two   <= scan_two;
+      group_three <= scan_three;
     end
   end
 
@@ -1073,47 +1095,97 @@ module label_table (
     for (int g = 0; g < 32; g++) begin
       group_low[g]    <= scan_low[g];
       group_second[g] <= scan_second[g];
+      group_third[g]  <= scan_third[g];
     end
   end
 
-  always_comb begin
-    logic       first_found;
-    logic       next_found;
-    logic [4:0] first_group;
-    logic [4:0] next_group;
-    logic [8:0] candidate   [3];
-    logic [2:0] usable;
-    first_found = 1'b0;
-    next_found  = 1'b0;
-    first_group = 5'd0;
-    next_group  = 5'd0;
+  // OFFERED LABEL
+  // The offer is registered, so a take in this cycle and the one before are
+  // both skipped, and a label released in the cycle before, which stage one
+  // has not seen yet, is offered as the last choice.
+  logic [31:0] first_hot;
+  logic [31:0] next_hot;
+  logic [31:0] third_hot;
+  logic [31:0] after_first;
+  logic [31:0] after_next;
+  logic        freed_valid;
+  logic [8:0]  freed_label;
+  logic [8:0]  candidate [4];
+  logic [3:0]  usable;
+  logic        offer_ready;
+  logic [8:0]  offer_label;
+
+  assign first_hot   = group_any & (~group_any + 32'd1);
+  assign after_first = group_any & ~first_hot;
+  assign next_hot    = after_first & (~after_first + 32'd1);
+  assign after_next  = after_first & ~next_hot;
+  assign third_hot   = after_next & (~after_next + 32'd1);
+
+  function automatic logic [8:0] pick(input logic [31:0] hot, input logic [1:0] rank);
+    logic [8:0] label;
+    logic [3:0] low;
+    label = 9'd0;
     for (int g = 0; g < 32; g++) begin
-      if (group_any[g] & first_found & ~next_found) begin
-        next_found = 1'b1;
-        next_group = 5'(g);
-      end
-      if (group_any[g] & ~first_found) begin
-        first_found = 1'b1;
-        first_group = 5'(g);
-      end
+      low   = (rank == 2'd0) ? group_low[g] : ((rank == 2'd1) ? group_second[g] : group_third[g]);
+      label = label | ({9{hot[g]}} & {5'(g), low});
     end
-    candidate[0] = {first_group, group_low[first_group]};
-    if (group_two[first_group]) begin
-      candidate[1] = {first_group, group_second[first_group]};
-      candidate[2] = {next_group, group_low[next_group]};
-      usable       = {next_found, 1'b1, first_found};
+    return label;
+  endfunction
+
+  always_comb begin
+    logic first_two;
+    logic first_three;
+    logic next_two;
+    first_two    = |(first_hot & group_two);
+    first_three  = |(first_hot & group_three);
+    next_two     = |(next_hot & group_two);
+    candidate[0] = pick(first_hot, 2'd0);
+    candidate[3] = freed_label;
+    usable[0]    = |first_hot;
+    usable[3]    = freed_valid;
+    if (first_three) begin
+      candidate[1] = pick(first_hot, 2'd1);
+      candidate[2] = pick(first_hot, 2'd2);
+      usable[1]    = 1'b1;
+      usable[2]    = 1'b1;
+    end else if (first_two) begin
+      candidate[1] = pick(first_hot, 2'd1);
+      candidate[2] = pick(next_hot, 2'd0);
+      usable[1]    = 1'b1;
+      usable[2]    = |next_hot;
+    end else if (next_two) begin
+      candidate[1] = pick(next_hot, 2'd0);
+      candidate[2] = pick(next_hot, 2'd1);
+      usable[1]    = 1'b1;
+      usable[2]    = 1'b1;
     end else begin
-      candidate[1] = {next_group, group_low[next_group]};
-      candidate[2] = {next_group, group_second[next_group]};
-      usable       = {next_found & group_two[next_group], next_found, first_found};
+      candidate[1] = pick(next_hot, 2'd0);
+      candidate[2] = pick(third_hot, 2'd0);
+      usable[1]    = |next_hot;
+      usable[2]    = |third_hot;
     end
-    for (int c = 0; c < 3; c++) begin
-      if (alloc_valid & (candidate[c] == alloc_register)) begin
+    for (int c = 0; c < 4; c++) begin
+      if ((alloc_valid & (candidate[c] == alloc_register)) | (alloc_take & (candidate[c] == alloc_label))) begin
         usable[c] = 1'b0;
       end
     end
-    alloc_ready = |usable;
-    alloc_label = usable[0] ? candidate[0] : (usable[1] ? candidate[1] : candidate[2]);
+    offer_ready = |usable;
+    offer_label = usable[0] ? candidate[0] : (usable[1] ? candidate[1] : (usable[2] ? candidate[2] : candidate[3]));
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      freed_valid <= 1'b0;
+      alloc_ready <= 1'b0;
+    end else begin
+      freed_valid <= release_valid;
+      alloc_ready <= offer_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    freed_label <= release_label;
+    alloc_label <= offer_label;
   end
 
 endmodule

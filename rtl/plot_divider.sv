@@ -26,10 +26,22 @@ module plot_divider (
   logic [1:0]  digit;
   logic [31:0] next_remainder;
 
+  // The trial subtractions are split in two halves with a carry select,
+  // because a single 35-bit borrow chain does not fit the cycle.
+  function automatic logic [34:0] difference(input logic [34:0] minuend, input logic [34:0] subtrahend);
+    logic [17:0] low;
+    logic [17:0] high_borrow;
+    logic [17:0] high_clear;
+    low         = {1'b0, minuend[16:0]} - {1'b0, subtrahend[16:0]};
+    high_clear  = minuend[34:17] - subtrahend[34:17];
+    high_borrow = minuend[34:17] - subtrahend[34:17] - 18'd1;
+    return {low[17] ? high_borrow : high_clear, low[16:0]};
+  endfunction
+
   assign trial       = {remainder, bits[47:46]};
-  assign minus_one   = {1'b0, trial} - {3'd0, divisor};
-  assign minus_two   = {1'b0, trial} - {2'd0, divisor, 1'b0};
-  assign minus_three = {1'b0, trial} - {1'b0, divisor_triple};
+  assign minus_one   = difference({1'b0, trial}, {3'd0, divisor});
+  assign minus_two   = difference({1'b0, trial}, {2'd0, divisor, 1'b0});
+  assign minus_three = difference({1'b0, trial}, {1'b0, divisor_triple});
 
   always_comb begin
     if (!minus_three[34]) begin

@@ -36,7 +36,7 @@ module run_builder (
   logic        held_first;
   logic [11:0] held_beat;
   logic [1:0]  held_hit;
-  logic [31:0] held_magnitude;
+  logic [16:0] held_pair;       // sum of the detected magnitudes of the beat
   logic [11:0] held_azimuth;
 
   logic held_last;
@@ -64,7 +64,8 @@ module run_builder (
       held_first     <= det_first;
       held_beat      <= det_beat;
       held_hit       <= det_hit;
-      held_magnitude <= det_magnitude;
+      held_pair      <= (det_hit[0] ? {1'b0, det_magnitude[15:0]} : 17'd0)
+                      + (det_hit[1] ? {1'b0, det_magnitude[31:16]} : 17'd0);
       held_azimuth   <= det_azimuth;
     end
   end
@@ -96,9 +97,7 @@ module run_builder (
   assign count_base = held_first ? 10'd0 : run_count;
   assign kept       = starts ? (count_base < MaxRuns) : open_kept;
   assign amp_base   = starts ? 29'd0 : open_amp;
-  assign amp_sum    = amp_base
-                    + (held_hit[0] ? {13'd0, held_magnitude[15:0]} : 29'd0)
-                    + (held_hit[1] ? {13'd0, held_magnitude[31:16]} : 29'd0);
+  assign amp_sum    = amp_base + {12'd0, held_pair};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
