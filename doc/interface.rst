@@ -440,8 +440,14 @@ The block checks the ``row`` and ``column`` fields of every word it reads, so th
 a stream that has slipped finds its place again:
 
 * A word of the row being fetched is taken. One of a row already passed is
-  discarded at full rate (stale), with ``mrd_discarded``. One of a later row is
-  held off by ``mrd_ready`` until that row is fetched.
+  discarded at full rate (stale), with ``mrd_discarded``. One of a later row
+  waits until that row is fetched.
+
+Because ``mrd_ready`` comes from a register, the block takes words into a
+two-word input queue before it checks them. The rules above apply to a word when
+it leaves that queue, in stream order. A word of a later row therefore stops the
+stream with at most two words taken, and those two are used once their row is
+fetched.
 * A word whose column already holds a word of its row, or whose cell has closed,
   is discarded (``mrd_discarded`` or ``mrd_late``).
 * A cell whose word did not come detects nothing in the row and is written as a

@@ -230,7 +230,8 @@ takes the thresholds by a bypass from the holding buffer or the write pipeline.
 A word is checked against the row being fetched, as the interface document says
 (stale rows discarded, later rows held off, duplicates and late words discarded).
 The block counts the words of each row in the stream. The first word of a row
-gives the offset ``ow = column - position`` at which that row was written. When
+in the stream, taken or discarded as late, gives the offset
+``ow = column - position`` at which that row was written. When
 the row opens with offset ``o`` and ``d = o - ow`` is not zero, the cells whose
 range cell wrapped since the row was written are marked uninitialized: for
 ``d > 0`` the columns ``ow`` to ``ow + d - 1``, for ``d < 0`` the columns
@@ -251,65 +252,56 @@ Latency
 
 The latency limit is 15 cycles from the beat that closes a cell, at the pins, to
 ``mwr_valid`` of its word at the pins. Old words and the accumulated sums of the
-earlier sweeps are read before the closing beat, so the chain is:
+earlier sweeps are read before the closing beat. The closing beat is at the pins
+in cycle 0, and each row gives the cycle at the end of which a stage's register
+loads.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 60 15 15
+   :widths: 50 25 25
 
-   * - Edge
-     - Stage
+   * - Stage
      - 2 engines
      - 1 engine
-   * - 1
-     - ``smp_*`` port register
+   * - ``smp_*`` port register
      - 1
      - 1
-   * - 2
-     - Detection and squares, first stage
+   * - Beat decode (index, column, row flags), squares, first stage
      - 2
      - 2
-   * - 3
-     - Squares, second stage
+   * - Squares, second stage
      - 3
      - 3
-   * - 4
-     - Cell sums of the sweep
+   * - Cell sums of the sweep, closing beat included
      - 4
      - 4
-   * - 5
-     - Row totals from ``u_acc_row`` data held beside the macro
+   * - Row totals S and Q from ``u_acc_row`` data held beside the macro,
+       reciprocal of n, old-word read issued
      - 5
      - 5
-   * - 6, 7
-     - Reciprocal of the sample count, multiply and round
-     - 7
-     - 7
-   * - 8
-     - Difference from the old moments
-     - 8
-     - 8 (slow), 9 (fast)
-   * - 9, 10
-     - Forgetting multiply, two stages
-     - 10
+   * - S x rn and Q x rn, three stages, rounding in the last
+     - 6 to 8
+     - 6 to 8
+   * - Clamp and difference from the old moments
+     - 9
+     - 9 (slow), 10 (fast)
+   * - Forgetting multiply, two stages
      - 10, 11
-   * - 11
-     - Round, add, saturate
-     - 11
+     - 10, 11 and 11, 12
+   * - Round, add, saturate
      - 12
-   * - 12
-     - Word assembly into the write queue
-     - 12
-     - 13
-   * - 13
-     - ``mwr_*`` output register
+     - 12, 13
+   * - ``mwr_*`` output register (head of the write queue)
      - 13
      - 14
 
 With one engine the two hypotheses share one datapath and issue in consecutive
-cycles, so the fast hypothesis finishes one cycle later. Both meet the limit,
-with two cycles to spare for two engines and one for one. An empty write queue is
-assumed. A word queued behind others leaves later, one per cycle.
+cycles, so the fast hypothesis finishes one cycle later. Both meet the limit, with
+two cycles to spare for two engines and one for one. An empty write queue is
+assumed. A word queued behind others leaves later, one per cycle. Detection is
+made at stage 5, because the thresholds of cell 0 can only be read once the sweep
+header has been decoded. The hit flag is needed only at the end of the chain, so
+this costs no latency.
 
 Plot extractor
 --------------
@@ -351,8 +343,8 @@ Labels
 Each component has a root label (0 to 511). A run is written into the current
 run list with a label:
 
-* A run that overlaps no previous run takes a new label, the lowest free one. If
-  none is free it is dropped with ``labels_full``.
+* A run that overlaps no previous run takes a free label. If none is free it is
+  dropped with ``labels_full``. Which free label is taken is not visible outside.
 * A run that overlaps previous runs takes the label stored with the first of them,
   and a merge of its label with the label of each further one is queued.
 
@@ -412,6 +404,91 @@ the root's features. Merges from the walker wait in a 16-deep queue and are done
 ahead of the adds. When the processing of sweep ``t`` ends, every root that had a
 run in sweep ``t - 1`` and none in sweep ``t`` closes, and the closer reads its
 features, divides and queues the plot.
+
+Memories and access schedules
+-----------------------------
+
+Every SRAM is single-port, and every read is captured in a register beside the
+macro, so data read in cycle t is used in cycle t+2. The schedules below give,
+for each macro, who reads and writes it and what happens where a read and a write
+of one address meet. Budgets count accesses in one sweep of 4,096 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 30 16
+
+   * - Macro
+     - Schedule
+     - Read and write of one address
+     - Worst accesses per sweep
+   * - ``u_thr_row``
+     - Detector reads each cell's thresholds at stage 2 of its first beat, in
+       every accepted sweep. The prefetch writes a word's thresholds when it
+       places the word, never in a read cycle (it is warned one cycle ahead).
+     - A write to a cell whose read is in flight goes into the detector's cell
+       context. A write in the cycle of the compare is bypassed into it.
+     - 512 reads, 512 writes
+   * - ``u_acc_row``
+     - Read at stage 2 of each cell's fifth beat, except in a row's first sweep.
+       Written at stage 6 of the cell's last beat, except in the row's last sweep.
+     - Never meet: the next cell's read is at least five beats later.
+     - 512 reads, 512 writes
+   * - ``u_map_lo``, ``u_map_hi``
+     - Read when a cell closes (stage 5 of its last beat in the row's last
+       sweep). Written when a word is placed, never in a close-read or
+       threshold-read cycle.
+     - A late word of the open row written before the close read is seen by it.
+       A next-row word is written no earlier than the cycle after its column's
+       close read.
+     - 512 reads, 1,024 writes (after a north that clears the slots)
+   * - ``u_run_list0``, ``u_run_list1``
+     - The walker writes each kept run once, in the cycle after its end beat,
+       into the current list, and reads the previous list ahead at up to one word
+       per cycle. The feature store reads runs back and rewrites their root label
+       (masked write of bits 63:55). Priority: walker write, walker read, label
+       rewrite, feature-store read.
+     - The feature store reads a run only after its write. A walker read of an
+       entry before its rewrite is detected, and the merged labels are then kept
+       one processing longer.
+     - 2,044 per list (512 writes, 508 walker reads, 512 reads and 512 rewrites)
+   * - ``u_parent``
+     - Link writes at merges (up to one per cycle), last-active writes at a root's
+       write-back, find reads (one per hop), and a scan of 512 reads after each
+       processing that finds the closing roots. Priority in that order.
+     - A scan entry rewritten while its read is in flight is ignored by the scan.
+     - About 2,100 (one run bridging 512 components: 511 link writes)
+   * - ``u_feature0`` to ``u_feature2``
+     - Same address in all three. Read one cycle after an operation issues,
+       written back when it executes. The label table leaves the port free in the
+       cycle before a write-back, and holds reads of a root being written.
+     - A read of the root being written waits for the write.
+     - 1,024 for 512 runs to separate roots, 511 reads for one run bridging 512
+       components, 512 closure reads
+
+The processing of a sweep (all its adds and merges) ends at most D cycles after
+the next sweep's first beat. The largest D seen in simulation is 2,064 cycles,
+when 512 adds to different roots are still queued at the end of a sweep, which
+happens after a run every beat in the last 512 beats. An add to a root other than
+the held one takes a slot every 4 cycles, so D is about 12 cycles plus 4 for each
+such add left at the sweep end, plus about 4 for each find hop.
+
+Patterns that lose runs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The required patterns (a run every beat for 512 beats continuing the previous
+sweep, one run bridging 512 components followed by a dense sweep, the component
+with 256 runs behind 256 isolated runs, and sustained clutter) lose nothing in the
+unit simulation of the plot extractor. The following do, and stay listed:
+
+* Sweeps n-1 and n with 512 separate runs each in their last 512 beats, and
+  sweep n+1 with 512 in its first 512: n+1's runs find no free label, because
+  1,024 components are open at once. The closures after sweep n free labels at
+  one per 8 cycles, so a further dense sweep loses 448 more.
+* A sweep that bridges many components in its first beats while the previous
+  sweep's processing still runs: the 16-deep merge queue fills, and 239, 367 or
+  431 merges were dropped for D of 1,296, 912 and 720 cycles.
+* A new label needed within the first D cycles while labels merged in the last
+  processing are still held: one run lost after a bridge followed by dense sweeps.
 
 Clocks, resets and modes
 ------------------------
