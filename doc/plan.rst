@@ -490,6 +490,53 @@ unit simulation of the plot extractor. The following do, and stay listed:
 * A new label needed within the first D cycles while labels merged in the last
   processing are still held: one run lost after a bridge followed by dense sweeps.
 
+Floorplan and sizes
+-------------------
+
+The outline is a rectangle of 1.7:1, wide side south, at 52% utilization of the
+core by standard cells and macros. The ten macros take 1.255 mm2 (seven of
+784.48 x 191.34 um, two of 416.64 x 191.34 um and one of 236.8 x 191.34 um). The
+core is derived from the synthesized cell area A, without the buffers that ABC
+leaves, grown by 30% for scan, the clock tree and timing repair:
+``core = (1.30 A + 1.255 mm2) / 0.52``. The first netlist gave A = 1.361 mm2, so
+the core is 5.825 mm2, 3,144.96 by 1,852.20 um on the placement grid (run
+``place-1``). This is larger than the 2,600 by 1,530 um first estimated, because
+the cell count is more than twice the estimate. The outline is frozen from the
+measured area once timing closes.
+
+.. code-block:: text
+
+    north (no pins)
+    +---------------------------------------------------------------------+
+    | acc_row (R0)         feature0 (R0)               feature1 (R0)      |
+    |                                             feature2 (MX)  parent   |
+    |  accumulator, run builder,                  run_list1 (R0)          |
+    |  detector, update engines,                  run_list0 (MX)          |
+    |  threshold unit            walker, labels, feature datapath         |
+    |     thr_row (MX)   map_hi (MX)   map_lo (MX)       plot closer       |
+    | samples      map read     clk    map write        plots             |
+    +---------------------------------------------------------------------+
+    south (382 pins)                                       ring, resets, scan: west
+
+* The south tier holds only the threshold row and the prefetch macros, pins
+  facing north. Metal1 to Metal4 are blocked over a macro and Metal5 runs east to
+  west, so the south pins need channels of 80 to 100 um between and beside the
+  south macros. The macros start 100 um from the west edge, with 100 um between
+  them, and the plot closer's pins have no macro in front of them.
+* The accumulator row and two feature macros line the north edge, pins facing
+  south. The run lists, the third feature macro and the parent table stand in the
+  east around the walker, labels and feature datapath, so that the walker's loop
+  and the union-find hop stay short.
+* Macros use R0 and MX only, with a halo of 20 um and channels of at least 40 um.
+
+An SRAM read at the slow corner takes 6.42 to 6.59 ns from the clock to
+``A_DOUT`` for loads of 1 to 34 fF. With the 5% late derate this is at most
+6.92 ns, and the capture flop's setup of about 0.4 ns brings it to 7.3 ns, against
+8.44 ns of the period left after uncertainty. The remaining 1.1 ns covers the skew
+between the macro's clock pin and the capture flop and one 2:1 multiplexer, but
+no wire across the block, so every read is captured by a register placed beside
+the macro.
+
 Clocks, resets and modes
 ------------------------
 

@@ -1,0 +1,48 @@
+Runs
+====
+
+Each run is named by its record below. Figures are from the slow corner with the
+functional constraints (``flow/constraints/cmd_flow.sdc``), ideal clocks and
+placement parasitics unless the record says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 14 9 10 8 9 7 19
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+   * - ``count-1``
+     - 707ca91
+     - synthesis, per unit
+     -
+     -
+     -
+     -
+     -
+     - 74,460 cells (1 engine), 78,383 (2)
+   * - ``place-1``
+     - e6ce773 [#]_
+     - global placement
+     - -7.67
+     - -5,094
+     - -0.57
+     - 328
+     - not run
+     - core 3,144.96 x 1,852.20 um, 53.4%
+
+.. [#] Synthesized from the working RTL while the plot extractor's last edits of
+   that commit were still being made, so its netlist is close to, but not proved
+   equal to, that commit.
+
+Records
+-------
+
+* ``count-1``: ``count-1.rst``
+* ``place-1``: ``place-1.rst``
