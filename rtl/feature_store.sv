@@ -233,8 +233,20 @@ module feature_store (
 
   assign held_amplitude = held_over[0] ? MaxAmplitude : held.amplitude;
 
-  assign range_resolved   = range_save_held + range_carry_held;
-  assign azimuth_resolved = azimuth_save_held + azimuth_carry_held;
+  // Long sums are split in two halves with a carry select, because a single
+  // carry chain over 48 bits does not fit the cycle.
+  function automatic logic [47:0] select_sum(input logic [47:0] first, input logic [47:0] second);
+    logic [24:0] low;
+    logic [23:0] high_clear;
+    logic [23:0] high_carry;
+    low        = {1'b0, first[23:0]} + {1'b0, second[23:0]};
+    high_clear = first[47:24] + second[47:24];
+    high_carry = 24'(({first[47:24], 1'b1} + {second[47:24], 1'b1}) >> 1);
+    return {low[24] ? high_carry : high_clear, low[23:0]};
+  endfunction
+
+  assign range_resolved   = select_sum(range_save_held, range_carry_held);
+  assign azimuth_resolved = 46'(select_sum({2'd0, azimuth_save_held}, {2'd0, azimuth_carry_held}));
   assign range_over_out   = held_over[1] | range_high | (range_resolved[47:46] != 2'd0);
   assign azimuth_over_out = held_over[2] | azimuth_high | (azimuth_resolved[45:44] != 2'd0);
   assign saturated_out    = held.saturated | range_over_out | azimuth_over_out;
@@ -382,7 +394,7 @@ module feature_store (
     range_partial_high   <= range_operand_a * {29'd0, range_operand_b[13:7]};
     azimuth_partial_low  <= azimuth_operand_a * {26'd0, azimuth_operand_b[5:0]};
     azimuth_partial_high <= azimuth_operand_a * {26'd0, azimuth_operand_b[11:6]};
-    range_land           <= {7'd0, range_partial_low} + {range_partial_high, 7'd0};
+    range_land           <= 43'(select_sum({12'd0, range_partial_low}, {5'd0, range_partial_high, 7'd0}));
     azimuth_land         <= {6'd0, azimuth_partial_low} + {azimuth_partial_high, 6'd0};
   end
 

@@ -34,7 +34,7 @@ module plot_divider (
     logic [17:0] high_clear;
     low         = {1'b0, minuend[16:0]} - {1'b0, subtrahend[16:0]};
     high_clear  = minuend[34:17] - subtrahend[34:17];
-    high_borrow = minuend[34:17] - subtrahend[34:17] - 18'd1;
+    high_borrow = minuend[34:17] + ~subtrahend[34:17];
     return {low[17] ? high_borrow : high_clear, low[16:0]};
   endfunction
 
