@@ -453,8 +453,10 @@ fetched.
 * A cell whose word did not come detects nothing in the row and is written as a
   new cell from its own moments.
 
-Rows are compared by their four-bit ``row`` field: a row 1 to 7 ahead is later,
-and one 8 to 15 behind is earlier.
+Rows are compared along the order in which they are written: rows 0 to R-1 of a
+scan, then row 0 of the next scan. With ``e`` the row being fetched, a word whose
+four-bit ``row`` field equals that of one of the seven rows after ``e`` in this
+order is of a later row, and any other word is of an earlier row (stale).
 
 When a word cannot enter the four-deep write queue because ``mwr_ready`` has been
 low, it is not sent. The block counts such cells and, once the queue has room,
