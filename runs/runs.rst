@@ -36,6 +36,15 @@ placement parasitics unless the record says otherwise.
      - 328
      - not run
      - core 3,144.96 x 1,852.20 um, 53.4%
+   * - ``place-2``
+     - 67124ab
+     - detailed placement
+     - -6.39
+     - -2,650
+     - -0.59
+     - not run
+     - not run
+     - 3.15 mm2 of cells, 53%
 
 .. [#] Synthesized from the working RTL while the plot extractor's last edits of
    that commit were still being made, so its netlist is close to, but not proved
@@ -46,3 +55,4 @@ Records
 
 * ``count-1``: ``count-1.rst``
 * ``place-1``: ``place-1.rst``
+* ``place-2``: ``place-2.rst``
