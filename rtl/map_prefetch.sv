@@ -61,6 +61,27 @@ module map_prefetch (
     end
   end
 
+  // END OF THE OPEN ROW
+  // The open row takes late words until the 4096th beat of its last sweep.
+  // After that its row field is judged by the row order like any other. The
+  // beat is used at stage 2 rather than at its last close, which comes tens of
+  // cycles later, so that the row ends with the sweep at the pins.
+  logic [12:0] sweep_beats;
+  logic        last_beat;
+  logic        row_ended;
+  logic        open_ended;
+
+  assign last_beat  = beat_valid & ~beat_first & (sweep_beats == 13'd4095);
+  assign open_ended = row_ended | last_beat;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sweep_beats <= 13'd0;
+    end else if (beat_valid) begin
+      sweep_beats <= beat_first ? 13'd1 : sweep_beats + 13'd1;
+    end
+  end
+
   // CLOSES
   logic       close_now;
   logic [8:0] close_column;
@@ -90,6 +111,9 @@ module map_prefetch (
   logic        dropping;
   logic [11:0] drop_row;
   logic [11:0] drop_last;
+  logic [2:0]  rows_ahead;           // rows after the fetched one up to R - 1, at most 7
+  logic [2:0]  wrap_count;           // 7 - rows_ahead, rows counted from 0 after the wrap
+  logic [3:0]  wrap_last;            // R - 1, at most 15
 
   logic row_begin;
   logic row_last;
@@ -124,6 +148,8 @@ module map_prefetch (
   logic        of_open_row;
   logic        role_next;
   logic        role_current;
+  logic        ahead_before_wrap;
+  logic        ahead_after_wrap;
   logic        later_row;
   logic        stale;
   logic [8:0]  close_position;
@@ -158,10 +184,12 @@ module map_prefetch (
   assign drop_match    = dropping & ~drop_distance[3] & (drop_target <= drop_last);
   assign drop_end      = dropping & ~drop_match & (row_distance == 4'd0);
   assign of_fetch_row  = row_distance == 4'd0;
-  assign of_open_row   = closing & ~fetch_current & (head_row == current_row);
+  assign of_open_row   = closing & ~open_ended & ~fetch_current & (head_row == current_row);
   assign role_next     = of_fetch_row & ~fetch_current;
   assign role_current  = (of_fetch_row & fetch_current) | (~of_fetch_row & of_open_row);
-  assign later_row     = ~role_next & ~role_current & (row_distance != 4'd0) & ~row_distance[3];
+  assign ahead_before_wrap = (row_distance != 4'd0) & ~row_distance[3] & (row_distance[2:0] <= rows_ahead);
+  assign ahead_after_wrap  = (head_row < {1'b0, wrap_count}) & (head_row <= wrap_last);
+  assign later_row     = ~role_next & ~role_current & (ahead_before_wrap | ahead_after_wrap);
   assign stale         = ~role_next & ~role_current & ~later_row;
 
   assign close_position = head_column - current_offset;
@@ -269,6 +297,38 @@ module map_prefetch (
     end
   end
 
+  // LATER ROWS
+  // The seven rows after the fetched one follow the written order, so they
+  // wrap from R - 1 to row 0 of the next scan. The window is loaded at every
+  // mapped sweep, because R - 1 still holds the old scan's value at the north
+  // sweep. Until the first sweep it covers rows 1 to 7.
+  function automatic logic [2:0] ahead_of(input logic [11:0] row, input logic [11:0] last);
+    if (row >= last) begin
+      return 3'd0;
+    end else if (last - row >= 12'd7) begin
+      return 3'd7;
+    end
+    return 3'(last - row);
+  endfunction
+
+  logic [11:0] window_row;
+  logic        window_load;
+
+  assign window_load = sweep_event & sweep_mapped;
+  assign window_row  = row_last ? sweep_next_row : (row_begin ? sweep_row : fetch_row);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rows_ahead <= 3'd7;
+      wrap_count <= 3'd0;
+      wrap_last  <= 4'd15;
+    end else if (window_load) begin
+      rows_ahead <= ahead_of(window_row, sweep_last_row_of_scan);
+      wrap_count <= 3'd7 - ahead_of(window_row, sweep_last_row_of_scan);
+      wrap_last  <= (sweep_last_row_of_scan > 12'd15) ? 4'd15 : sweep_last_row_of_scan[3:0];
+    end
+  end
+
   // ROW STATE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -282,6 +342,7 @@ module map_prefetch (
       current_offset <= 9'd0;
       closing        <= 1'b0;
       close_count    <= 10'd0;
+      row_ended      <= 1'b0;
       all_closed     <= 1'b1;
       dropping       <= 1'b0;
       drop_row       <= 12'd0;
@@ -289,6 +350,9 @@ module map_prefetch (
     end else begin
       if (close_now & closing) begin
         close_count <= close_count + 10'd1;
+      end
+      if (closing & last_beat) begin
+        row_ended <= 1'b1;
       end
       if (consume & drop_match) begin
         drop_row <= drop_target;
@@ -313,6 +377,7 @@ module map_prefetch (
         current_offset <= sweep_offset;
         closing        <= 1'b0;
         close_count    <= 10'd0;
+        row_ended      <= 1'b0;
         all_closed     <= 1'b0;
         if (mismatch) begin
           fetch_ow_valid <= 1'b0;
@@ -324,6 +389,7 @@ module map_prefetch (
       if (row_last) begin
         closing        <= 1'b1;
         close_count    <= 10'd0;
+        row_ended      <= 1'b0;
         saved_ow       <= fetch_ow;
         saved_ow_valid <= fetch_ow_valid & ~mismatch;
         fetch_row      <= sweep_next_row;
