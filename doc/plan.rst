@@ -490,6 +490,17 @@ unit simulation of the plot extractor. The following do, and stay listed:
 * A new label needed within the first D cycles while labels merged in the last
   processing are still held: one run lost after a bridge followed by dense sweeps.
 
+Size
+----
+
+The first synthesis (run ``count-1``) gave 74,460 cells and 13,551 flip-flops with
+one update engine, and 78,383 cells with two. ``UPDATE_ENGINES`` is therefore 1,
+and the update engine alternates the two hypotheses. The first estimate of about
+32,000 cells and 8,000 to 9,000 flip-flops is replaced by these figures. The
+largest units are the label table (19,344 cells, its label vectors and
+selections), the update engine (14,686, its multipliers, since the kit has no
+full-adder cell) and the feature store (10,172).
+
 Floorplan and sizes
 -------------------
 
