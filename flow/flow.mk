@@ -9,7 +9,9 @@ FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/cmd/$(FLOW_VARIANT)
 FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/cmd/$(FLOW_VARIANT)
 FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/cmd/$(FLOW_VARIANT)
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# ORFS steps of one stage depend on each other through files that its Makefile
+# does not name, so they run one at a time even under make -j.
+ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS) \
 	FLOW_VARIANT=$(FLOW_VARIANT) DESIGN_JSON=$(DESIGN_JSON) TMPDIR=/tmp
 OPENROAD = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
