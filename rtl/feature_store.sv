@@ -124,7 +124,10 @@ module feature_store (
   logic execute_valid;
   logic decide;                   // first execute cycle of a checked load
   logic decided;
-  logic split_decision;
+  logic split;                    // the executing load or merge reached the span limit
+  logic split_next;
+  logic merge_joins;              // a merge that brings its sums
+  logic load_keeps;               // a load that keeps its read sums
 
   // Operation kinds of the execute stage, decoded one stage early.
   logic kind_switch_load;
@@ -183,6 +186,8 @@ module feature_store (
       kind_add          <= 1'b0;
       kind_close        <= 1'b0;
       kind_flush        <= 1'b0;
+      merge_joins       <= 1'b0;
+      load_keeps        <= 1'b0;
     end else begin
       kind_switch_load  <= kind_source_valid & (kind_source == OpSwitchLoad);
       kind_switch_empty <= kind_source_valid & (kind_source == OpSwitchEmpty);
@@ -190,6 +195,8 @@ module feature_store (
       kind_add          <= kind_source_valid & (kind_source == OpAdd);
       kind_close        <= kind_source_valid & (kind_source == OpClose);
       kind_flush        <= kind_source_valid & (kind_source == OpFlush);
+      merge_joins       <= kind_source_valid & (kind_source == OpMerge) & ~split_next;
+      load_keeps        <= kind_source_valid & (kind_source == OpSwitchLoad) & ~split_next;
     end
   end
 
@@ -202,15 +209,11 @@ module feature_store (
   logic [2:0] held_over;          // amplitude, range moment, azimuth moment
   logic [31:0] held_amplitude;    // saturated
 
-  // The moments are held in carry-save form. The write-back resolves them
-  // through its own adder, and the overflow of the resolved sums is also
-  // registered, one cycle late, for the sticky bits.
-  logic [47:0] range_save_held;
-  logic [47:0] range_carry_held;
-  logic [45:0] azimuth_save_held;
-  logic [45:0] azimuth_carry_held;
-  logic [47:0] range_resolved;
-  logic [45:0] azimuth_resolved;
+  // The moments are held resolved, with two guard bits, so the write-back
+  // data comes straight from registers. Their overflow is also registered,
+  // one cycle late, for the sticky bits.
+  logic [47:0] range_held;
+  logic [45:0] azimuth_held;
   logic        range_high;        // resolved sums of the cycle before overflowed
   logic        azimuth_high;
   logic        range_over_out;
@@ -233,29 +236,49 @@ module feature_store (
 
   assign held_amplitude = held_over[0] ? MaxAmplitude : held.amplitude;
 
-  // Long sums are split in two halves with a carry select, because a single
-  // carry chain over 48 bits does not fit the cycle.
+  // Long sums are split in three 16-bit segments with a carry select,
+  // because the mapped carry chains are close to ripple.
   function automatic logic [47:0] select_sum(input logic [47:0] first, input logic [47:0] second);
-    logic [24:0] low;
-    logic [23:0] high_clear;
-    logic [23:0] high_carry;
-    low        = {1'b0, first[23:0]} + {1'b0, second[23:0]};
-    high_clear = first[47:24] + second[47:24];
-    high_carry = 24'(({first[47:24], 1'b1} + {second[47:24], 1'b1}) >> 1);
-    return {low[24] ? high_carry : high_clear, low[23:0]};
+    logic [16:0] low;
+    logic [16:0] middle_clear;
+    logic [16:0] middle_carry;
+    logic [15:0] high_clear;
+    logic [15:0] high_carry;
+    logic        middle_out;
+    low          = {1'b0, first[15:0]} + {1'b0, second[15:0]};
+    middle_clear = {1'b0, first[31:16]} + {1'b0, second[31:16]};
+    middle_carry = 17'(({1'b0, first[31:16], 1'b1} + {1'b0, second[31:16], 1'b1}) >> 1);
+    high_clear   = first[47:32] + second[47:32];
+    high_carry   = 16'(({first[47:32], 1'b1} + {second[47:32], 1'b1}) >> 1);
+    middle_out   = low[16] ? middle_carry[16] : middle_clear[16];
+    return {middle_out ? high_carry : high_clear,
+            low[16] ? middle_carry[15:0] : middle_clear[15:0], low[15:0]};
   endfunction
 
-  assign range_resolved   = select_sum(range_save_held, range_carry_held);
-  assign azimuth_resolved = 46'(select_sum({2'd0, azimuth_save_held}, {2'd0, azimuth_carry_held}));
-  assign range_over_out   = held_over[1] | range_high | (range_resolved[47:46] != 2'd0);
-  assign azimuth_over_out = held_over[2] | azimuth_high | (azimuth_resolved[45:44] != 2'd0);
+  // Partial products of a multiply compressed by rows of full adders to a
+  // sum and a carry vector.
+  function automatic logic [91:0] product_rows(input logic [31:0] multiplicand, input logic [13:0] multiplier);
+    logic [45:0] rows [38];
+    for (int i = 0; i < 14; i++) begin
+      rows[i] = multiplier[i] ? (46'(multiplicand) << i) : 46'd0;
+    end
+    for (int k = 0; k < 12; k++) begin
+      rows[14 + 2 * k]     = rows[3 * k] ^ rows[3 * k + 1] ^ rows[3 * k + 2];
+      rows[14 + 2 * k + 1] = ((rows[3 * k] & rows[3 * k + 1]) | (rows[3 * k] & rows[3 * k + 2])
+                             | (rows[3 * k + 1] & rows[3 * k + 2])) << 1;
+    end
+    return {rows[37], rows[36]};
+  endfunction
+
+  assign range_over_out   = held_over[1] | range_high | (range_held[47:46] != 2'd0);
+  assign azimuth_over_out = held_over[2] | azimuth_high | (azimuth_held[45:44] != 2'd0);
   assign saturated_out    = held.saturated | range_over_out | azimuth_over_out;
 
   assign word0 = {held.runs, held.first_sweep, held.first_azimuth, held_amplitude};
   assign word1 = {3'd0, held.continued, saturated_out, held.range_first,
-                  range_over_out ? MaxRange : range_resolved[45:0]};
+                  range_over_out ? MaxRange : range_held[45:0]};
   assign word2 = {3'd0, held.rank, held.range_last,
-                  azimuth_over_out ? MaxAzimuth : azimuth_resolved[43:0]};
+                  azimuth_over_out ? MaxAzimuth : azimuth_held[43:0]};
 
   assign macro_select  = issue_read | write_back;
   assign macro_address = write_back ? held_addr : stage1.root;
@@ -314,7 +337,6 @@ module feature_store (
   // and goes on from empty sums.
   logic [11:0] incoming_age;
   logic [11:0] held_age;
-  logic        split;
   features_t   incoming;
 
   // A checked load spends two cycles in the execute stage. The first only
@@ -323,15 +345,16 @@ module feature_store (
   assign decide       = execute_valid & execute.check & ~decided;
   assign incoming_age = proc_sweep - incoming_raw.first_sweep;
   assign held_age     = proc_sweep - held.first_sweep;
-  assign split        = decided & split_decision;
+  assign split_next   = decide & (incoming_age == 12'hfff)
+                      & ((execute.code == OpSwitchLoad) | (execute.code == OpMerge));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      decided        <= 1'b0;
-      split_decision <= 1'b0;
+      decided <= 1'b0;
+      split   <= 1'b0;
     end else begin
-      decided        <= decide;
-      split_decision <= (incoming_age == 12'hfff) & ((execute.code == OpSwitchLoad) | (execute.code == OpMerge));
+      decided <= decide;
+      split   <= split_next;
     end
   end
   assign incoming     = split ? empty_features(1'b1, incoming_raw.rank, proc_sweep, proc_azimuth) : incoming_raw;
@@ -356,11 +379,11 @@ module feature_store (
   logic [11:0] azimuth_operand_b;
 
   logic        range_partial_valid;
-  logic [35:0] range_partial_low;
-  logic [35:0] range_partial_high;
+  logic [45:0] range_partial_save;
+  logic [45:0] range_partial_carry;
   logic        azimuth_partial_valid;
-  logic [37:0] azimuth_partial_low;
-  logic [37:0] azimuth_partial_high;
+  logic [45:0] azimuth_partial_save;
+  logic [45:0] azimuth_partial_carry;
 
   logic        range_land_valid;
   logic [42:0] range_land;
@@ -390,145 +413,113 @@ module feature_store (
     range_operand_b      <= range_multiplier;
     azimuth_operand_a    <= azimuth_multiplicand;
     azimuth_operand_b    <= azimuth_multiplier;
-    range_partial_low    <= range_operand_a * {29'd0, range_operand_b[6:0]};
-    range_partial_high   <= range_operand_a * {29'd0, range_operand_b[13:7]};
-    azimuth_partial_low  <= azimuth_operand_a * {26'd0, azimuth_operand_b[5:0]};
-    azimuth_partial_high <= azimuth_operand_a * {26'd0, azimuth_operand_b[11:6]};
-    range_land           <= 43'(select_sum({12'd0, range_partial_low}, {5'd0, range_partial_high, 7'd0}));
-    azimuth_land         <= {6'd0, azimuth_partial_low} + {azimuth_partial_high, 6'd0};
+    {range_partial_carry, range_partial_save}     <= product_rows({3'd0, range_operand_a}, range_operand_b);
+    {azimuth_partial_carry, azimuth_partial_save} <= product_rows(azimuth_operand_a, {2'd0, azimuth_operand_b});
+    range_land   <= 43'(select_sum({2'd0, range_partial_save}, {2'd0, range_partial_carry}));
+    azimuth_land <= 44'(select_sum({2'd0, azimuth_partial_save}, {2'd0, azimuth_partial_carry}));
   end
 
   // EXECUTE
   // A switch loads the read features, or empty sums for a new root, as the
   // base of the held sums, and may add its run to them in the same cycle.
+  // Every held field is formed twice, for a continued and for a switched
+  // root, and selected last, because the switch select fans out widely.
   logic        switch_in;
-  features_t   base;
+  features_t   loaded;
+  logic [11:0] base_first_azimuth;
 
-  assign switch_in = kind_switch_load | kind_switch_empty;
-
-  always_comb begin
-    if (!switch_in) begin
-      base = held;
-    end else if (kind_switch_empty) begin
-      base = empty_features(1'b0, 4'd0, proc_sweep, proc_azimuth);
-    end else begin
-      base = incoming;
-    end
-  end
+  assign switch_in          = kind_switch_load | kind_switch_empty;
+  assign loaded             = kind_switch_empty ? empty_features(1'b0, 4'd0, proc_sweep, proc_azimuth) : incoming;
+  assign base_first_azimuth = switch_in ? loaded.first_azimuth : held.first_azimuth;
 
   logic        is_add;
   logic        is_merge;
-  logic [31:0] add_amplitude;
-  logic [45:0] add_range;
-  logic [43:0] add_azimuth;
   logic [7:0]  add_runs;
   logic [12:0] add_first;
   logic [12:0] add_last;
-  logic        add_saturated;
-  logic        add_continued;
+  assign is_add   = kind_add | (switch_in & execute.add);
+  assign is_merge = kind_merge;
 
+  // A component split here joins with empty sums.
   always_comb begin
-    is_add   = kind_add | (switch_in & execute.add);
-    is_merge = kind_merge;
-    add_amplitude = '0;
-    add_range     = '0;
-    add_azimuth   = '0;
-    add_runs      = '0;
-    add_first     = 13'h1fff;
-    add_last      = '0;
-    add_saturated = 1'b0;
-    add_continued = 1'b0;
-    if (is_add) begin
-      add_amplitude = {3'd0, execute.amp};
-      add_runs      = 8'd1;
-      add_first     = execute.start;
-      add_last      = execute.stop;
-    end else if (is_merge) begin
-      // A component split here joins with empty sums.
-      add_amplitude = split ? 32'd0 : incoming_raw.amplitude;
-      add_range     = split ? 46'd0 : incoming_raw.range_moment;
-      add_azimuth   = split ? 44'd0 : incoming_raw.azimuth_moment;
-      add_runs      = split ? 8'd0 : incoming_raw.runs;
-      add_first     = split ? 13'h1fff : incoming_raw.range_first;
-      add_last      = split ? 13'd0 : incoming_raw.range_last;
-      add_saturated = ~split & incoming_raw.saturated;
-      add_continued = split | incoming_raw.continued;
+    add_runs  = '0;
+    add_first = 13'h1fff;
+    add_last  = '0;
+    if (kind_add) begin
+      add_runs  = 8'd1;
+      add_first = execute.start;
+      add_last  = execute.stop;
+    end else if (merge_joins) begin
+      add_runs  = incoming_raw.runs;
+      add_first = incoming_raw.range_first;
+      add_last  = incoming_raw.range_last;
     end
   end
 
   logic [32:0] amplitude_sum;
-  logic [8:0]  runs_sum;
+  logic [8:0]  continue_runs;
+  logic [8:0]  switch_runs;
   logic        incoming_older;
   logic [11:0] held_minus_incoming;
   logic [11:0] incoming_minus_held;
   logic        incoming_wins;
 
-  assign amplitude_sum = {1'b0, base.amplitude} + {1'b0, add_amplitude};
-  // Moments: the base pair, the merged or added term and a landing product
-  // are compressed to a new pair without a carry chain.
-  logic [47:0] range_base_save;
-  logic [47:0] range_base_carry;
-  logic [45:0] azimuth_base_save;
-  logic [45:0] azimuth_base_carry;
+  // AMPLITUDE
+  logic [31:0] continue_amplitude;
+  logic [31:0] switch_amplitude;
+  logic [32:0] continue_amplitude_sum;
+  logic [32:0] switch_amplitude_sum;
+
+  assign continue_amplitude     = kind_add ? {3'd0, execute.amp}
+                                : (merge_joins ? incoming_raw.amplitude : 32'd0);
+  assign switch_amplitude       = load_keeps ? incoming_raw.amplitude : 32'd0;
+  assign continue_amplitude_sum = 33'(select_sum({16'd0, held.amplitude}, {16'd0, continue_amplitude}));
+  assign switch_amplitude_sum   = 33'(select_sum({16'd0, switch_amplitude}, {19'd0, execute.add ? execute.amp : 29'd0}));
+  assign amplitude_sum          = switch_in ? switch_amplitude_sum : continue_amplitude_sum;
+  // MOMENTS
+  // A continued root adds the merged moments and a landing product through
+  // one carry-save row. A switched root starts from the loaded moments.
   logic [47:0] range_term;
-  logic [47:0] range_first_save;
-  logic [47:0] range_first_carry;
-  logic [47:0] range_next_save;
-  logic [47:0] range_next_carry;
+  logic [47:0] range_merged;
+  logic [47:0] range_loaded;
+  logic [47:0] range_row_save;
+  logic [47:0] range_row_carry;
+  logic [47:0] range_continue;
+  logic [47:0] range_switch;
   logic [45:0] azimuth_term;
-  logic [45:0] azimuth_first_save;
-  logic [45:0] azimuth_first_carry;
-  logic [45:0] azimuth_next_save;
-  logic [45:0] azimuth_next_carry;
+  logic [45:0] azimuth_merged;
+  logic [45:0] azimuth_loaded;
+  logic [45:0] azimuth_row_save;
+  logic [45:0] azimuth_row_carry;
+  logic [45:0] azimuth_continue;
+  logic [45:0] azimuth_switch;
 
-  always_comb begin
-    if (switch_in) begin
-      range_base_save    = {2'd0, base.range_moment};
-      range_base_carry   = 48'd0;
-      azimuth_base_save  = {2'd0, base.azimuth_moment};
-      azimuth_base_carry = 46'd0;
-    end else begin
-      range_base_save    = range_save_held;
-      range_base_carry   = range_carry_held;
-      azimuth_base_save  = azimuth_save_held;
-      azimuth_base_carry = azimuth_carry_held;
-    end
-  end
-
-  logic [47:0] range_first_major;
-  logic [47:0] range_next_major;
-  logic [45:0] azimuth_first_major;
-  logic [45:0] azimuth_next_major;
-
-  assign range_term          = range_land_valid ? {5'd0, range_land} : 48'd0;
-  assign range_first_save    = range_base_save ^ range_base_carry ^ {2'd0, add_range};
-  assign range_first_major   = (range_base_save & range_base_carry) | (range_base_save & {2'd0, add_range})
-                             | (range_base_carry & {2'd0, add_range});
-  assign range_first_carry   = {range_first_major[46:0], 1'b0};
-  assign range_next_save     = range_first_save ^ range_first_carry ^ range_term;
-  assign range_next_major    = (range_first_save & range_first_carry) | (range_first_save & range_term)
-                             | (range_first_carry & range_term);
-  assign range_next_carry    = {range_next_major[46:0], 1'b0};
-  assign azimuth_term        = azimuth_land_valid ? {2'd0, azimuth_land} : 46'd0;
-  assign azimuth_first_save  = azimuth_base_save ^ azimuth_base_carry ^ {2'd0, add_azimuth};
-  assign azimuth_first_major = (azimuth_base_save & azimuth_base_carry) | (azimuth_base_save & {2'd0, add_azimuth})
-                             | (azimuth_base_carry & {2'd0, add_azimuth});
-  assign azimuth_first_carry = {azimuth_first_major[44:0], 1'b0};
-  assign azimuth_next_save   = azimuth_first_save ^ azimuth_first_carry ^ azimuth_term;
-  assign azimuth_next_major  = (azimuth_first_save & azimuth_first_carry) | (azimuth_first_save & azimuth_term)
-                             | (azimuth_first_carry & azimuth_term);
-  assign azimuth_next_carry  = {azimuth_next_major[44:0], 1'b0};
+  assign range_term        = range_land_valid ? {5'd0, range_land} : 48'd0;
+  assign range_merged      = merge_joins ? {2'd0, incoming_raw.range_moment} : 48'd0;
+  assign range_loaded      = load_keeps ? {2'd0, incoming_raw.range_moment} : 48'd0;
+  assign range_row_save    = range_held ^ range_merged ^ range_term;
+  assign range_row_carry   = {(range_held[46:0] & range_merged[46:0]) | (range_held[46:0] & range_term[46:0])
+                              | (range_merged[46:0] & range_term[46:0]), 1'b0};
+  assign range_continue    = select_sum(range_row_save, range_row_carry);
+  assign range_switch      = select_sum(range_loaded, range_term);
+  assign azimuth_term      = azimuth_land_valid ? {2'd0, azimuth_land} : 46'd0;
+  assign azimuth_merged    = merge_joins ? {2'd0, incoming_raw.azimuth_moment} : 46'd0;
+  assign azimuth_loaded    = load_keeps ? {2'd0, incoming_raw.azimuth_moment} : 46'd0;
+  assign azimuth_row_save  = azimuth_held ^ azimuth_merged ^ azimuth_term;
+  assign azimuth_row_carry = {(azimuth_held[44:0] & azimuth_merged[44:0]) | (azimuth_held[44:0] & azimuth_term[44:0])
+                              | (azimuth_merged[44:0] & azimuth_term[44:0]), 1'b0};
+  assign azimuth_continue  = 46'(select_sum({2'd0, azimuth_row_save}, {2'd0, azimuth_row_carry}));
+  assign azimuth_switch    = 46'(select_sum({2'd0, azimuth_loaded}, {2'd0, azimuth_term}));
 
   always_ff @(posedge clk) begin
-    range_save_held    <= range_next_save;
-    range_carry_held   <= range_next_carry;
-    azimuth_save_held  <= azimuth_next_save;
-    azimuth_carry_held <= azimuth_next_carry;
-    range_high         <= range_resolved[47:46] != 2'd0;
-    azimuth_high       <= azimuth_resolved[45:44] != 2'd0;
+    range_held   <= switch_in ? range_switch : range_continue;
+    azimuth_held <= switch_in ? azimuth_switch : azimuth_continue;
+    range_high   <= range_held[47:46] != 2'd0;
+    azimuth_high <= azimuth_held[45:44] != 2'd0;
   end
 
-  assign runs_sum      = {1'b0, base.runs} + {1'b0, add_runs};
+  assign continue_runs = {1'b0, held.runs} + {1'b0, add_runs};
+  assign switch_runs   = {1'b0, loaded.runs} + {8'd0, execute.add};
 
   assign incoming_older      = (proc_sweep - incoming.first_sweep) > held_age;
   assign held_minus_incoming = held.first_azimuth - incoming.first_azimuth;
@@ -541,7 +532,7 @@ module feature_store (
     range_multiplier      = {1'b0, execute.start} + {1'b0, execute.stop};
     azimuth_product_valid = is_add | is_merge;
     azimuth_multiplicand  = {3'd0, execute.amp};
-    azimuth_multiplier    = proc_azimuth - base.first_azimuth;
+    azimuth_multiplier    = proc_azimuth - base_first_azimuth;
     if (is_merge) begin
       if (incoming_older) begin
         azimuth_multiplicand = held_amplitude;
@@ -603,28 +594,60 @@ module feature_store (
     end
   end
 
+  logic [7:0]  continue_runs_held;
+  logic [12:0] continue_first;
+  logic [12:0] continue_last;
+  logic [11:0] continue_first_azimuth;
+  logic [11:0] continue_first_sweep;
+  logic [3:0]  continue_rank;
+  logic [12:0] switch_first;
+  logic [12:0] switch_last_bin;
+
+  assign continue_runs_held = continue_runs[8] ? 8'hff : continue_runs[7:0];
+  assign continue_first     = (add_first < held.range_first) ? add_first : held.range_first;
+  assign continue_last      = (add_last > held.range_last) ? add_last : held.range_last;
+  assign switch_first       = (execute.add & (execute.start < loaded.range_first)) ? execute.start : loaded.range_first;
+  assign switch_last_bin    = (execute.add & (execute.stop > loaded.range_last)) ? execute.stop : loaded.range_last;
+
+  always_comb begin
+    continue_first_azimuth = held.first_azimuth;
+    continue_first_sweep   = held.first_sweep;
+    continue_rank          = held.rank;
+    if (is_merge) begin
+      if (incoming_older) begin
+        continue_first_azimuth = incoming.first_azimuth;
+        continue_first_sweep   = incoming.first_sweep;
+      end
+      if (incoming_wins) begin
+        continue_rank = incoming.rank;
+      end else if (incoming.rank == held.rank) begin
+        continue_rank = held.rank + 4'd1;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     held.amplitude      <= amplitude_sum[31:0];
     held.range_moment   <= '0;
     held.azimuth_moment <= '0;
-    held.runs           <= runs_sum[8] ? 8'hff : runs_sum[7:0];
-    held.range_first    <= (add_first < base.range_first) ? add_first : base.range_first;
-    held.range_last     <= (add_last > base.range_last) ? add_last : base.range_last;
-    held.saturated      <= base.saturated | add_saturated | amplitude_sum[32];
-    held.continued      <= base.continued | add_continued;
-    held.first_azimuth  <= base.first_azimuth;
-    held.first_sweep    <= base.first_sweep;
-    held.rank           <= base.rank;
-    if (is_merge) begin
-      if (incoming_older) begin
-        held.first_azimuth <= incoming.first_azimuth;
-        held.first_sweep   <= incoming.first_sweep;
-      end
-      if (incoming_wins) begin
-        held.rank <= incoming.rank;
-      end else if (incoming.rank == held.rank) begin
-        held.rank <= held.rank + 4'd1;
-      end
+    if (switch_in) begin
+      held.runs          <= switch_runs[8] ? 8'hff : switch_runs[7:0];
+      held.range_first   <= switch_first;
+      held.range_last    <= switch_last_bin;
+      held.saturated     <= loaded.saturated | switch_amplitude_sum[32];
+      held.continued     <= loaded.continued;
+      held.first_azimuth <= loaded.first_azimuth;
+      held.first_sweep   <= loaded.first_sweep;
+      held.rank          <= loaded.rank;
+    end else begin
+      held.runs          <= continue_runs_held;
+      held.range_first   <= continue_first;
+      held.range_last    <= continue_last;
+      held.saturated     <= held.saturated | (merge_joins & incoming_raw.saturated) | continue_amplitude_sum[32];
+      held.continued     <= held.continued | (is_merge & (split | incoming_raw.continued));
+      held.first_azimuth <= continue_first_azimuth;
+      held.first_sweep   <= continue_first_sweep;
+      held.rank          <= continue_rank;
     end
   end
 

@@ -19,57 +19,59 @@ module plot_divider (
   logic [4:0]  steps;
 
   // STEP
+  // The digit comes from three compares, which resolve faster than the
+  // borrows of full subtractions. The differences need only their low 32 bits.
   logic [33:0] trial;
-  logic [34:0] minus_one;
-  logic [34:0] minus_two;
-  logic [34:0] minus_three;
+  logic [33:0] divisor_double;
+  logic        at_least_one;
+  logic        at_least_two;
+  logic        at_least_three;
   logic [1:0]  digit;
+  logic [31:0] minus_one;
+  logic [31:0] minus_two;
+  logic [31:0] minus_three;
   logic [31:0] next_remainder;
 
-  // The trial subtractions are split in two halves with a carry select,
-  // because a single 35-bit borrow chain does not fit the cycle.
-  function automatic logic [34:0] difference(input logic [34:0] minuend, input logic [34:0] subtrahend);
-    logic [17:0] low;
-    logic [17:0] high_borrow;
-    logic [17:0] high_clear;
-    low         = {1'b0, minuend[16:0]} - {1'b0, subtrahend[16:0]};
-    high_clear  = minuend[34:17] - subtrahend[34:17];
-    high_borrow = minuend[34:17] + ~subtrahend[34:17];
-    return {low[17] ? high_borrow : high_clear, low[16:0]};
-  endfunction
-
-  assign trial       = {remainder, bits[47:46]};
-  assign minus_one   = difference({1'b0, trial}, {3'd0, divisor});
-  assign minus_two   = difference({1'b0, trial}, {2'd0, divisor, 1'b0});
-  assign minus_three = difference({1'b0, trial}, {1'b0, divisor_triple});
+  assign trial          = {remainder, bits[47:46]};
+  assign divisor_double = {1'b0, divisor, 1'b0};
+  assign at_least_one   = trial >= {2'd0, divisor};
+  assign at_least_two   = trial >= divisor_double;
+  assign at_least_three = trial >= divisor_triple;
+  assign minus_one      = trial[31:0] - divisor;
+  assign minus_two      = trial[31:0] - divisor_double[31:0];
+  assign minus_three    = trial[31:0] - divisor_triple[31:0];
 
   always_comb begin
-    if (!minus_three[34]) begin
+    digit          = 2'd0;
+    next_remainder = trial[31:0];
+    if (at_least_three) begin
       digit          = 2'd3;
-      next_remainder = minus_three[31:0];
-    end else if (!minus_two[34]) begin
+      next_remainder = minus_three;
+    end else if (at_least_two) begin
       digit          = 2'd2;
-      next_remainder = minus_two[31:0];
-    end else if (!minus_one[34]) begin
+      next_remainder = minus_two;
+    end else if (at_least_one) begin
       digit          = 2'd1;
-      next_remainder = minus_one[31:0];
-    end else begin
-      digit          = 2'd0;
-      next_remainder = trial[31:0];
+      next_remainder = minus_one;
     end
   end
 
-  assign busy = steps != 5'd0;
-  assign last = steps == 5'd1;
-
   // LOAD AND SHIFT
+  // Busy and last are kept in their own registers rather than decoded from
+  // the step count, because they enable every register of the divider.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       steps <= 5'd0;
+      busy  <= 1'b0;
+      last  <= 1'b0;
     end else if (load) begin
       steps <= long_division ? 5'd24 : 5'd8;
+      busy  <= 1'b1;
+      last  <= 1'b0;
     end else if (busy) begin
       steps <= steps - 5'd1;
+      busy  <= steps != 5'd1;
+      last  <= steps == 5'd2;
     end
   end
 

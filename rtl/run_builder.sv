@@ -84,20 +84,20 @@ module run_builder (
   logic [12:0] low_bin;
   logic [12:0] start_bin;
   logic [12:0] end_bin;
-  logic [28:0] amp_base;
+  logic [28:0] amp_continued;
   logic [28:0] amp_sum;
   logic [9:0]  count_base;
 
-  assign low_bin    = {held_beat, 1'b0};
-  assign continues  = ~held_first & upper_hit & held_hit[0];
-  assign starts     = (held_hit[0] & ~continues) | (~held_hit[0] & held_hit[1]);
-  assign ends       = (held_hit[1] & ~(next_low_hit & ~emit_last)) | (held_hit[0] & ~held_hit[1]);
-  assign start_bin  = held_hit[0] ? low_bin : low_bin + 13'd1;
-  assign end_bin    = held_hit[1] ? low_bin + 13'd1 : low_bin;
-  assign count_base = held_first ? 10'd0 : run_count;
-  assign kept       = starts ? (count_base < MaxRuns) : open_kept;
-  assign amp_base   = starts ? 29'd0 : open_amp;
-  assign amp_sum    = amp_base + {12'd0, held_pair};
+  assign low_bin       = {held_beat, 1'b0};
+  assign continues     = ~held_first & upper_hit & held_hit[0];
+  assign starts        = (held_hit[0] & ~continues) | (~held_hit[0] & held_hit[1]);
+  assign ends          = (held_hit[1] & ~(next_low_hit & ~emit_last)) | (held_hit[0] & ~held_hit[1]);
+  assign start_bin     = held_hit[0] ? low_bin : low_bin + 13'd1;
+  assign end_bin       = held_hit[1] ? low_bin + 13'd1 : low_bin;
+  assign count_base    = held_first ? 10'd0 : run_count;
+  assign kept          = starts ? (count_base < MaxRuns) : open_kept;
+  assign amp_continued = open_amp + {12'd0, held_pair};
+  assign amp_sum       = starts ? {12'd0, held_pair} : amp_continued;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -80,13 +80,9 @@ module run_walker (
   logic [8:0]  fifo_label [FifoDepth];
   logic [2:0]  fifo_count;
 
-  logic [12:0] head_start;
-  logic [12:0] head_end;
   logic [8:0]  head_label;
   logic        head_valid;
 
-  assign head_start = fifo_start[0];
-  assign head_end   = fifo_end[0];
   assign head_label = fifo_label[0];
   assign head_valid = fifo_count != 3'd0;
 
@@ -96,19 +92,24 @@ module run_walker (
   logic [8:0]  next_label [HeadRuns];
 
   // OVERLAP
-  logic [12:0] low_bin;
-  logic [12:0] high_bin;
+  // The compares of the head run against the beat are made one cycle ahead,
+  // for the run that will be the head and the index that the next beat will
+  // carry, and kept in registers. Beats of a sweep arrive with consecutive
+  // indices from 0, so the next index is known before the beat arrives.
+  logic [11:0] index_expected;      // index of the next beat
+  logic [11:0] index_following;     // one above it
+  logic        head_touch_low;      // head run covers the low bin of the next beat
+  logic        head_touch_high;
+  logic        head_ends;           // head run ends by the high bin of the next beat
   logic        touch_low;
   logic        touch_high;
   logic        overlap;
   logic        pop;
 
-  assign low_bin    = {beat_index, 1'b0};
-  assign high_bin   = {beat_index, 1'b1};
-  assign touch_low  = head_valid & (head_start <= low_bin) & (low_bin <= head_end);
-  assign touch_high = head_valid & (head_start <= high_bin) & (high_bin <= head_end);
+  assign touch_low  = head_valid & head_touch_low;
+  assign touch_high = head_valid & head_touch_high;
   assign overlap    = beat_valid & ((beat_hit[0] & touch_low) | (beat_hit[1] & touch_high));
-  assign pop        = beat_valid & head_valid & (head_end <= high_bin);
+  assign pop        = beat_valid & head_valid & head_ends;
 
   // RUN STATE
   logic       run_has;            // the open run overlaps a previous run
@@ -410,6 +411,68 @@ module run_walker (
         fifo_end[e]   <= fifo_end[(e + 1) % FifoDepth];
         fifo_label[e] <= fifo_label[(e + 1) % FifoDepth];
       end
+    end
+  end
+
+  // HEAD COMPARES FOR THE NEXT BEAT
+  function automatic logic [2:0] head_flags(input logic [12:0] start, input logic [12:0] stop,
+                                            input logic [11:0] index);
+    logic start_before;
+    logic start_same;
+    logic stop_after;
+    logic stop_same;
+    start_before = start[12:1] < index;
+    start_same   = start[12:1] == index;
+    stop_after   = stop[12:1] > index;
+    stop_same    = stop[12:1] == index;
+    head_flags[0] = (start_before | (start_same & ~start[0])) & (stop_after | stop_same);
+    head_flags[1] = (start_before | start_same) & (stop_after | (stop_same & stop[0]));
+    head_flags[2] = ~stop_after;
+  endfunction
+
+  logic [11:0] index_next;
+  logic [2:0]  flags_stay;
+  logic [2:0]  flags_shift;
+  logic [2:0]  flags_fill;
+  logic [2:0]  flags_written;
+  logic [2:0]  flags_captured;
+  logic [2:0]  flags_next;
+
+  assign index_next     = beat_valid ? index_following : index_expected;
+  assign flags_stay     = head_flags(fifo_start[0], fifo_end[0], index_next);
+  assign flags_shift    = head_flags(fifo_start[1], fifo_end[1], index_next);
+  assign flags_fill     = head_flags(prefetch_word[12:0], prefetch_word[25:13], index_next);
+  assign flags_written  = head_flags(run_start, run_end, 12'd0);
+  assign flags_captured = head_flags(next_start[0], next_end[0], 12'd0);
+
+  always_comb begin
+    if (boundary) begin
+      flags_next = (keep & (cur_count == 10'd0)) ? flags_written : flags_captured;
+    end else if (prefetch_pending[1] & (after_pop == 3'd0)) begin
+      flags_next = flags_fill;
+    end else if (pop) begin
+      flags_next = flags_shift;
+    end else begin
+      flags_next = flags_stay;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      index_expected  <= 12'd0;
+      index_following <= 12'd1;
+      head_touch_low  <= 1'b0;
+      head_touch_high <= 1'b0;
+      head_ends       <= 1'b0;
+    end else begin
+      if (boundary) begin
+        index_expected  <= 12'd0;
+        index_following <= 12'd1;
+      end else if (beat_valid) begin
+        index_expected  <= index_following;
+        index_following <= index_following + 12'd1;
+      end
+      {head_ends, head_touch_high, head_touch_low} <= flags_next;
     end
   end
 
