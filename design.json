@@ -69,7 +69,8 @@
    "+test=offsets",
    "+test=runs",
    "+test=centroid",
-   "+test=status"
+   "+test=status",
+   "+test=bridge"
   ]
  },
  "spec": "doc/plan.rst",

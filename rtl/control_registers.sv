@@ -61,10 +61,21 @@ module control_registers (
 
   // HANDSHAKE
   // The side arms only after it has seen the request low, so a request left
-  // high across a reset of either side is never taken twice.
+  // high across a reset of either side is never taken twice. The synchronizer
+  // shows its reset value for two cycles after rst_n, so the request is judged
+  // only once those cycles have passed.
+  logic [1:0] settle;
   logic armed;
   logic access;
   logic write_access;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle <= 2'b00;
+    end else begin
+      settle <= {settle[0], 1'b1};
+    end
+  end
 
   assign access       = request_synced & armed & ~bridge_acknowledge & ~ring_side_in_reset;
   assign write_access = access & bridge_write;
@@ -77,7 +88,7 @@ module control_registers (
       armed              <= 1'b0;
       bridge_acknowledge <= 1'b0;
     end else begin
-      if (!request_synced) begin
+      if (settle[1] & ~request_synced) begin
         armed <= 1'b1;
       end
       if (access) begin

@@ -1079,6 +1079,7 @@ module cmd_tb;
   task automatic test_stall();
     int n = 4;
     int i = 0;
+    int stall_lengths[7] = '{45, 58, 67, 76, 89, 98, 111};
     watchdog_cycles = 400_000;
     power_up();
     dma_mode = 0;
@@ -1101,6 +1102,21 @@ module cmd_tb;
     if (window_replaced < 20 || window_replaced > 26)
       fail($sformatf("%0d words replaced after a 200-cycle stall", window_replaced));
     for (; i < 2 + 3 * n; i++) push(stall_sweep(i + n - 2, n));
+
+    // short stalls of odd and even lengths in the next last sweep, each leaving
+    // replacement words owed, so that every owed-word segment is used in turn
+    wait_sweep(2 + 2 * n + 2);
+    wait_beat(300);
+    window_replaced = 0;
+    foreach (stall_lengths[j]) begin
+      mwr_hold = 1;
+      wait_cycles(stall_lengths[j]);
+      mwr_hold = 0;
+      wait_cycles(150 + 7 * j);
+    end
+    $display("cycle %0d: %0d short stalls replaced %0d words", cycle, $size(stall_lengths), window_replaced);
+    if (window_replaced < $size(stall_lengths))
+      fail($sformatf("%0d words replaced after %0d short stalls", window_replaced, $size(stall_lengths)));
     wait_idle(100);
     status_check("after the 200-cycle stall");
     status_clear(MWR_DROPPED);
@@ -1399,7 +1415,30 @@ module cmd_tb;
       push(s);
     end
     push(new_sweep(35, 0));
-    push(new_sweep(45, 0));
+
+    // A stored run label that stops being a root after its run was added: L's
+    // label goes under T, which has the higher rank, and the run at 110 of the
+    // next sweep must find the root of L's old run through u_parent.
+    s = new_sweep(45, 0);
+    put_run(s, 100, 3100, 300);
+    put_run(s, 3200, 3250, 400);
+    put_run(s, 3300, 3350, 500);
+    push(s);
+    s = new_sweep(55, 0);
+    put_run(s, 100, 120, 310);
+    put_run(s, 3000, 3100, 320);
+    put_run(s, 3200, 3350, 410);
+    push(s);
+    s = new_sweep(65, 0);
+    put_run(s, 100, 120, 330);
+    put_run(s, 200, 260, 340);
+    put_run(s, 3050, 3220, 350);
+    push(s);
+    s = new_sweep(75, 0);
+    put_run(s, 110, 230, 360);
+    push(s);
+    push(new_sweep(85, 0));
+    push(new_sweep(95, 0));
     wait_idle(300);
     status_check("after the centroids");
     status_clear(SUM_SATURATED);
@@ -1409,6 +1448,66 @@ module cmd_tb;
   endtask
 
   // REGISTERS, RING AND STATUS FLAGS
+  // A short rst_n pulse lands after the write request rises and before the clk
+  // side can acknowledge it. The request is still high for a few cycles after
+  // the clk side leaves reset, which must not take it. The frame start is
+  // chosen so that the first clk edge comes early after the ring edge that
+  // raises the request, which leaves the most such cycles.
+  task automatic clk_reset_in_request();
+    int st;
+    bit [15:0] rd;
+    longint start = ring_cycle + 4;
+    real raise_at;
+    forever begin
+      raise_at = ring_period_ns * real'(start + 6) - ring_period_ns / 2.0;
+      if (period_ns - (raise_at - period_ns / 2.0 - period_ns * $floor((raise_at - period_ns / 2.0) / period_ns))
+          < 0.7 * period_ns)
+        break;
+      start++;
+    end
+    $display("cycle %0d: rst_n pulse while a write request waits", cycle);
+    fork
+      ring_access(REG_ALPHA_SLOW, 1, 16'h1111, st, rd, 0, start);
+      begin
+        while (ring_cycle < start + 6) @(posedge clk);
+        #(drive_delay);
+        rst_n = 0;
+        @(posedge clk);
+        #(drive_delay);
+        rst_n = 1;
+      end
+    join
+    if (st != 1) fail($sformatf("write request cut by a clk reset answered %0d, busy expected", st));
+    wait_cycles(10);
+    reg_check(REG_ALPHA_SLOW);
+  endtask
+
+  // The node leaves ring reset two ring_clk edges after ring_rst_n rises, so a
+  // frame whose first byte arrives at the second edge began in reset and is
+  // dropped to its end.
+  task automatic ring_reset_release_frame();
+    bit [7:0] f[$];
+    longint r;
+    set_ring_rst(0);
+    repeat (2) @(posedge ring_clk);
+    set_ring_rst(1);
+    r = ring_cycle;
+    ring_tx.delete();
+    f = '{8'h00, 8'h00, REG_ID, 8'h00, 8'h00};
+    ring_send(f, r + 1);
+    ring_quiet_check("a frame begun before the ring reset ended");
+    reg_check(REG_CONTROL);
+  endtask
+
+  task automatic test_bridge();
+    watchdog_cycles = 100_000;
+    power_up();
+    reg_write(REG_ALPHA_SLOW, 16'h2222);
+    clk_reset_in_request();
+    reg_write(REG_ALPHA_FAST, 16'h3333);
+    reg_check(REG_ALPHA_FAST);
+  endtask
+
   task automatic test_status();
     bit [7:0] f[$];
     bit [7:0] r[$];
@@ -1424,6 +1523,10 @@ module cmd_tb;
     // reset values
     reg_expect(REG_ID, BLOCK_ID, " (ID)");
     for (int a = 1; a <= 8; a++) reg_check(8'(a));
+    for (int i = 0; i < 64; i++) reg_check(REG_SHAPE + 8'(i));
+
+    // every SHAPE entry keeps its own value
+    for (int i = 0; i < 64; i++) reg_write(REG_SHAPE + 8'(i), 16'h0100 + 16'(i * 37));
     for (int i = 0; i < 64; i++) reg_check(REG_SHAPE + 8'(i));
 
     // stored values, limits and reserved bits
@@ -1494,6 +1597,7 @@ module cmd_tb;
     model.flags[RING_COLLISION] = 1;
     status_check("after a collision");
     status_clear(RING_COLLISION);
+    ring_reset_release_frame();
 
     // traffic for the map and plot flags
     reg_write(REG_SHAPE, 16'h0300);
@@ -1645,7 +1749,8 @@ module cmd_tb;
     drive_delay = period_ns * 0.2;
     $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
     if (test_name != "workload" && test_name != "resets" && test_name != "rows" && test_name != "stall" &&
-        test_name != "offsets" && test_name != "runs" && test_name != "centroid" && test_name != "status") begin
+        test_name != "offsets" && test_name != "runs" && test_name != "centroid" && test_name != "status" &&
+        test_name != "bridge") begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -1660,6 +1765,7 @@ module cmd_tb;
   initial if (is_test("runs")) begin test_runs(); finish_run(); end
   initial if (is_test("centroid")) begin test_centroid(); finish_run(); end
   initial if (is_test("status")) begin test_status(); finish_run(); end
+  initial if (is_test("bridge")) begin test_bridge(); finish_run(); end
 
   function automatic bit is_test(string name);
     string t = "workload";
