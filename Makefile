@@ -5,6 +5,8 @@ SIGNOFF_CONFIG = signoff/cmd.toml
 SIGNOFF = signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 
 include flow/flow.mk
+include flow/checks.mk
+include tests/tests.mk
 
 .DEFAULT_GOAL := test
 
@@ -41,9 +43,24 @@ early: flow-global-place
 test: mutants flow-ci early
 
 # SIGN-OFF
-.PHONY: signoff
-signoff: final
-	$(SIGNOFF)
+# From a clean checkout to GDS and the hand-off views, then the command and the
+# project's own checks of what the command does not measure. Every check runs
+# even after another has failed.
+OWN_CHECKS = scan-shift four-state flow-check-floorplan check-margins rc-refit check-rc check-current
+
+.PHONY: signoff own-checks rc-refit
+signoff: flow-views
+	@status=0; \
+	$(SIGNOFF) --out build/signoff/cmd || status=1; \
+	$(MAKE) --no-print-directory -k own-checks CHECK_DB=$(FLOW_RESULTS)/6_final.odb || status=1; \
+	exit $$status
+
+own-checks: $(OWN_CHECKS)
+
+# The correlation is judged on a fresh extraction of the routed block, fitted
+# into the build folder so that the committed RC table stays as it is
+rc-refit:
+	@$(MAKE) --no-print-directory rc-fit RC_FIT_OUT=$(CHECKS_OUT)/rc/layer_rc_refit.tcl
 
 # CELL COUNT OF THE FIRST SYNTHESIS, PER UNIT
 .PHONY: count

@@ -78,10 +78,13 @@ export SCAN_CHAINS_CLK = 8
 export SCAN_CHAINS_RING_CLK = 1
 
 # CLOCK TREE
-# Liberty's fanout limit of 8 binds the tree too
-export CTS_CLUSTER_SIZE = 8
-export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 100
+# Leaf clusters of at most 8 sinks, since Liberty's fanout limit of 8 binds the tree
+# too. Buffers 200 um apart on the trunks, where 100 um strung six buffers on each
+# first-level branch. Levels are balanced so that branches behind the clock gates
+# land with the free ones.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+	-sink_clustering_max_diameter 100 -distance_between_buffers 200 -balance_levels \
+	-buf_list "$(CTS_BUF_LIST)"
 # Port budgets follow the built tree, so timing is repaired only after the SDC is read again
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/scripts/post_cts.tcl

@@ -65,7 +65,7 @@ $(eval $(call flow_stage,global-place,floorplan,$(GLOBAL_PLACE_INPUTS),PLACEMENT
 $(eval $(call flow_stage,place,global-place,$(PLACE_INPUTS),PLACEMENT,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,$(FLOW_RESULTS)/3_place.odb))
 $(eval $(call flow_stage,cts,place,$(CTS_INPUTS),CLOCK TREE,do-cts,$(FLOW_RESULTS)/4_cts.odb))
 $(eval $(call flow_stage,route,cts,$(ROUTE_INPUTS),ROUTING,do-route,$(FLOW_RESULTS)/5_route.odb))
-$(eval $(call flow_stage,final,route,$(FINAL_INPUTS),ROUTING,do-final,$(FLOW_RESULTS)/6_final.odb))
+$(eval $(call flow_stage,final,route,$(FINAL_INPUTS),ROUTING,do-final do-gds,$(FLOW_RESULTS)/6_final.gds))
 
 # CHECKS
 # The checks run inside the ORFS environment, so they read the same settings and views as the flow
@@ -145,3 +145,31 @@ flow-check-cases:
 flow-ci: flow-global-place
 	@$(MAKE) --no-print-directory -f flow/flow.mk flow-check-constraints flow-check-floorplan \
 		CHECK_DB=$(FLOW_RESULTS)/3_3_place_gp.odb DESIGN_JSON=$(DESIGN_JSON) FLOW_VARIANT=$(FLOW_VARIANT)
+
+# HAND-OFF VIEWS
+# GDS, abstract LEF, netlists, extracted SPEF, constraints and one timing model a corner
+VIEWS_DIR = build/views/$(FLOW_VARIANT)
+VIEW_LIBS_slow = $(wildcard $(FLOW_PLATFORM)/lib/*slow_1p08V_125C.lib)
+VIEW_LIBS_typ = $(wildcard $(FLOW_PLATFORM)/lib/*typ_1p20V_25C.lib)
+VIEW_LIBS_fast = $(wildcard $(FLOW_PLATFORM)/lib/*fast_1p32V_m*C.lib)
+
+.PHONY: flow-views
+flow-views: flow-final
+	@mkdir -p $(VIEWS_DIR)
+	VIEW_STEP=extract VIEW_DB=$(FLOW_RESULTS)/6_final.odb VIEW_DIR=$(VIEWS_DIR) \
+		$(OPENROAD) flow/scripts/write_views.tcl >$(VIEWS_DIR)/extract.log 2>&1 \
+		|| { tail -5 $(VIEWS_DIR)/extract.log; exit 1; }
+	@for corner in slow typ fast; do \
+		libs="$(VIEW_LIBS_slow)"; \
+		[ $$corner = typ ] && libs="$(VIEW_LIBS_typ)"; \
+		[ $$corner = fast ] && libs="$(VIEW_LIBS_fast)"; \
+		VIEW_STEP=model VIEW_CORNER=$$corner VIEW_LIBS="$$libs" VIEW_DB=$(FLOW_RESULTS)/6_final.odb \
+			VIEW_DIR=$(VIEWS_DIR) $(OPENROAD) flow/scripts/write_views.tcl >$(VIEWS_DIR)/model_$$corner.log 2>&1 \
+			|| { tail -5 $(VIEWS_DIR)/model_$$corner.log; exit 1; }; \
+		test -s $(VIEWS_DIR)/cmd_$$corner.lib || { echo "FAIL no timing model for $$corner"; exit 1; }; \
+	done
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/cmd.gds
+	VIEW_STEP=shift VIEW_DB=$(FLOW_RESULTS)/6_final.odb VIEW_DIR=$(VIEWS_DIR) \
+		$(OPENROAD) flow/scripts/write_views.tcl >$(VIEWS_DIR)/shift.log 2>&1 \
+		|| { tail -5 $(VIEWS_DIR)/shift.log; exit 1; }
+	@ls $(VIEWS_DIR)

@@ -2,10 +2,14 @@ include = "signoff/cmd.limits.toml"
 design = "design.json"
 patience = 3
 
+# The flow variant whose results are judged (signoff run -D variant=NAME)
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/cmd/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/cmd/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/cmd/base/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/cmd/$variant/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/cmd/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/cmd/$variant/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

@@ -1,5 +1,8 @@
 # ELECTRICAL
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# Timing views are written without the driver, which the model would count into every arc
+if {![info exists ::views_without_driver]} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 # DERATES

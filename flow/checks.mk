@@ -1,0 +1,100 @@
+# Stage margins, RC correlation and current density, judged by the project's own scripts
+
+FLOW_VARIANT ?= base
+CHECKS_RESULTS ?= build/flow/results/ihp-sg13g2/cmd/$(FLOW_VARIANT)
+CHECKS_OUT ?= build/checks/$(FLOW_VARIANT)
+CHECKS_OPENROAD = openroad -no_init -no_splash -threads 2 -exit
+CHECKS_PYTHON = openroad -python -no_init -no_splash -threads 2 -exit
+
+# A check passes when the tool exits 0, prints a PASS line and prints no FAIL line.
+# $(1) log file
+checks_verdict = status=$$?; grep -E "^(PASS|FAIL|INFO)" $(1); \
+	if [ $$status -ne 0 ] || grep -q "^FAIL" $(1) || ! grep -q "^PASS" $(1); then \
+		grep -q "^FAIL" $(1) || { echo "FAIL no verdict in $(1), exit $$status"; tail -5 $(1); }; exit 1; fi
+
+# STAGE MARGINS
+# STAGE_DBS holds stage=database pairs. By default every stage database of the variant
+# that exists is judged, the routed one on its final extraction when the flow wrote it.
+STAGE_DBS ?= $(if $(wildcard $(CHECKS_RESULTS)/3_place.odb),place=$(CHECKS_RESULTS)/3_place.odb) \
+	$(if $(wildcard $(CHECKS_RESULTS)/4_cts.odb),cts=$(CHECKS_RESULTS)/4_cts.odb) \
+	$(if $(wildcard $(CHECKS_RESULTS)/5_1_grt.odb),grt=$(CHECKS_RESULTS)/5_1_grt.odb) \
+	$(if $(wildcard $(CHECKS_RESULTS)/6_final.odb),route=$(CHECKS_RESULTS)/6_final.odb,$(if $(wildcard $(CHECKS_RESULTS)/5_route.odb),route=$(CHECKS_RESULTS)/5_route.odb))
+FINAL_SPEF = $(wildcard $(CHECKS_RESULTS)/6_final.spef)
+RC_FILE ?= $(firstword $(wildcard flow/layer_rc.tcl) build/platform/ihp-sg13g2/setRC.tcl)
+
+.PHONY: check-margins
+check-margins:
+	@mkdir -p $(CHECKS_OUT)/margin
+	@test -n "$(strip $(STAGE_DBS))" || { echo "FAIL no stage database in $(CHECKS_RESULTS)"; exit 1; }
+	@failed=0; for pair in $(STAGE_DBS); do \
+		stage=$${pair%%=*}; db=$${pair#*=}; log=$(CHECKS_OUT)/margin/$$(basename $$db .odb).log; \
+		spef=; [ $$stage = route ] && [ "$$(basename $$db)" = 6_final.odb ] && spef="$(FINAL_SPEF)"; \
+		MARGIN_DB=$$db MARGIN_STAGE=$$stage MARGIN_SPEF=$$spef MARGIN_OUT=$(CHECKS_OUT)/margin RC_FILE=$(RC_FILE) \
+			$(CHECKS_OPENROAD) flow/scripts/stage_margin.tcl >$$log 2>&1; \
+		( $(call checks_verdict,$$log) ) || failed=1; \
+	done; exit $$failed
+
+# RC FIT AND CORRELATION
+RC_DB ?= $(CHECKS_RESULTS)/5_route.odb
+RC_OUT_DIR = $(CHECKS_OUT)/rc
+RC_SPEF = $(RC_OUT_DIR)/$(basename $(notdir $(RC_DB))).spef
+RC_NETS = $(RC_OUT_DIR)/$(basename $(notdir $(RC_DB))).nets.tsv
+RC_FIT_OUT ?= flow/layer_rc.tcl
+
+.PHONY: rc-fit
+rc-fit:
+	@mkdir -p $(RC_OUT_DIR)
+	@RC_DB=$(RC_DB) RC_OUT=$(RC_FIT_OUT) RC_SPEF=$(RC_SPEF) RC_NETS=$(RC_NETS) \
+		$(CHECKS_PYTHON) flow/scripts/rc_fit.py >$(RC_OUT_DIR)/rc_fit.log 2>&1; \
+	$(call checks_verdict,$(RC_OUT_DIR)/rc_fit.log)
+	@sed -n '/^layer /,/^wire clock/p' $(RC_OUT_DIR)/rc_fit.log
+
+# The correlation reads the extraction that rc-fit wrote; run rc-fit first
+.PHONY: check-rc
+check-rc:
+	@mkdir -p $(RC_OUT_DIR)
+	@RC_DB=$(RC_DB) RC_FILE=$(RC_FILE) RC_SPEF=$(RC_SPEF) RC_NETS=$(RC_NETS) RC_OUT_DIR=$(RC_OUT_DIR) \
+		$(CHECKS_OPENROAD) flow/scripts/rc_correlation.tcl >$(RC_OUT_DIR)/rc_correlation.log 2>&1; \
+	$(call checks_verdict,$(RC_OUT_DIR)/rc_correlation.log)
+
+# CURRENT DENSITY
+CURRENT_DB ?= $(RC_DB)
+CURRENT_SPEF ?= $(wildcard $(RC_SPEF))
+
+.PHONY: check-current
+check-current:
+	@mkdir -p $(CHECKS_OUT)/current
+	@CURRENT_DB=$(CURRENT_DB) CURRENT_SPEF=$(CURRENT_SPEF) CURRENT_OUT=$(CHECKS_OUT)/current RC_FILE=$(RC_FILE) \
+		$(CHECKS_PYTHON) flow/scripts/current_density.py >$(CHECKS_OUT)/current/current_density.log 2>&1; \
+	$(call checks_verdict,$(CHECKS_OUT)/current/current_density.log)
+
+# OWN CASES
+# Every case must make its check fail with the FAIL line that its expect comment names.
+# A margin or current case holds settings (NAME=value lines), and an RC case is an RC file.
+OWN_CASES ?= $(sort $(wildcard tests/cases/margin_* tests/cases/rc_* tests/cases/current_*))
+CASE_MARGIN_STAGE ?= $(firstword $(STAGE_DBS))
+CASES_OUT = $(CHECKS_OUT)/cases
+
+.PHONY: check-own-cases
+check-own-cases:
+	@mkdir -p $(CASES_OUT)
+	@test -n "$(OWN_CASES)" || { echo "FAIL no case under tests/cases"; exit 1; }
+	@for case in $(OWN_CASES); do \
+		name=$$(basename $$case); name=$${name%.*}; log=$(CASES_OUT)/$$name.log; \
+		expect=$$(sed -n 's/^# expect: //p' $$case); \
+		test -n "$$expect" || { echo "FAIL $$name has no expect comment"; exit 1; }; \
+		settings=$$(grep -E '^[A-Z_]+=' $$case | tr '\n' ' '); \
+		case $$name in \
+		margin_*) pair="$(CASE_MARGIN_STAGE)"; test -n "$$pair" || { echo "FAIL $$name: no stage database"; exit 1; }; \
+			env MARGIN_DB=$${pair#*=} MARGIN_STAGE=$${pair%%=*} MARGIN_OUT=$(CASES_OUT) RC_FILE=$(RC_FILE) $$settings \
+				$(CHECKS_OPENROAD) flow/scripts/stage_margin.tcl >$$log 2>&1 ;; \
+		rc_*) env RC_DB=$(RC_DB) RC_FILE=$$case RC_SPEF=$(RC_SPEF) RC_NETS=$(RC_NETS) RC_OUT_DIR=$(CASES_OUT) \
+				$(CHECKS_OPENROAD) flow/scripts/rc_correlation.tcl >$$log 2>&1 ;; \
+		current_*) env CURRENT_DB=$(CURRENT_DB) CURRENT_SPEF=$(CURRENT_SPEF) CURRENT_OUT=$(CASES_OUT)/$$name \
+				RC_FILE=$(RC_FILE) $$settings $(CHECKS_PYTHON) flow/scripts/current_density.py >$$log 2>&1 ;; \
+		esac; \
+		status=$$?; \
+		if [ $$status -eq 0 ]; then echo "FAIL $$name: the check passed"; exit 1; fi; \
+		grep -q "^FAIL $$expect" $$log || { echo "FAIL $$name: no '$$expect' failure, exit $$status"; tail -3 $$log; exit 1; }; \
+		echo "$$name: $$(grep -m1 "^FAIL $$expect" $$log)"; \
+	done
