@@ -88,11 +88,33 @@ module label_table (
   state_t state;
 
   // LABEL VECTORS
-  logic [511:0] in_use;
-  logic [511:0] fresh;            // allocated, features not written yet
+  logic [511:0] in_use;           // reserved for the offer or allocated
+  logic [511:0] fresh;            // features not written yet
   logic [511:0] merged;           // not a root
 
   logic [9:0]  in_use_count;
+
+  // VECTOR CHANGES
+  // A bit looked up ahead of its use is kept equal to the vector by applying
+  // the changes that the vectors take in the same cycle.
+  logic        pick_valid;        // label reserved for the offer queue
+  logic [8:0]  pick_label;
+  logic [31:0] pick_group;        // its group, one-hot
+  logic        free_valid;        // label released in the cycle before
+  logic [8:0]  free_label;
+
+  function automatic logic used_next(input logic used, input logic [8:0] label);
+    return (used | (pick_valid & (pick_label == label))) & ~(free_valid & (free_label == label));
+  endfunction
+
+  function automatic logic fresh_next(input logic is_fresh, input logic [8:0] label);
+    return (is_fresh & ~(wb_valid & (wb_addr == label))) | (pick_valid & (pick_label == label));
+  endfunction
+
+  function automatic logic merged_next(input logic is_merged, input logic [8:0] label);
+    return (is_merged | (link_valid & (link_loser == label))) & ~(free_valid & (free_label == label));
+  endfunction
+
   logic        race;              // previous list read before its adds were complete
 
   logic        proc_parity;
@@ -111,6 +133,11 @@ module label_table (
   logic       mq_update;
   logic [8:0] mq_update_a;
   logic [8:0] mq_update_b;
+  logic       mq_load;
+  logic [8:0] mq_follow_a;
+  logic [8:0] mq_follow_b;
+  logic       mq_merged_a;        // merged bit of the head labels, kept current
+  logic       mq_merged_b;
 
   merge_queue u_merge_queue (
     .clk         (clk),
@@ -127,7 +154,10 @@ module label_table (
     .pop         (mq_pop),
     .head_update (mq_update),
     .update_a    (mq_update_a),
-    .update_b    (mq_update_b)
+    .update_b    (mq_update_b),
+    .head_load   (mq_load),
+    .follow_a    (mq_follow_a),
+    .follow_b    (mq_follow_b)
   );
 
   // AGING TABLE
@@ -174,6 +204,9 @@ module label_table (
   logic [8:0]  scan_labels [3];
   logic [6:0]  scan_words  [3];   // spare bits of the u_parent word
   logic [2:0]  scan_linked;       // word rewritten after it was read
+  logic [2:0]  scan_used;         // vector bits of the held labels, kept current
+  logic [2:0]  scan_fresh;
+  logic [2:0]  scan_merged;
   logic [1:0]  pending_linked;
 
   // A word rewritten by a link or a write-back while the scan holds it is
@@ -198,16 +231,25 @@ module label_table (
   logic [9:0]  read_pointer;
   logic [9:0]  add_count;         // adds issued
   logic [9:0]  done_count;        // adds past the execute stage
-  logic [1:0]  read_pending;
+  logic [2:0]  read_pending;
   logic [8:0]  read_index_delay [2];
 
-  logic [8:0]  run_index [3];
-  logic [12:0] run_start [3];
-  logic [12:0] run_stop  [3];
-  logic [28:0] run_amp   [3];
-  logic [8:0]  run_label [3];
-  logic [8:0]  run_orig  [3];
-  logic [1:0]  run_count;
+  // RUN WORD ARRIVAL
+  logic [8:0]  arrive_index;
+  logic [12:0] arrive_start;
+  logic [12:0] arrive_stop;
+  logic [28:0] arrive_amp;
+  logic [8:0]  arrive_label;
+
+  logic [8:0]  run_index [4];
+  logic [12:0] run_start [4];
+  logic [12:0] run_stop  [4];
+  logic [28:0] run_amp   [4];
+  logic [8:0]  run_label [4];
+  logic [8:0]  run_orig  [4];
+  logic [3:0]  run_merged;
+  logic [3:0]  run_fresh;
+  logic [2:0]  run_count;
   logic        run_pop;
   logic        run_update;
   logic [8:0]  run_update_label;
@@ -216,52 +258,43 @@ module label_table (
   assign list_closed = proc_parity ? list_closed1 : list_closed0;
 
   assign eng_rd_req   = (state == StRun) & (read_pointer < list_count)
-                      & ({1'b0, run_count} + {1'b0, read_pending[0]} + {1'b0, read_pending[1]} < 3'd3);
+                      & ({1'b0, run_count} + {3'd0, read_pending[0]} + {3'd0, read_pending[1]}
+                         + {3'd0, read_pending[2]} < 4'd4);
   assign eng_rd_list  = proc_parity;
   assign eng_rd_index = read_pointer[8:0];
 
   logic       book;
-  logic [1:0] fill_level;
+  logic [2:0] fill_level;
 
-  assign fill_level = run_count - {1'b0, run_pop};
+  assign fill_level = run_count - {2'd0, run_pop};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pointer <= 10'd0;
-      read_pending <= 2'b00;
-      run_count    <= 2'd0;
+      read_pending <= 3'b000;
+      run_count    <= 3'd0;
     end else begin
-      read_pending <= {read_pending[0], eng_rd_req & eng_rd_grant};
+      read_pending <= {read_pending[1:0], eng_rd_req & eng_rd_grant};
       if (book) begin
         read_pointer <= 10'd0;
       end else if (eng_rd_req & eng_rd_grant) begin
         read_pointer <= read_pointer + 10'd1;
       end
-      run_count <= fill_level + {1'b0, read_pending[1]};
+      run_count <= fill_level + {2'd0, read_pending[2]};
     end
   end
 
+  // The word is registered once before the FIFO, so that the lookups of its
+  // label start from a register and not from the list read data.
   always_ff @(posedge clk) begin
     read_index_delay[0] <= read_pointer[8:0];
     read_index_delay[1] <= read_index_delay[0];
-    for (int e = 0; e < 3; e++) begin
-      if (read_pending[1] & (fill_level == 2'(e))) begin
-        run_index[e] <= read_index_delay[1];
-        run_start[e] <= eng_rd_data[12:0];
-        run_stop[e]  <= eng_rd_data[25:13];
-        run_amp[e]   <= eng_rd_data[54:26];
-        run_label[e] <= eng_rd_data[63:55];
-        run_orig[e]  <= eng_rd_data[63:55];
-      end else if (run_pop & (e < 2)) begin
-        run_index[e] <= run_index[(e + 1) % 3];
-        run_start[e] <= run_start[(e + 1) % 3];
-        run_stop[e]  <= run_stop[(e + 1) % 3];
-        run_amp[e]   <= run_amp[(e + 1) % 3];
-        run_label[e] <= run_label[(e + 1) % 3];
-        run_orig[e]  <= run_orig[(e + 1) % 3];
-      end else if (run_update & (e == 0)) begin
-        run_label[e] <= run_update_label;
-      end
+    if (read_pending[1]) begin
+      arrive_index <= read_index_delay[1];
+      arrive_start <= eng_rd_data[12:0];
+      arrive_stop  <= eng_rd_data[25:13];
+      arrive_amp   <= eng_rd_data[54:26];
+      arrive_label <= eng_rd_data[63:55];
     end
   end
 
@@ -381,15 +414,15 @@ module label_table (
   assign merge_candidate = (state == StRun) & mq_valid & (mq_parity == proc_parity);
   assign look_second     = mq_b;
 
-  assign merge_root   = ~merged[mq_a];
+  assign merge_root   = ~mq_merged_a;
   assign find_root    = ~merged[find_parent];
-  assign run_root     = ~merged[run_label[0]];
+  assign run_root     = ~run_merged[0];
   assign merge_aging  = aging_match(mq_a);
   assign run_aging    = aging_match(run_label[0]);
 
   assign first_root   = merge_candidate ? merge_root : ((state == StFind) ? find_root : run_root);
-  assign first_fresh  = fresh[run_label[0]];
-  assign second_root  = ~merged[look_second];
+  assign first_fresh  = run_fresh[0];
+  assign second_root  = ~mq_merged_b;
   assign second_aging = aging_match(look_second);
 
   // A split plot goes to the closer in the execute stage, after the closures
@@ -460,7 +493,7 @@ module label_table (
         find_target = (~ma & ~ra) ? 2'd0 : 2'd1;
         find_label  = (~ma & ~ra) ? mq_a : mq_b;
       end
-    end else if ((state == StRun) & (run_count != 2'd0)) begin
+    end else if ((state == StRun) & (run_count != 3'd0)) begin
       if (ml) begin
         if (rewrite_room) begin
           issue      = 1'b1;
@@ -702,6 +735,68 @@ module label_table (
   assign run_update       = find_done & (find_kind == 2'd2);
   assign run_update_label = find_parent;
 
+  // RUN LOOKUPS
+  logic [3:0] run_merged_kept;
+  logic [3:0] run_fresh_kept;
+  logic       arrive_merged;
+  logic       arrive_fresh;
+  logic       update_fresh;
+
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      run_merged_kept[e] = merged_next(run_merged[e], run_label[e]);
+      run_fresh_kept[e]  = fresh_next(run_fresh[e], run_label[e]);
+    end
+    arrive_merged = merged_next(merged[arrive_label], arrive_label);
+    arrive_fresh  = fresh_next(fresh[arrive_label], arrive_label);
+    update_fresh  = fresh_next(fresh[find_parent], find_parent);
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 4; e++) begin
+      if (read_pending[2] & (fill_level == 3'(e))) begin
+        run_index[e]  <= arrive_index;
+        run_start[e]  <= arrive_start;
+        run_stop[e]   <= arrive_stop;
+        run_amp[e]    <= arrive_amp;
+        run_label[e]  <= arrive_label;
+        run_orig[e]   <= arrive_label;
+        run_merged[e] <= arrive_merged;
+        run_fresh[e]  <= arrive_fresh;
+      end else if (run_pop & (e < 3)) begin
+        run_index[e]  <= run_index[(e + 1) % 4];
+        run_start[e]  <= run_start[(e + 1) % 4];
+        run_stop[e]   <= run_stop[(e + 1) % 4];
+        run_amp[e]    <= run_amp[(e + 1) % 4];
+        run_label[e]  <= run_label[(e + 1) % 4];
+        run_orig[e]   <= run_orig[(e + 1) % 4];
+        run_merged[e] <= run_merged_kept[(e + 1) % 4];
+        run_fresh[e]  <= run_fresh_kept[(e + 1) % 4];
+      end else if (run_update & (e == 0)) begin
+        run_label[e]  <= run_update_label;
+        run_merged[e] <= merged_next(1'b0, run_update_label);
+        run_fresh[e]  <= update_fresh;
+      end else begin
+        run_merged[e] <= run_merged_kept[e];
+        run_fresh[e]  <= run_fresh_kept[e];
+      end
+    end
+  end
+
+  // MERGE HEAD LOOKUPS
+  always_ff @(posedge clk) begin
+    if (mq_update) begin
+      mq_merged_a <= (find_kind == 2'd0) ? merged_next(1'b0, find_parent) : merged_next(mq_merged_a, mq_a);
+      mq_merged_b <= (find_kind == 2'd1) ? merged_next(1'b0, find_parent) : merged_next(mq_merged_b, mq_b);
+    end else if (mq_load) begin
+      mq_merged_a <= merged_next(merged[mq_follow_a], mq_follow_a);
+      mq_merged_b <= merged_next(merged[mq_follow_b], mq_follow_b);
+    end else begin
+      mq_merged_a <= merged_next(mq_merged_a, mq_a);
+      mq_merged_b <= merged_next(mq_merged_b, mq_b);
+    end
+  end
+
   // PARENT MACRO
   // Spare bits of a root hold its last active sweep (mod 128), those of a
   // merged label the sweep of the processing that merged it (mod 8).
@@ -753,7 +848,7 @@ module label_table (
   logic end_of_sweep;
 
   assign end_of_sweep = (state == StRun) & list_closed & (sweep_number != proc_sweep)
-                      & (add_count == list_count) & (run_count == 2'd0) & (read_pending == 2'b00)
+                      & (add_count == list_count) & (run_count == 3'd0) & (read_pending == 3'b000)
                       & ~(mq_valid & (mq_parity == proc_parity));
 
   assign book = (state == StWaitBatch) & batch_idle;
@@ -826,25 +921,45 @@ module label_table (
   // ORDER CHECK
   // A previous-list entry read before its add has rewritten it may carry a
   // label merged one processing earlier. Such labels are then kept for one
-  // more processing instead of being released.
+  // more processing instead of being released. The walker read is compared
+  // one cycle later, and a read in the cycle of the book is ignored.
   logic [9:0] safe_count;
+  logic       walk_seen;
+  logic [8:0] walk_seen_index;
+  logic [9:0] walk_seen_safe;
+  logic       race_hit;
 
   assign safe_count = rewrite_pending ? {1'b0, rewrite_oldest} : done_count;
+  assign race_hit   = walk_seen & ({1'b0, walk_seen_index} >= walk_seen_safe);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      walk_seen <= 1'b0;
+    end else begin
+      walk_seen <= walk_read & (walk_read_list == proc_parity) & ~book;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    walk_seen_index <= walk_read_index;
+    walk_seen_safe  <= safe_count;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       race <= 1'b0;
     end else if (book) begin
       race <= 1'b0;
-    end else if (walk_read & (walk_read_list == proc_parity) & ({1'b0, walk_read_index} >= safe_count)) begin
+    end else if (race_hit) begin
       race <= 1'b1;
     end
   end
 
   // VECTOR UPDATES
-  // A label taken by the walker enters the vectors one cycle later.
+  // A label is marked in use and fresh when it is reserved for the offer
+  // queue, so the search never finds it again. It is counted in use when the
+  // walker takes it. A release is registered before it reaches the vectors.
   logic         alloc_valid;
-  logic [8:0]   alloc_register;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -854,23 +969,47 @@ module label_table (
     end
   end
 
-  always_ff @(posedge clk) begin
-    alloc_register <= alloc_label;
-  end
-
   logic         release_valid;
   logic [8:0]   release_label;
-  logic [511:0] alloc_hot;
+  logic [511:0] pick_hot;
   logic [511:0] wb_hot;
   logic [511:0] loser_hot;
-  logic [511:0] release_hot;
+  logic [511:0] free_hot;
+
+  // A compare per bit maps to a predecoded one-hot, where a shift would map
+  // to nine levels of multiplexers.
+  function automatic logic [511:0] decode(input logic valid, input logic [8:0] label);
+    logic [511:0] hot;
+    for (int i = 0; i < 512; i++) begin
+      hot[i] = valid & (label == 9'(i));
+    end
+    return hot;
+  endfunction
 
   assign release_valid = close_valid | scan_release;
   assign release_label = close_valid ? close_root : scan_label;
-  assign alloc_hot     = alloc_valid ? (512'd1 << alloc_register) : 512'd0;
-  assign wb_hot        = wb_valid ? (512'd1 << wb_addr) : 512'd0;
-  assign loser_hot     = link_valid ? (512'd1 << link_loser) : 512'd0;
-  assign release_hot   = release_valid ? (512'd1 << release_label) : 512'd0;
+  assign wb_hot        = decode(wb_valid, wb_addr);
+  assign loser_hot     = decode(link_valid, link_loser);
+  assign free_hot      = decode(free_valid, free_label);
+
+  // The pick's group is already one-hot, so its valid bit has a small fanout.
+  always_comb begin
+    for (int i = 0; i < 512; i++) begin
+      pick_hot[i] = pick_group[i / 16] & (pick_label[3:0] == 4'(i % 16));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      free_valid <= 1'b0;
+    end else begin
+      free_valid <= release_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    free_label <= release_label;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -878,9 +1017,9 @@ module label_table (
       fresh  <= '0;
       merged <= '0;
     end else begin
-      in_use <= (in_use | alloc_hot) & ~release_hot;
-      fresh  <= (fresh | alloc_hot) & ~wb_hot;
-      merged <= (merged | loser_hot) & ~release_hot;
+      in_use <= (in_use | pick_hot) & ~free_hot;
+      fresh  <= (fresh & ~wb_hot) | pick_hot;
+      merged <= (merged | loser_hot) & ~free_hot;
     end
   end
 
@@ -941,7 +1080,7 @@ module label_table (
     if (!rst_n) begin
       in_use_count <= 10'd0;
     end else begin
-      in_use_count <= in_use_count + {9'd0, alloc_valid} - {9'd0, release_valid};
+      in_use_count <= in_use_count + {9'd0, alloc_valid} - {9'd0, free_valid};
     end
   end
 
@@ -956,15 +1095,9 @@ module label_table (
                     & ({1'b0, scan_count} + {1'b0, scan_pending[0]} + {1'b0, scan_pending[1]} < 3'd3);
 
   always_comb begin
-    logic used;
-    logic is_fresh;
-    logic is_merged;
-    used      = in_use[scan_label];
-    is_fresh  = fresh[scan_label];
-    is_merged = merged[scan_label];
-    scan_closing = (scan_count != 2'd0) & used & ~is_fresh & ~is_merged & ~scan_linked[0]
+    scan_closing = (scan_count != 2'd0) & scan_used[0] & ~scan_fresh[0] & ~scan_merged[0] & ~scan_linked[0]
                  & (scan_word == proc_sweep[6:0] - 7'd2);
-    scan_old     = (scan_count != 2'd0) & used & is_merged & ~scan_keep & ~scan_linked[0]
+    scan_old     = (scan_count != 2'd0) & scan_used[0] & scan_merged[0] & ~scan_keep & ~scan_linked[0]
                  & (scan_word[6:4] != proc_sweep[2:0]) & (scan_word[6:4] != proc_sweep[2:0] - 3'd1);
     scan_release = scan_old & ~close_valid;
     scan_pop     = (scan_count != 2'd0) & (scan_closing ? ~close_candidate_valid : ~(scan_old & close_valid));
@@ -1000,7 +1133,7 @@ module label_table (
       if (book) begin
         scan_active  <= 1'b1;
         scan_pointer <= 10'd0;
-        scan_keep    <= race;
+        scan_keep    <= race | race_hit;
       end else begin
         if (scan_read) begin
           scan_pointer <= scan_pointer + 10'd1;
@@ -1018,6 +1151,25 @@ module label_table (
     end
   end
 
+  // SCAN LOOKUPS
+  logic [2:0] scan_used_kept;
+  logic [2:0] scan_fresh_kept;
+  logic [2:0] scan_merged_kept;
+  logic       loaded_used;
+  logic       loaded_fresh;
+  logic       loaded_merged;
+
+  always_comb begin
+    for (int e = 0; e < 3; e++) begin
+      scan_used_kept[e]   = used_next(scan_used[e], scan_labels[e]);
+      scan_fresh_kept[e]  = fresh_next(scan_fresh[e], scan_labels[e]);
+      scan_merged_kept[e] = merged_next(scan_merged[e], scan_labels[e]);
+    end
+    loaded_used   = used_next(in_use[scan_delay[1]], scan_delay[1]);
+    loaded_fresh  = fresh_next(fresh[scan_delay[1]], scan_delay[1]);
+    loaded_merged = merged_next(merged[scan_delay[1]], scan_delay[1]);
+  end
+
   always_ff @(posedge clk) begin
     scan_delay[0] <= scan_pointer[8:0];
     scan_delay[1] <= scan_delay[0];
@@ -1025,9 +1177,19 @@ module label_table (
       if (scan_pending[1] & (scan_level == 2'(e))) begin
         scan_labels[e] <= scan_delay[1];
         scan_words[e]  <= parent_read_data[15:9];
+        scan_used[e]   <= loaded_used;
+        scan_fresh[e]  <= loaded_fresh;
+        scan_merged[e] <= loaded_merged;
       end else if (scan_pop & (e < 2)) begin
         scan_labels[e] <= scan_labels[(e + 1) % 3];
         scan_words[e]  <= scan_words[(e + 1) % 3];
+        scan_used[e]   <= scan_used_kept[(e + 1) % 3];
+        scan_fresh[e]  <= scan_fresh_kept[(e + 1) % 3];
+        scan_merged[e] <= scan_merged_kept[(e + 1) % 3];
+      end else begin
+        scan_used[e]   <= scan_used_kept[e];
+        scan_fresh[e]  <= scan_fresh_kept[e];
+        scan_merged[e] <= scan_merged_kept[e];
       end
     end
   end
@@ -1035,157 +1197,169 @@ module label_table (
   assign batch_idle = ~scan_active & ~close_candidate_valid & ~close_in_window;
 
   // FREE LABEL SEARCH
-  // Stage one finds the three lowest free labels of each group of sixteen,
-  // counting the label being entered in this cycle. Stage two picks three
-  // free labels from the groups and registers the offer.
+  // Stage one finds the two lowest free labels of each group of sixteen. A
+  // label reserved or freed in this cycle is counted as it will be. Stage two
+  // picks the lowest group in three levels (halves, blocks of four) and queues
+  // the pick, which is reserved in the next cycle. Stage one has not seen that
+  // reservation yet, so its group offers its second label instead.
   logic [31:0]  group_any;
   logic [31:0]  group_two;
-  logic [31:0]  group_three;
   logic [3:0]   group_low    [32];
   logic [3:0]   group_second [32];
-  logic [3:0]   group_third  [32];
-  logic [31:0]  scan_any;
-  logic [31:0]  scan_two;
-  logic [31:0]  scan_three;
-  logic [3:0]   scan_low     [32];
-  logic [3:0]   scan_second  [32];
-  logic [3:0]   scan_third   [32];
+  logic [31:0]  search_any;
+  logic [31:0]  search_two;
+  logic [3:0]   search_low    [32];
+  logic [3:0]   search_second [32];
   logic [511:0] search_use;
 
-  assign search_use = in_use | alloc_hot;
+  assign search_use = (in_use | pick_hot) & ~free_hot;
 
+  // Each group is searched as four nibbles, to keep the chain short.
   always_comb begin
+    logic [3:0] nibble_any;
+    logic [3:0] nibble_two;
+    logic [1:0] nibble_low    [4];
+    logic [1:0] nibble_second [4];
+    logic       first_seen;
+    logic       next_seen;
+    logic [1:0] first_nibble;
+    logic [1:0] next_nibble;
+    logic [3:0] free;
     for (int g = 0; g < 32; g++) begin
-      scan_any[g]    = 1'b0;
-      scan_two[g]    = 1'b0;
-      scan_three[g]  = 1'b0;
-      scan_low[g]    = 4'd0;
-      scan_second[g] = 4'd0;
-      scan_third[g]  = 4'd0;
-      for (int i = 0; i < 16; i++) begin
-        if (~search_use[g * 16 + i] & scan_two[g] & ~scan_three[g]) begin
-          scan_three[g] = 1'b1;
-          scan_third[g] = 4'(i);
+      for (int n = 0; n < 4; n++) begin
+        free = ~search_use[g * 16 + n * 4 +: 4];
+        nibble_any[n]    = |free;
+        nibble_two[n]    = (free[0] & (free[1] | free[2] | free[3])) | (free[1] & (free[2] | free[3]))
+                         | (free[2] & free[3]);
+        nibble_low[n]    = free[0] ? 2'd0 : (free[1] ? 2'd1 : (free[2] ? 2'd2 : 2'd3));
+        nibble_second[n] = (free[0] & free[1]) ? 2'd1 : (((free[0] | free[1]) & free[2]) ? 2'd2 : 2'd3);
+      end
+      first_seen   = 1'b0;
+      next_seen    = 1'b0;
+      first_nibble = 2'd0;
+      next_nibble  = 2'd0;
+      for (int n = 3; n >= 0; n--) begin
+        if (nibble_any[n]) begin
+          next_seen    = first_seen;
+          next_nibble  = first_nibble;
+          first_seen   = 1'b1;
+          first_nibble = 2'(n);
         end
-        if (~search_use[g * 16 + i] & scan_any[g] & ~scan_two[g]) begin
-          scan_two[g]    = 1'b1;
-          scan_second[g] = 4'(i);
-        end
-        if (~search_use[g * 16 + i] & ~scan_any[g]) begin
-          scan_any[g] = 1'b1;
-          scan_low[g] = 4'(i);
-        end
+      end
+      search_any[g] = first_seen;
+      search_low[g] = {first_nibble, nibble_low[first_nibble]};
+      if (nibble_two[first_nibble]) begin
+        search_two[g]    = 1'b1;
+        search_second[g] = {first_nibble, nibble_second[first_nibble]};
+      end else begin
+        search_two[g]    = next_seen;
+        search_second[g] = {next_nibble, nibble_low[next_nibble]};
       end
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      group_any   <= '0;
-      group_two   <= '0;
-      group_three <= '0;
+      group_any <= '0;
+      group_two <= '0;
     end else begin
-      group_any   <= scan_any;
-      group_two   <= scan_two;
-      group_three <= scan_three;
+      group_any <= search_any;
+      group_two <= search_two;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int g = 0; g < 32; g++) begin
-      group_low[g]    <= scan_low[g];
-      group_second[g] <= scan_second[g];
-      group_third[g]  <= scan_third[g];
+      group_low[g]    <= search_low[g];
+      group_second[g] <= search_second[g];
     end
   end
 
-  // OFFERED LABEL
-  // The offer is registered, so a take in this cycle and the one before are
-  // both skipped, and a label released in the cycle before, which stage one
-  // has not seen yet, is offered as the last choice.
-  logic [31:0] first_hot;
-  logic [31:0] next_hot;
-  logic [31:0] third_hot;
-  logic [31:0] after_first;
-  logic [31:0] after_next;
-  logic        freed_valid;
-  logic [8:0]  freed_label;
-  logic [8:0]  candidate [4];
-  logic [3:0]  usable;
-  logic        offer_ready;
-  logic [8:0]  offer_label;
-
-  assign first_hot   = group_any & (~group_any + 32'd1);
-  assign after_first = group_any & ~first_hot;
-  assign next_hot    = after_first & (~after_first + 32'd1);
-  assign after_next  = after_first & ~next_hot;
-  assign third_hot   = after_next & (~after_next + 32'd1);
-
-  function automatic logic [8:0] pick(input logic [31:0] hot, input logic [1:0] rank);
-    logic [8:0] label;
-    logic [3:0] low;
-    label = 9'd0;
-    for (int g = 0; g < 32; g++) begin
-      low   = (rank == 2'd0) ? group_low[g] : ((rank == 2'd1) ? group_second[g] : group_third[g]);
-      label = label | ({9{hot[g]}} & {5'(g), low});
-    end
-    return label;
-  endfunction
+  // OFFER QUEUE
+  logic [8:0]  offer_label [4];
+  logic [2:0]  offer_count;
+  logic [2:0]  offer_level;
+  logic        offer_take;
+  logic        offer_push;
+  logic [31:0] candidate_groups;
+  logic [3:0]  candidate_low [32];
+  logic [7:0]  block_any;
+  logic [7:0]  block_hot;
+  logic [1:0]  half_any;
+  logic [31:0] inner_hot;         // lowest group within its block
+  logic [31:0] group_hot;
+  logic [8:0]  pick_next;
+  logic [31:0] low_bits   [4];
+  logic [31:0] group_bits [5];
 
   always_comb begin
-    logic first_two;
-    logic first_three;
-    logic next_two;
-    first_two    = |(first_hot & group_two);
-    first_three  = |(first_hot & group_three);
-    next_two     = |(next_hot & group_two);
-    candidate[0] = pick(first_hot, 2'd0);
-    candidate[3] = freed_label;
-    usable[0]    = |first_hot;
-    usable[3]    = freed_valid;
-    if (first_three) begin
-      candidate[1] = pick(first_hot, 2'd1);
-      candidate[2] = pick(first_hot, 2'd2);
-      usable[1]    = 1'b1;
-      usable[2]    = 1'b1;
-    end else if (first_two) begin
-      candidate[1] = pick(first_hot, 2'd1);
-      candidate[2] = pick(next_hot, 2'd0);
-      usable[1]    = 1'b1;
-      usable[2]    = |next_hot;
-    end else if (next_two) begin
-      candidate[1] = pick(next_hot, 2'd0);
-      candidate[2] = pick(next_hot, 2'd1);
-      usable[1]    = 1'b1;
-      usable[2]    = 1'b1;
-    end else begin
-      candidate[1] = pick(next_hot, 2'd0);
-      candidate[2] = pick(third_hot, 2'd0);
-      usable[1]    = |next_hot;
-      usable[2]    = |third_hot;
+    logic reserved;
+    for (int g = 0; g < 32; g++) begin
+      reserved       = pick_group[g] & (pick_label[3:0] == group_low[g]);
+      candidate_groups[g] = reserved ? group_two[g] : group_any[g];
+      candidate_low[g]    = reserved ? group_second[g] : group_low[g];
     end
-    for (int c = 0; c < 4; c++) begin
-      if ((alloc_valid & (candidate[c] == alloc_register)) | (alloc_take & (candidate[c] == alloc_label))) begin
-        usable[c] = 1'b0;
+    // Lowest group, lowest block of four within its half, lowest half
+    for (int b = 0; b < 8; b++) begin
+      block_any[b] = |candidate_groups[b * 4 +: 4];
+      for (int g = 0; g < 4; g++) begin
+        inner_hot[b * 4 + g] = candidate_groups[b * 4 + g] & ~|(candidate_groups[b * 4 +: 4] & ((4'd1 << g) - 4'd1));
       end
     end
-    offer_ready = |usable;
-    offer_label = usable[0] ? candidate[0] : (usable[1] ? candidate[1] : (usable[2] ? candidate[2] : candidate[3]));
+    for (int h = 0; h < 2; h++) begin
+      half_any[h] = |block_any[h * 4 +: 4];
+      for (int b = 0; b < 4; b++) begin
+        block_hot[h * 4 + b] = block_any[h * 4 + b] & ~|(block_any[h * 4 +: 4] & ((4'd1 << b) - 4'd1));
+      end
+    end
+    for (int g = 0; g < 32; g++) begin
+      group_hot[g] = inner_hot[g] & block_hot[g / 4] & ((g < 16) ? half_any[0] : ~half_any[0]);
+    end
+    for (int k = 0; k < 4; k++) begin
+      for (int g = 0; g < 32; g++) begin
+        low_bits[k][g] = candidate_low[g][k];
+      end
+      pick_next[k] = |(group_hot & low_bits[k]);
+    end
+    for (int k = 0; k < 5; k++) begin
+      for (int g = 0; g < 32; g++) begin
+        group_bits[k][g] = group_hot[g] & ((g >> k) % 2 == 1);
+      end
+      pick_next[k + 4] = |group_bits[k];
+    end
   end
+
+  assign offer_push  = (|half_any) & (offer_count != 3'd4);
+  assign offer_take  = alloc_take & alloc_ready;
+  assign offer_level = offer_count - {2'd0, offer_take};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      freed_valid <= 1'b0;
+      pick_valid  <= 1'b0;
+      pick_group  <= '0;
+      offer_count <= 3'd0;
       alloc_ready <= 1'b0;
     end else begin
-      freed_valid <= release_valid;
-      alloc_ready <= offer_ready;
+      pick_valid  <= offer_push;
+      pick_group  <= (offer_count != 3'd4) ? group_hot : 32'd0;
+      offer_count <= offer_level + {2'd0, offer_push};
+      alloc_ready <= (offer_level != 3'd0) | offer_push;
     end
   end
 
   always_ff @(posedge clk) begin
-    freed_label <= release_label;
-    alloc_label <= offer_label;
+    pick_label <= pick_next;
+    // The first empty entry always loads the pick, so that the load does not
+    // wait for the search result. It is counted only when a label was found.
+    for (int e = 0; e < 4; e++) begin
+      if (offer_level == 3'(e)) begin
+        offer_label[e] <= pick_next;
+      end else if (offer_take & (e < 3)) begin
+        offer_label[e] <= offer_label[(e + 1) % 4];
+      end
+    end
   end
+
+  assign alloc_label = offer_label[0];
 
 endmodule

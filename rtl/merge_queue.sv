@@ -18,7 +18,12 @@ module merge_queue (
   // Labels resolved to their roots replace the head entry in place.
   input  logic       head_update,
   input  logic [8:0] update_a,
-  input  logic [8:0] update_b
+  input  logic [8:0] update_b,
+
+  // Entry that becomes the head when head_load is high
+  output logic       head_load,
+  output logic [8:0] follow_a,
+  output logic [8:0] follow_b
 );
 
   localparam int Depth = 16;
@@ -31,14 +36,22 @@ module merge_queue (
   logic [4:0] count;
   logic       accept;
   logic       take;
-  logic [3:0] next_read;
-  logic [4:0] next_count;
+  logic [3:0] follow_pointer;
+  logic       follow_parity;
 
-  assign full       = count == 5'(Depth);
-  assign accept     = push & ~full;
-  assign take       = pop & head_valid;
-  assign next_read  = read_pointer + {3'd0, take};
-  assign next_count = count + {4'd0, accept} - {4'd0, take};
+  assign full   = count == 5'(Depth);
+  assign accept = push & ~full;
+  assign take   = pop & head_valid;
+
+  // HEAD SELECTION
+  // The head loads only from entries already written, never from the push
+  // port, so the next head is a mux on registers and only the final select
+  // waits for the pop decision.
+  assign follow_pointer = read_pointer + {3'd0, head_valid};
+  assign follow_a       = entry_a[follow_pointer];
+  assign follow_b       = entry_b[follow_pointer];
+  assign follow_parity  = entry_parity[follow_pointer];
+  assign head_load      = head_valid ? (take & (count > 5'd1)) : (count != 5'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -50,9 +63,11 @@ module merge_queue (
       if (accept) begin
         write_pointer <= write_pointer + 4'd1;
       end
-      read_pointer <= next_read;
-      count        <= next_count;
-      head_valid   <= next_count != 5'd0;
+      if (take) begin
+        read_pointer <= read_pointer + 4'd1;
+      end
+      count      <= count + {4'd0, accept} - {4'd0, take};
+      head_valid <= head_load | (head_valid & ~take);
     end
   end
 
@@ -69,21 +84,14 @@ module merge_queue (
     end
   end
 
-  // HEAD REGISTER
-  // The head is a register copy of the entry at the read pointer, so the
-  // consumer sees no read multiplexer.
   always_ff @(posedge clk) begin
     if (head_update) begin
       head_a <= update_a;
       head_b <= update_b;
-    end else if (accept & (write_pointer == next_read)) begin
-      head_a      <= push_a;
-      head_b      <= push_b;
-      head_parity <= push_parity;
-    end else begin
-      head_a      <= entry_a[next_read];
-      head_b      <= entry_b[next_read];
-      head_parity <= entry_parity[next_read];
+    end else if (head_load) begin
+      head_a      <= follow_a;
+      head_b      <= follow_b;
+      head_parity <= follow_parity;
     end
   end
 
