@@ -63,10 +63,18 @@ module accumulator (
 
   assign beat_square = {1'b0, square_low[31:8]} + {1'b0, square_high[31:8]};
 
+  // The first beat of a cell selects after the adders, so that the wide
+  // fan-out of s3_first_phase stays off the carry chains.
+  logic [19:0] cell_sum_next;
+  logic [27:0] cell_square_next;
+
+  assign cell_sum_next    = cell_sum + {3'd0, s3_beat_sum};
+  assign cell_square_next = cell_square + {3'd0, beat_square};
+
   always_ff @(posedge clk) begin
     if (s3_valid) begin
-      cell_sum    <= (s3_first_phase ? 20'd0 : cell_sum) + {3'd0, s3_beat_sum};
-      cell_square <= (s3_first_phase ? 28'd0 : cell_square) + {3'd0, beat_square};
+      cell_sum    <= s3_first_phase ? {3'd0, s3_beat_sum} : cell_sum_next;
+      cell_square <= s3_first_phase ? {3'd0, beat_square} : cell_square_next;
     end
   end
 

@@ -194,16 +194,24 @@ module detector (
   assign wrapped       = wrap_ow_valid & (wrap_distance[8] ? (wrap_position >= wrap_distance) : (wrap_position < wrap_distance));
 
   // COMPARISON
+  // Both threshold sources are compared at once, and the column match of a
+  // write in this cycle only picks the result.
+  function automatic logic [1:0] exceeds(input logic [31:0] data, input logic [31:0] thresholds);
+    exceeds[0] = (data[15:0] > thresholds[15:0]) & (data[15:0] > thresholds[31:16]);
+    exceeds[1] = (data[31:16] > thresholds[15:0]) & (data[31:16] > thresholds[31:16]);
+  endfunction
+
   logic        usable_now;
-  logic [31:0] thresholds_now;
   logic        compare_enable;
+  logic [1:0]  hit_cell;
+  logic [1:0]  hit_write;
   logic [1:0]  hit;
 
   assign usable_now     = (cell_usable | write_hits_cell) & ~wrapped;
-  assign thresholds_now = write_hits_cell ? threshold_write_data : cell_thresholds;
   assign compare_enable = s5_valid & s5_mapped & s5_detect & usable_now;
-  assign hit[0]         = compare_enable & (s5_data[15:0] > thresholds_now[15:0]) & (s5_data[15:0] > thresholds_now[31:16]);
-  assign hit[1]         = compare_enable & (s5_data[31:16] > thresholds_now[15:0]) & (s5_data[31:16] > thresholds_now[31:16]);
+  assign hit_cell       = exceeds(s5_data, cell_thresholds);
+  assign hit_write      = exceeds(s5_data, threshold_write_data);
+  assign hit            = {2{compare_enable}} & (write_hits_cell ? hit_write : hit_cell);
 
   // DETECTION STREAM
   always_ff @(posedge clk or negedge rst_n) begin

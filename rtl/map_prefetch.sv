@@ -67,18 +67,21 @@ module map_prefetch (
   // beat is used at stage 2 rather than at its last close, which comes tens of
   // cycles later, so that the row ends with the sweep at the pins.
   logic [12:0] sweep_beats;
+  logic        beats_at_last;      // sweep_beats is 4095
   logic        last_beat;
   logic        row_ended;
   logic        open_ended;
 
-  assign last_beat  = beat_valid & ~beat_first & (sweep_beats == 13'd4095);
+  assign last_beat  = beat_valid & ~beat_first & beats_at_last;
   assign open_ended = row_ended | last_beat;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sweep_beats <= 13'd0;
+      sweep_beats   <= 13'd0;
+      beats_at_last <= 1'b0;
     end else if (beat_valid) begin
-      sweep_beats <= beat_first ? 13'd1 : sweep_beats + 13'd1;
+      sweep_beats   <= beat_first ? 13'd1 : sweep_beats + 13'd1;
+      beats_at_last <= ~beat_first & (sweep_beats == 13'd4094);
     end
   end
 
@@ -133,6 +136,7 @@ module map_prefetch (
   // INPUT REGISTERS
   logic [1:0]  in_valid;
   logic [95:0] in_word [2];
+  logic [8:0]  head_position;        // head column less the open row's offset
   logic        consume;
 
   // STREAM CHECK
@@ -192,7 +196,7 @@ module map_prefetch (
   assign later_row     = ~role_next & ~role_current & (ahead_before_wrap | ahead_after_wrap);
   assign stale         = ~role_next & ~role_current & ~later_row;
 
-  assign close_position = head_column - current_offset;
+  assign close_position = head_position;
   assign column_closed  = all_closed | (closing & ({1'b0, close_position} < close_count)) | (close_now & (close_column == head_column));
   assign column_filled  = column_valid[head_column] & ~(close_now & (close_column == head_column));
 
@@ -294,6 +298,30 @@ module map_prefetch (
       end else begin
         in_word[0] <= mrd_data;
       end
+    end
+  end
+
+  // HEAD POSITION
+  // The position of the next head is formed for each of its three sources
+  // against the offset of the next cycle, and picked like the head itself,
+  // to keep the subtraction off the check of the current head.
+  logic [8:0] offset_next;
+  logic [8:0] position_head;
+  logic [8:0] position_second;
+  logic [8:0] position_stream;
+
+  assign offset_next     = row_begin ? sweep_offset : current_offset;
+  assign position_head   = in_word[0][8:0] - offset_next;
+  assign position_second = in_word[1][8:0] - offset_next;
+  assign position_stream = mrd_data[8:0] - offset_next;
+
+  always_ff @(posedge clk) begin
+    if (consume) begin
+      head_position <= in_valid[1] ? position_second : position_stream;
+    end else if (push & ~in_valid[0]) begin
+      head_position <= position_stream;
+    end else begin
+      head_position <= position_head;
     end
   end
 
@@ -458,10 +486,19 @@ module map_prefetch (
     end
   end
 
-  assign place_column           = entry_column[place_index];
+  // The column and thresholds of the selected entry are registered with the
+  // selection, so that the detector's bypass compare starts from flops. An
+  // eligible entry already holds both, and neither changes while it is busy.
+  logic [31:0] place_thresholds;
+
+  always_ff @(posedge clk) begin
+    place_column     <= entry_column[place_select];
+    place_thresholds <= entry_thresholds[place_select];
+  end
+
   assign threshold_write        = place_valid;
   assign threshold_write_column = place_column;
-  assign threshold_write_data   = entry_thresholds[place_index];
+  assign threshold_write_data   = place_thresholds;
 
   // HOLDING BUFFER
   logic row_begin_kept;

@@ -120,6 +120,7 @@ module map_update #(
     .clk     (common_clk),
     .a       (total_sum),
     .b       (total_reciprocal),
+    .addend  ('0),
     .product (mean_product)
   );
 
@@ -132,6 +133,7 @@ module map_update #(
     .clk     (common_clk),
     .a       (total_square),
     .b       (total_reciprocal),
+    .addend  ('0),
     .product (square_product)
   );
 
@@ -194,8 +196,6 @@ module map_update #(
         .square_now  (fast_turn ? cell_square_now : square_now),
         .mean_old    (fast_turn ? cell_old[74:57] : cell_old[35:18]),
         .square_old  (fast_turn ? cell_old[95:75] : cell_old[56:36]),
-        .mean_base   (cell_valid[12] ? cell_old[74:57] : cell_old[35:18]),
-        .square_base (cell_valid[12] ? cell_old[95:75] : cell_old[56:36]),
         .alpha       (fast_turn ? alpha_fast : alpha_slow),
         .mean        (engine_mean),
         .square      (engine_square)
@@ -222,8 +222,6 @@ module map_update #(
         .square_now  (square_now),
         .mean_old    (cell_old[35:18]),
         .square_old  (cell_old[56:36]),
-        .mean_base   (cell_old[35:18]),
-        .square_base (cell_old[56:36]),
         .alpha       (alpha_slow),
         .mean        (slow_mean),
         .square      (slow_square)
@@ -238,8 +236,6 @@ module map_update #(
         .square_now  (square_now),
         .mean_old    (cell_old[74:57]),
         .square_old  (cell_old[95:75]),
-        .mean_base   (cell_old[74:57]),
-        .square_base (cell_old[95:75]),
         .alpha       (alpha_fast),
         .mean        (fast_mean),
         .square      (fast_square)

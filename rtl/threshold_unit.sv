@@ -62,19 +62,19 @@ module threshold_unit (
     end
   end
 
-  // Every stage holds its word until the next one, because the fast
-  // hypothesis uses the table factor a cycle after the slow one.
+  // Stage 1 loads in every cycle, so that the late take decision of the
+  // prefetch drives only s1_valid. Its contents are used only when s1_valid
+  // is high. The later stages hold their word until the next one, because
+  // the fast hypothesis uses the table factor a cycle after the slow one.
   always_ff @(posedge clk) begin
-    if (word_valid) begin
-      s1_tag             <= word_tag;
-      s1_init            <= word[13];
-      s1_mean_slow       <= word[35:18];
-      s1_mean_fast       <= word[74:57];
-      s1_log_square_slow <= log_code(word[56:36]);
-      s1_log_mean_slow   <= log_code({3'd0, word[35:18]});
-      s1_log_square_fast <= log_code(word[95:75]);
-      s1_log_mean_fast   <= log_code({3'd0, word[74:57]});
-    end
+    s1_tag             <= word_tag;
+    s1_init            <= word[13];
+    s1_mean_slow       <= word[35:18];
+    s1_mean_fast       <= word[74:57];
+    s1_log_square_slow <= log_code(word[56:36]);
+    s1_log_mean_slow   <= log_code({3'd0, word[35:18]});
+    s1_log_square_fast <= log_code(word[95:75]);
+    s1_log_mean_fast   <= log_code({3'd0, word[74:57]});
   end
 
   // STAGE 2, TABLE LOOKUP
@@ -118,6 +118,7 @@ module threshold_unit (
   logic [17:0] s3_mean_fast;
   logic [17:0] product_mean;
   logic [15:0] product_factor;
+  logic        fast_turn;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -129,6 +130,12 @@ module threshold_unit (
     end
   end
 
+  // A copy of s4_valid that steers only the multiplier operands. It needs no
+  // reset, because a product is used only behind s5_valid.
+  always_ff @(posedge clk) begin
+    fast_turn <= s3_valid;
+  end
+
   always_ff @(posedge clk) begin
     if (s2_valid) begin
       s3_tag       <= s2_tag;
@@ -138,8 +145,8 @@ module threshold_unit (
     end
   end
 
-  assign product_mean   = s4_valid ? s3_mean_fast : s3_mean_slow;
-  assign product_factor = s4_valid ? shape_factor_b : shape_factor_a;
+  assign product_mean   = fast_turn ? s3_mean_fast : s3_mean_slow;
+  assign product_factor = fast_turn ? shape_factor_b : shape_factor_a;
 
   // THRESHOLD PRODUCTS
   logic [33:0] product;
@@ -152,6 +159,7 @@ module threshold_unit (
     .clk     (clk),
     .a       (product_mean),
     .b       (product_factor),
+    .addend  ('0),
     .product (product)
   );
 

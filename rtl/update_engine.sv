@@ -8,8 +8,6 @@ module update_engine (
   input  logic [20:0] square_now,      // nu
   input  logic [17:0] mean_old,        // m
   input  logic [20:0] square_old,      // v
-  input  logic [17:0] mean_base,       // m again, three cycles after start
-  input  logic [20:0] square_base,
   input  logic [15:0] alpha,
   output logic [17:0] mean,            // four cycles after start, held
   output logic [20:0] square
@@ -41,50 +39,58 @@ module update_engine (
   logic signed [18:0] mean_difference;
   logic signed [21:0] square_difference;
   logic        [15:0] alpha_held;
+  logic        [17:0] mean_base;
+  logic        [20:0] square_base;
 
   always_ff @(posedge engine_clk) begin
     mean_difference   <= $signed({1'b0, mean_now}) - $signed({1'b0, mean_old});
     square_difference <= $signed({1'b0, square_now}) - $signed({1'b0, square_old});
     alpha_held        <= alpha;
+    mean_base         <= mean_old;
+    square_base       <= square_old;
   end
 
   // FORGETTING PRODUCTS
-  // alpha * difference + 2^15, so that the shift below rounds to nearest
-  logic [34:0] mean_step_product;
-  logic [37:0] square_step_product;
+  // alpha * difference + 2^15 + old * 2^16, so that the shift below rounds to
+  // nearest and the old moment is added inside the carry-save tree. One bit
+  // of sign extension holds the sum.
+  logic [35:0] mean_step_product;
+  logic [38:0] square_step_product;
 
   pipelined_multiplier #(
-    .A_WIDTH  (19),
+    .A_WIDTH  (20),
     .B_WIDTH  (16),
     .A_SIGNED (1'b1),
     .STAGES   (2),
     .ADDEND   (64'd32768)
   ) u_mean_step (
     .clk     (engine_clk),
-    .a       (mean_difference),
+    .a       ({mean_difference[18], mean_difference}),
     .b       (alpha_held),
+    .addend  ({2'd0, mean_base, 16'd0}),
     .product (mean_step_product)
   );
 
   pipelined_multiplier #(
-    .A_WIDTH  (22),
+    .A_WIDTH  (23),
     .B_WIDTH  (16),
     .A_SIGNED (1'b1),
     .STAGES   (2),
     .ADDEND   (64'd32768)
   ) u_square_step (
     .clk     (engine_clk),
-    .a       (square_difference),
+    .a       ({square_difference[21], square_difference}),
     .b       (alpha_held),
+    .addend  ({2'd0, square_base, 16'd0}),
     .product (square_step_product)
   );
 
-  // ROUND, ADD AND SATURATE
+  // SATURATE
   logic signed [19:0] mean_sum;
   logic signed [22:0] square_sum;
 
-  assign mean_sum   = $signed({2'd0, mean_base}) + $signed(mean_step_product[34:16]);
-  assign square_sum = $signed({2'd0, square_base}) + $signed(square_step_product[37:16]);
+  assign mean_sum   = $signed(mean_step_product[35:16]);
+  assign square_sum = $signed(square_step_product[38:16]);
 
   always_ff @(posedge engine_clk) begin
     if (stage_valid[3]) begin
