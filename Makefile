@@ -11,7 +11,7 @@ include tests/tests.mk
 .DEFAULT_GOAL := test
 
 # FUNCTION
-.PHONY: lock bench mutants coverage
+.PHONY: lock bench mutants coverage function
 lock:
 	signoff lock
 
@@ -23,6 +23,9 @@ mutants:
 
 coverage:
 	$(SIGNOFF) --only coverage --out build/signoff/coverage
+
+function:
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # IMPLEMENTATION
 .PHONY: synth floorplan place cts route final
@@ -40,7 +43,7 @@ early: flow-global-place
 
 # CONTINUOUS INTEGRATION
 .PHONY: test
-test: mutants flow-ci early
+test: function flow-ci early
 
 # SIGN-OFF
 # From a clean checkout to GDS and the hand-off views, then the command and the

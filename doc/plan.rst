@@ -378,7 +378,12 @@ at once. This counts every label that a stored run or a parent can still refer
 to, which are the labels of the components open in the previous and the current
 sweep.
 
-* Allocation: by the walker, for a run that overlaps nothing.
+* Allocation: by the walker, for a run that overlaps nothing. The walker takes
+  the head of a queue of four free labels, which a two-stage search over the
+  in-use flags refills at one label per cycle. A label is marked in use when it
+  enters the queue, so the search cannot offer it twice, but ``LABELS`` counts it
+  only once the walker has taken it. A released label can be offered again three
+  cycles after its release.
 * Merge: the label goes under another root and stays in use, because runs of the
   previous and current sweep still carry it.
 * Release of merged labels: a label merged while sweep ``t`` is processed is
@@ -399,9 +404,10 @@ Processing order
 The run list is the queue between the walker and the feature store, so no run
 waits in flip-flops. The builder writes each run once, with its label, into the
 current list. The feature store reads the runs back from that list in the cycles
-that the builder leaves free, finds each label's root, and adds the run's sums to
-the root's features. Merges from the walker wait in a 16-deep queue and are done
-ahead of the adds. When the processing of sweep ``t`` ends, every root that had a
+that the builder leaves free, through a register and a 4-deep queue, finds each
+label's root, and adds the run's sums to the root's features. Merges from the
+walker wait in a 16-deep queue and are done ahead of the adds. A merge pushed into
+an empty queue reaches its head two cycles later. When the processing of sweep ``t`` ends, every root that had a
 run in sweep ``t - 1`` and none in sweep ``t`` closes, and the closer reads its
 features, divides and queues the plot.
 
