@@ -279,16 +279,18 @@ loads.
        reciprocal of n, old-word read issued
      - 5
      - 5
-   * - S x rn and Q x rn, three stages, rounding in the last
+   * - S x rn and Q x rn: carry-save tree with the rounding constant as a row,
+       then the low and the high half of the final add
      - 6 to 8
      - 6 to 8
    * - Clamp and difference from the old moments
      - 9
      - 9 (slow), 10 (fast)
-   * - Forgetting multiply, two stages
+   * - Forgetting multiply: carry-save tree holding the rounding constant and the
+       old moment times 2^16, then the final add
      - 10, 11
      - 10, 11 and 11, 12
-   * - Round, add, saturate
+   * - Saturate
      - 12
      - 12, 13
    * - ``mwr_*`` output register (head of the write queue)
@@ -588,3 +590,19 @@ the configuration registers and the update engines. ``scan_en`` drives their tes
 enable. In ``shift`` both clocks run at 25 MHz and ``scan_en`` and ``test_mode``
 are held at 1. ``test_mode`` bypasses the reset synchronizers. There are eight
 scan chains on ``clk`` and one on ``ring_clk``, stitched by location.
+
+Each clock has one tree, built after placement with leaf clusters of at most
+eight sinks within 100 um (the kit's fanout limit of 8 binds clock nets too),
+buffers 200 um apart on the trunks and balanced levels, so that the branches
+behind the clock gates land with the free ones. The SRAM clock pins hang on the
+same tree. The constraints are read again after the tree, so that port budgets
+count from the mean clock arrival at the registers, and hold is repaired at the
+fast corner from then on. On the ``place-2`` database the tree put 90% of the
+register clock pins of ``clk`` within 0.33 ns of each other (run ``cts-0``).
+
+RTL freeze
+----------
+
+The RTL was frozen at commit a9fd436, the RTL of the first full pass to GDS.
+Every later change to ``rtl/`` names, in its commit message, the report line, the
+review finding or the failing test that calls for it.
