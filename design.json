@@ -70,7 +70,8 @@
    "+test=runs",
    "+test=centroid",
    "+test=status",
-   "+test=bridge"
+   "+test=bridge",
+   "+test=labels"
   ]
  },
  "spec": "doc/plan.rst",

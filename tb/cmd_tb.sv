@@ -1447,6 +1447,77 @@ module cmd_tb;
     min_words = 8 * CELLS;
   endtask
 
+  // LABELS AND FINDS
+  // Starts from reset, so that the free-label queue offers the lowest labels
+  // and component Z (bins 3500) holds label 0 throughout.
+  task automatic test_labels();
+    sweep_c s;
+    watchdog_cycles = 200_000;
+    power_up();
+    dma_mode = 1;
+    gen_rows = 4;
+    configure(2, 4, 1);
+    push(new_sweep(3000, 0));
+
+    // X is two components joined at 1008, so its root has the higher rank.
+    // At 1012 the run at 900 is added under Y's label before the run at 1990
+    // joins Y to X, which leaves that stored label under X's root. At 1016
+    // both runs on it need a find, the second one while X's root is held,
+    // and Z's run that follows must still go to Z.
+    s = new_sweep(1000, 0);
+    put_run(s, 3500, 3510, 900);
+    push(s);
+    s = new_sweep(1004, 0);
+    put_run(s, 900, 2000, 300);
+    put_run(s, 3000, 3010, 600);
+    put_run(s, 3020, 3030, 610);
+    put_run(s, 3500, 3510, 910);
+    push(s);
+    s = new_sweep(1008, 0);
+    put_run(s, 900, 2000, 310);
+    put_run(s, 2995, 3035, 620);
+    put_run(s, 3501, 3511, 920);
+    push(s);
+    s = new_sweep(1012, 0);
+    put_run(s, 900, 910, 500);
+    put_run(s, 1990, 3000, 400);
+    put_run(s, 3501, 3511, 930);
+    for (int i = 0; i < 3; i++) put_run(s, 5000 + 20 * i, 5005 + 20 * i, 450);
+    push(s);
+    s = new_sweep(1016, 0);
+    put_run(s, 900, 903, 700);
+    put_run(s, 906, 910, 800);
+    put_run(s, 3502, 3512, 940);
+    push(s);
+
+    // The label merged in the processing of 1008 is free once the processing
+    // of 1012 has ended. All six runs of 1012 were added before the walker
+    // read them back, so no race may hold the label longer.
+    wait_sweep(sweep_no);
+    wait_beat(1000);
+    reg_check(REG_LABELS);
+
+    // The third run of 1020 ends on the last bin. At 1024 one run meets it
+    // by its first bin alone, and the run just before meets nothing.
+    s = new_sweep(1020, 0);
+    put_run(s, 100, 110, 300);
+    put_run(s, 200, 210, 310);
+    put_run(s, 4096, 8191, 320);
+    push(s);
+    s = new_sweep(1024, 0);
+    put_run(s, 3600, 3610, 600);
+    put_run(s, 4096, 4096, 700);
+    push(s);
+    push(new_sweep(1028, 0));
+    push(new_sweep(5, 0));
+    wait_idle(300);
+    status_check("after the label scenarios");
+    reg_check(REG_LABELS);
+    reg_expect(REG_PLOTS, 16'(plots_sent), " (PLOTS)");
+    min_plots = 9;
+    min_words = 2 * CELLS;
+  endtask
+
   // REGISTERS, RING AND STATUS FLAGS
   // A short rst_n pulse lands after the write request rises and before the clk
   // side can acknowledge it. The request is still high for a few cycles after
@@ -1750,7 +1821,7 @@ module cmd_tb;
     $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
     if (test_name != "workload" && test_name != "resets" && test_name != "rows" && test_name != "stall" &&
         test_name != "offsets" && test_name != "runs" && test_name != "centroid" && test_name != "status" &&
-        test_name != "bridge") begin
+        test_name != "bridge" && test_name != "labels") begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -1766,6 +1837,7 @@ module cmd_tb;
   initial if (is_test("centroid")) begin test_centroid(); finish_run(); end
   initial if (is_test("status")) begin test_status(); finish_run(); end
   initial if (is_test("bridge")) begin test_bridge(); finish_run(); end
+  initial if (is_test("labels")) begin test_labels(); finish_run(); end
 
   function automatic bit is_test(string name);
     string t = "workload";
