@@ -46,6 +46,25 @@ placement parasitics unless the record says otherwise.
      - not run
      - 3.15 mm2 of cells, 53%
 
+   * - ``cts-0``
+     - 67124ab
+     - clock tree, three settings
+     - not judged
+     -
+     -
+     -
+     -
+     - see record
+   * - ``place-3``
+     - a9fd436
+     - detailed placement
+     - -3.17
+     - -244
+     - not run
+     - not run
+     - not run
+     - 3.46 mm2 of cells with ABC buffers; core 3,178.56 x 1,871.10 um
+
 .. [#] Synthesized from the working RTL while the plot extractor's last edits of
    that commit were still being made, so its netlist is close to, but not proved
    equal to, that commit.
@@ -56,3 +75,5 @@ Records
 * ``count-1``: ``count-1.rst``
 * ``place-1``: ``place-1.rst``
 * ``place-2``: ``place-2.rst``
+* ``cts-0``: ``cts-0.rst``
+* ``place-3``: ``place-3.rst``
