@@ -382,6 +382,7 @@ module label_table (
   logic        find_compress;
   logic        parent_free;       // no link or write-back uses u_parent
   logic [8:0]  find_parent;
+  logic        find_merged;       // merged bit of find_parent, kept current
 
   // ISSUE
   logic       issue;
@@ -415,7 +416,7 @@ module label_table (
   assign look_second     = mq_b;
 
   assign merge_root   = ~mq_merged_a;
-  assign find_root    = ~merged[find_parent];
+  assign find_root    = ~find_merged;
   assign run_root     = ~run_merged[0];
   assign merge_aging  = aging_match(mq_a);
   assign run_aging    = aging_match(run_label[0]);
@@ -694,7 +695,15 @@ module label_table (
       find_hops    <= 4'd0;
       find_kind    <= 2'd0;
       find_parent  <= 9'd0;
+      find_merged  <= 1'b0;
     end else begin
+      // The parent's merged bit is looked up as the word arrives, so that the
+      // root check and everything it steers start from a flop.
+      if ((state == StFind) & (find_state == FindData)) begin
+        find_merged <= merged_next(merged[parent_read_data[8:0]], parent_read_data[8:0]);
+      end else begin
+        find_merged <= merged_next(find_merged, find_parent);
+      end
       if (find_start) begin
         find_state   <= FindRead;
         find_first   <= find_label;
@@ -1276,11 +1285,19 @@ module label_table (
   end
 
   // OFFER QUEUE
+  // The group of the last pick still offers that label as its first one,
+  // unless a free in the cycle before became the group's first label. That
+  // case is found one cycle ahead, so that the search starts from flops only.
   logic [8:0]  offer_label [4];
   logic [2:0]  offer_count;
   logic [2:0]  offer_level;
   logic        offer_take;
   logic        offer_push;
+  logic [15:0] freed_word;        // group of the label being freed, with the pick
+  logic [15:0] freed_below;
+  logic        freed_lowest;      // no free label below it in its group
+  logic [31:0] freed_group;
+  logic        reserved;          // pick is still its group's first label
   logic [31:0] candidate_groups;
   logic [3:0]  candidate_low [32];
   logic [7:0]  block_any;
@@ -1288,45 +1305,58 @@ module label_table (
   logic [1:0]  half_any;
   logic [31:0] inner_hot;         // lowest group within its block
   logic [31:0] group_hot;
+  logic [5:0]  block_low [8];     // lowest candidate of each block
+  logic [7:0]  half_low  [2];
   logic [8:0]  pick_next;
-  logic [31:0] low_bits   [4];
-  logic [31:0] group_bits [5];
 
   always_comb begin
-    logic reserved;
-    for (int g = 0; g < 32; g++) begin
-      reserved       = pick_group[g] & (pick_label[3:0] == group_low[g]);
-      candidate_groups[g] = reserved ? group_two[g] : group_any[g];
-      candidate_low[g]    = reserved ? group_second[g] : group_low[g];
+    freed_word = in_use[free_label[8:4] * 16 +: 16];
+    for (int k = 0; k < 16; k++) begin
+      freed_word[k]  = freed_word[k] | (pick_group[free_label[8:4]] & (pick_label[3:0] == 4'(k)));
+      freed_below[k] = 4'(k) < free_label[3:0];
     end
-    // Lowest group, lowest block of four within its half, lowest half
+    freed_lowest = &(freed_word | ~freed_below);
+    for (int g = 0; g < 32; g++) begin
+      freed_group[g] = free_label[8:4] == 5'(g);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reserved <= 1'b0;
+    end else begin
+      reserved <= ~(free_valid & freed_lowest & (|(group_hot & freed_group)));
+    end
+  end
+
+  always_comb begin
+    for (int g = 0; g < 32; g++) begin
+      candidate_groups[g] = (pick_group[g] & reserved) ? group_two[g] : group_any[g];
+      candidate_low[g]    = (pick_group[g] & reserved) ? group_second[g] : group_low[g];
+    end
+    // Lowest group, lowest block of four within its half, lowest half. The
+    // label is selected along the same levels, so that only the last two
+    // levels span the whole table.
     for (int b = 0; b < 8; b++) begin
       block_any[b] = |candidate_groups[b * 4 +: 4];
+      block_low[b] = 6'd0;
       for (int g = 0; g < 4; g++) begin
         inner_hot[b * 4 + g] = candidate_groups[b * 4 + g] & ~|(candidate_groups[b * 4 +: 4] & ((4'd1 << g) - 4'd1));
+        block_low[b]         = block_low[b] | ({6{inner_hot[b * 4 + g]}} & {2'(g), candidate_low[b * 4 + g]});
       end
     end
     for (int h = 0; h < 2; h++) begin
       half_any[h] = |block_any[h * 4 +: 4];
+      half_low[h] = 8'd0;
       for (int b = 0; b < 4; b++) begin
         block_hot[h * 4 + b] = block_any[h * 4 + b] & ~|(block_any[h * 4 +: 4] & ((4'd1 << b) - 4'd1));
+        half_low[h]          = half_low[h] | ({8{block_hot[h * 4 + b]}} & {2'(b), block_low[h * 4 + b]});
       end
     end
     for (int g = 0; g < 32; g++) begin
       group_hot[g] = inner_hot[g] & block_hot[g / 4] & ((g < 16) ? half_any[0] : ~half_any[0]);
     end
-    for (int k = 0; k < 4; k++) begin
-      for (int g = 0; g < 32; g++) begin
-        low_bits[k][g] = candidate_low[g][k];
-      end
-      pick_next[k] = |(group_hot & low_bits[k]);
-    end
-    for (int k = 0; k < 5; k++) begin
-      for (int g = 0; g < 32; g++) begin
-        group_bits[k][g] = group_hot[g] & ((g >> k) % 2 == 1);
-      end
-      pick_next[k + 4] = |group_bits[k];
-    end
+    pick_next = half_any[0] ? {1'b0, half_low[0]} : {half_any[1], half_low[1]};
   end
 
   assign offer_push  = (|half_any) & (offer_count != 3'd4);

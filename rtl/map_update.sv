@@ -145,6 +145,7 @@ module map_update #(
   // before the next cell can reach the same stage.
   logic [8:0]  cell_column;
   logic [8:0]  cell_position;
+  logic [8:0]  cell_base;         // column of position 0
   logic [3:0]  cell_row;
   logic        cell_hit;
   logic        cell_old_valid;
@@ -156,6 +157,7 @@ module map_update #(
     if (cell_valid[5]) begin
       cell_column   <= total_column;
       cell_position <= total_position;
+      cell_base     <= total_column - total_position;
       cell_row      <= total_row;
     end
     if (cell_valid[6]) begin
@@ -287,8 +289,14 @@ module map_update #(
   logic [8:0]          segment_base [SEGMENTS];
   logic [8:0]          segment_next [SEGMENTS];
   logic [20:0]         segment_count [SEGMENTS];
+  logic [SEGMENTS-1:0] segment_last;      // one word left
+  logic [20:0]         head_count;
+  logic [20:0]         head_down;
+  logic [20:0]         tail_count;
+  logic [20:0]         tail_up;
   logic [1:0]          read_pointer;
   logic [1:0]          write_pointer;
+  logic [1:0]          tail;              // write_pointer minus one
   logic [2:0]          segments_used;
   logic [9:0]          tail_end;          // next position plus count of the last segment
   logic [9:0]          owed;
@@ -301,7 +309,6 @@ module map_update #(
   logic        join_owed;
   logic        fill_now;
   logic [95:0] owed_word;
-  logic [1:0]  tail;
   logic        head_done;
   logic [8:0]  join_base;
   logic        tail_extends;
@@ -316,9 +323,8 @@ module map_update #(
   assign send_closing = closing & ~owed_pending & queue_space;
   assign send_owed    = owed_pending & queue_space;
   assign join_owed    = closing & ~send_closing;
-  assign tail         = write_pointer - 2'd1;
-  assign head_done    = send_owed & (segment_count[read_pointer] == 21'd1);
-  assign join_base    = cell_column - cell_position;
+  assign head_done    = send_owed & segment_last[read_pointer];
+  assign join_base    = cell_base;
 
   // Sending from the head leaves next plus count unchanged, so the last
   // segment can be extended in the same cycle unless it is the head and ends.
@@ -336,11 +342,49 @@ module map_update #(
     owed_word[12:9] = segment_row[read_pointer];
   end
 
+  // The head count is stepped down and the tail count up ahead of the join
+  // decision, which then only selects. Both steps are written bit by bit, so
+  // that synthesis does not share one adder behind the decision.
+  assign head_count = segment_count[read_pointer];
+  assign tail_count = segment_count[tail];
+
+  always_comb begin
+    logic [6:0] head_zero;
+    logic [6:0] tail_ones;
+    logic       borrow;
+    logic       carry;
+    for (int j = 0; j < 7; j++) begin
+      head_zero[j] = ~|head_count[j * 3 +: 3];
+      tail_ones[j] = &tail_count[j * 3 +: 3];
+    end
+    // Borrow and carry looked ahead in groups of three bits
+    for (int k = 0; k < 21; k++) begin
+      borrow = 1'b1;
+      carry  = 1'b1;
+      for (int j = 0; j < 7; j++) begin
+        if (j < k / 3) begin
+          borrow = borrow & head_zero[j];
+          carry  = carry & tail_ones[j];
+        end
+      end
+      for (int b = 0; b < 21; b++) begin
+        if ((b / 3 == k / 3) && (b < k)) begin
+          borrow = borrow & ~head_count[b];
+          carry  = carry & tail_count[b];
+        end
+      end
+      head_down[k] = head_count[k] ^ borrow;
+      tail_up[k]   = tail_count[k] ^ carry;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       segment_fill  <= '0;
+      segment_last  <= '0;
       read_pointer  <= 2'd0;
       write_pointer <= 2'd0;
+      tail          <= 2'd3;
       segments_used <= 3'd0;
       tail_end      <= 10'd0;
       owed          <= 10'd0;
@@ -358,6 +402,7 @@ module map_update #(
           segment_base[i]  <= join_kept ? join_base : fill_offset_held;
           segment_next[i]  <= join_kept ? cell_position : 9'd0;
           segment_count[i] <= join_kept ? 21'd1 : {fill_rows_held, 9'd0};
+          segment_last[i]  <= join_kept;
         end else begin
           if (send_owed & (read_pointer == 2'(i))) begin
             segment_next[i] <= segment_next[i] + 9'd1;
@@ -366,9 +411,11 @@ module map_update #(
             end
           end
           if (send_owed & (read_pointer == 2'(i)) & ~(join_kept & tail_extends & (tail == 2'(i)))) begin
-            segment_count[i] <= segment_count[i] - 21'd1;
+            segment_count[i] <= head_down;
+            segment_last[i]  <= head_count == 21'd2;
           end else if (~(send_owed & (read_pointer == 2'(i))) & join_kept & tail_extends & (tail == 2'(i))) begin
-            segment_count[i] <= segment_count[i] + 21'd1;
+            segment_count[i] <= tail_up;
+            segment_last[i]  <= tail_count == 21'd0;
           end
         end
       end
@@ -377,6 +424,7 @@ module map_update #(
       end
       if (push_segment) begin
         write_pointer <= write_pointer + 2'd1;
+        tail          <= write_pointer;
       end
       segments_used <= segments_used + {2'd0, push_segment} - {2'd0, head_done};
       if (join_kept) begin

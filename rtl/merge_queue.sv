@@ -15,7 +15,7 @@ module merge_queue (
   output logic       head_parity,
   input  logic       pop,
 
-  // Labels resolved to their roots replace the head entry in place.
+  // Labels resolved to their roots replace the head in place.
   input  logic       head_update,
   input  logic [8:0] update_a,
   input  logic [8:0] update_b,
@@ -38,6 +38,11 @@ module merge_queue (
   logic       take;
   logic [3:0] follow_pointer;
   logic       follow_parity;
+  logic [3:0] after_pointer;
+  logic [8:0] after_a;            // entry behind the follow entry, as it will be
+  logic [8:0] after_b;
+  logic       after_parity;
+  logic       follow_written;     // push into the follow entry
 
   assign full   = count == 5'(Depth);
   assign accept = push & ~full;
@@ -45,13 +50,36 @@ module merge_queue (
 
   // HEAD SELECTION
   // The head loads only from entries already written, never from the push
-  // port, so the next head is a mux on registers and only the final select
-  // waits for the pop decision.
+  // port. The follow entry is kept in registers of its own, so that the
+  // lookups of its labels start from a flop. The follow pointer steps exactly
+  // when the head loads.
   assign follow_pointer = read_pointer + {3'd0, head_valid};
-  assign follow_a       = entry_a[follow_pointer];
-  assign follow_b       = entry_b[follow_pointer];
-  assign follow_parity  = entry_parity[follow_pointer];
+  assign after_pointer  = follow_pointer + 4'd1;
   assign head_load      = head_valid ? (take & (count > 5'd1)) : (count != 5'd0);
+  assign follow_written = accept & (write_pointer == follow_pointer);
+
+  always_comb begin
+    after_a      = entry_a[after_pointer];
+    after_b      = entry_b[after_pointer];
+    after_parity = entry_parity[after_pointer];
+    if (accept & (write_pointer == after_pointer)) begin
+      after_a      = push_a;
+      after_b      = push_b;
+      after_parity = push_parity;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      follow_a      <= after_a;
+      follow_b      <= after_b;
+      follow_parity <= after_parity;
+    end else if (follow_written) begin
+      follow_a      <= push_a;
+      follow_b      <= push_b;
+      follow_parity <= push_parity;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -77,9 +105,6 @@ module merge_queue (
         entry_a[e]      <= push_a;
         entry_b[e]      <= push_b;
         entry_parity[e] <= push_parity;
-      end else if (head_update & (read_pointer == 4'(e))) begin
-        entry_a[e] <= update_a;
-        entry_b[e] <= update_b;
       end
     end
   end
