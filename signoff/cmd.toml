@@ -72,3 +72,39 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.bridge_request", "u_ring_node.collision_toggle", "u_control_registers.bridge_acknowledge"]
+reason = "register bridge handshake: request and collision toggle into clk, acknowledge into ring_clk, each through a two-flop sync_bit"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.bridge_address", "u_ring_node.bridge_write_data", "u_ring_node.bridge_write"]
+reason = "held by the ring node from its request until the synchronized acknowledge; the clk side uses them only while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control_registers.bridge_read_data", "u_control_registers.bridge_status"]
+reason = "held by the clk side from its acknowledge until the request falls; the ring node captures them on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clk_reset.stage1", "u_clk_reset.stage2", "u_clk_reset_to_ring.stage1", "u_clk_reset_to_ring.stage2"]
+modes = ["func"]
+reason = "asynchronous assertion, release through a reset_sync in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.stage1", "u_ring_reset.stage2", "u_ring_reset_to_clk.stage1", "u_ring_reset_to_clk.stage2"]
+modes = ["func"]
+reason = "asynchronous assertion, release through a reset_sync in each domain"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["plot_data[125]", "plot_data[126]", "plot_data[127]"]
+reason = "reserved bits of the plot record, zero by definition"
