@@ -19,8 +19,10 @@ OPENROAD = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
 # STAGE INPUTS
-# A stage reads the lines of config.mk above the first heading and those under its own headings
-SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) flow/constraints/cmd_flow.sdc flow/constraints/cmd_func.sdc \
+# A stage reads the lines of config.mk above the first heading and those under its own headings.
+# Synthesis reads the top, sources and include folders of design.json, and not its bench.
+DESIGN_SOURCES = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(d["top"], *d["files"], *(d.get("inc") or []))' $(DESIGN_JSON))
+SYNTH_INPUTS = $(RTL_FILES) flow/constraints/cmd_flow.sdc flow/constraints/cmd_func.sdc \
 	flow/constraints/cmd_interfaces.sdc
 FLOORPLAN_INPUTS = flow/scripts/floorplan.tcl flow/scripts/make_tracks.tcl flow/scripts/fastroute.tcl \
 	flow/scripts/scan_replace.tcl flow/scripts/macro_place.tcl flow/scripts/tapcell.tcl flow/scripts/pdn.tcl
@@ -41,7 +43,7 @@ define flow_stage
 flow-$(1): $(if $(2),flow-$(2),flow-platform)
 	@mkdir -p $(FLOW_STAMPS)
 	@hash=$$$$( { cat $(3) $(if $(2),$(FLOW_STAMPS)/$(2).sha256,$(FLOW_PLATFORM)/.inputs.sha256); \
-		$$(call config_lines,$(4)); echo "$(UPDATE_ENGINES) $(CORE_SIZE)"; \
+		$$(call config_lines,$(4)); echo "$(UPDATE_ENGINES) $(CORE_SIZE) $(DESIGN_SOURCES)"; \
 		openroad -version; yosys -V; } | sha256sum | cut -d' ' -f1 ); \
 	if [ -f $(FLOW_STAMPS)/$(1).sha256 ] && [ "$$$$(cat $(FLOW_STAMPS)/$(1).sha256)" = "$$$$hash" ] \
 		&& [ -f $(6) ]; then \

@@ -4,6 +4,10 @@ read_sdc $::env(CMD_SDC_FILE)
 estimate_parasitics -placement
 
 # SETUP
+# Repair works on the worst tenth of the failing endpoints. Over all of them it ran for
+# more than 50 minutes on the block (place-3 after the tree, 845 endpoints) while the
+# worst path, which sizing cannot fix, stayed at -0.84 ns.
+set ::env(TNS_END_PERCENT) 10
 repair_timing_helper -setup
 
 # HOLD
