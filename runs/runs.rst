@@ -65,6 +65,16 @@ placement parasitics unless the record says otherwise.
      - not run
      - 3.46 mm2 of cells with ABC buffers; core 3,178.56 x 1,871.10 um
 
+   * - ``place-4``
+     - 0bcbee2
+     - detailed placement
+     - -1.19
+     - -27
+     - not run
+     - not run
+     - not run
+     - core 3,174.72 x 1,871.10 um, 51.9% at the floorplan
+
 .. [#] Synthesized from the working RTL while the plot extractor's last edits of
    that commit were still being made, so its netlist is close to, but not proved
    equal to, that commit.
@@ -77,3 +87,4 @@ Records
 * ``place-2``: ``place-2.rst``
 * ``cts-0``: ``cts-0.rst``
 * ``place-3``: ``place-3.rst``
+* ``place-4``: ``place-4.rst``
