@@ -4,11 +4,12 @@ read_sdc $::env(CMD_SDC_FILE)
 estimate_parasitics -placement
 
 # SETUP
-# Repair works on the worst tenth of the failing endpoints. Over all of them it ran for
-# more than 50 minutes on the block (place-3 after the tree, 845 endpoints) while the
-# worst path, which sizing cannot fix, stayed at -0.84 ns.
+# Repair stops after 400 iterations. On the block after the tree (place-3, 845 failing
+# endpoints) it took WNS from -3.45 to -0.84 ns and TNS from -264 to -39 ns in the first
+# 300, and then ran for more than 50 minutes, at about one ns of TNS in 20 iterations,
+# while the worst path, which sizing cannot fix, stayed where it was.
 set ::env(TNS_END_PERCENT) 10
-repair_timing_helper -setup
+repair_timing_helper -setup -max_iterations 400
 
 # HOLD
 # Hold repair may only insert the platform's hold cells. The delay cells are

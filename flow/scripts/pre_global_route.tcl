@@ -5,7 +5,13 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
-# Repair after global route works on the worst tenth of the failing endpoints. The
-# repair after the tree went over all 845 of them for more than half an hour while the
-# worst path, which sizing cannot fix, stayed where it was.
+# Repair after global route works on the worst tenth of the failing endpoints and stops
+# after 400 iterations, as after the tree (post_cts.tcl). The stock step passes no limit,
+# so its helper is wrapped here.
 set ::env(TNS_END_PERCENT) 10
+if {[info commands ::repair_timing_stock] eq ""} {
+    rename ::repair_timing_helper ::repair_timing_stock
+    proc ::repair_timing_helper {args} {
+        ::repair_timing_stock {*}$args -max_iterations 400
+    }
+}
