@@ -35,25 +35,44 @@ check-margins:
 	done; exit $$failed
 
 # RC FIT AND CORRELATION
+# The routed block is extracted once, and the SPEF, its net and slack tables and the
+# estimate's layer lengths are kept until their database changes.
 RC_DB ?= $(CHECKS_RESULTS)/5_route.odb
+RC_GRT_DB ?= $(CHECKS_RESULTS)/5_1_grt.odb
 RC_OUT_DIR = $(CHECKS_OUT)/rc
 RC_SPEF = $(RC_OUT_DIR)/$(basename $(notdir $(RC_DB))).spef
-RC_NETS = $(RC_OUT_DIR)/$(basename $(notdir $(RC_DB))).nets.tsv
+RC_EXTRACTED = $(RC_OUT_DIR)/$(basename $(notdir $(RC_DB))).nets.tsv
+RC_ENDPOINTS = $(RC_OUT_DIR)/$(basename $(notdir $(RC_DB))).endpoints.tsv
+RC_LENGTHS = $(RC_OUT_DIR)/$(basename $(notdir $(RC_GRT_DB))).lengths.tsv
 RC_FIT_OUT ?= flow/layer_rc.tcl
+RC_SETTINGS = RC_DB=$(RC_DB) RC_GRT_DB=$(RC_GRT_DB) RC_SPEF=$(RC_SPEF) RC_EXTRACTED=$(RC_EXTRACTED) \
+	RC_ENDPOINTS=$(RC_ENDPOINTS) RC_LENGTHS=$(RC_LENGTHS)
+
+$(RC_DB) $(RC_GRT_DB):
+	@echo "FAIL input: no database $@"; exit 1
+
+$(RC_SPEF) $(RC_EXTRACTED) $(RC_ENDPOINTS) &: $(RC_DB)
+	@mkdir -p $(RC_OUT_DIR)
+	@rm -f $(RC_SPEF) $(RC_EXTRACTED) $(RC_ENDPOINTS)
+	@env $(RC_SETTINGS) RC_STEP=extract $(CHECKS_PYTHON) flow/scripts/rc_fit.py >$(RC_OUT_DIR)/rc_extract.log 2>&1; \
+	$(call checks_verdict,$(RC_OUT_DIR)/rc_extract.log)
+
+$(RC_LENGTHS): $(RC_GRT_DB)
+	@mkdir -p $(RC_OUT_DIR)
+	@rm -f $(RC_LENGTHS)
+	@env $(RC_SETTINGS) RC_STEP=lengths $(CHECKS_PYTHON) flow/scripts/rc_fit.py >$(RC_OUT_DIR)/rc_lengths.log 2>&1; \
+	$(call checks_verdict,$(RC_OUT_DIR)/rc_lengths.log)
 
 .PHONY: rc-fit
-rc-fit:
-	@mkdir -p $(RC_OUT_DIR)
-	@RC_DB=$(RC_DB) RC_OUT=$(RC_FIT_OUT) RC_SPEF=$(RC_SPEF) RC_NETS=$(RC_NETS) \
-		$(CHECKS_PYTHON) flow/scripts/rc_fit.py >$(RC_OUT_DIR)/rc_fit.log 2>&1; \
+rc-fit: $(RC_EXTRACTED) $(RC_LENGTHS)
+	@env $(RC_SETTINGS) RC_STEP=fit RC_OUT=$(RC_FIT_OUT) $(CHECKS_PYTHON) flow/scripts/rc_fit.py \
+		>$(RC_OUT_DIR)/rc_fit.log 2>&1; \
 	$(call checks_verdict,$(RC_OUT_DIR)/rc_fit.log)
 	@sed -n '/^layer /,/^wire clock/p' $(RC_OUT_DIR)/rc_fit.log
 
-# The correlation reads the extraction that rc-fit wrote; run rc-fit first
 .PHONY: check-rc
-check-rc:
-	@mkdir -p $(RC_OUT_DIR)
-	@RC_DB=$(RC_DB) RC_FILE=$(RC_FILE) RC_SPEF=$(RC_SPEF) RC_NETS=$(RC_NETS) RC_OUT_DIR=$(RC_OUT_DIR) \
+check-rc: $(RC_EXTRACTED) $(RC_ENDPOINTS) $(RC_LENGTHS)
+	@env $(RC_SETTINGS) RC_FILE=$(RC_FILE) RC_OUT_DIR=$(RC_OUT_DIR) \
 		$(CHECKS_OPENROAD) flow/scripts/rc_correlation.tcl >$(RC_OUT_DIR)/rc_correlation.log 2>&1; \
 	$(call checks_verdict,$(RC_OUT_DIR)/rc_correlation.log)
 
@@ -88,7 +107,7 @@ check-own-cases:
 		margin_*) pair="$(CASE_MARGIN_STAGE)"; test -n "$$pair" || { echo "FAIL $$name: no stage database"; exit 1; }; \
 			env MARGIN_DB=$${pair#*=} MARGIN_STAGE=$${pair%%=*} MARGIN_OUT=$(CASES_OUT) RC_FILE=$(RC_FILE) $$settings \
 				$(CHECKS_OPENROAD) flow/scripts/stage_margin.tcl >$$log 2>&1 ;; \
-		rc_*) env RC_DB=$(RC_DB) RC_FILE=$$case RC_SPEF=$(RC_SPEF) RC_NETS=$(RC_NETS) RC_OUT_DIR=$(CASES_OUT) \
+		rc_*) env $(RC_SETTINGS) RC_FILE=$$case RC_OUT_DIR=$(CASES_OUT) \
 				$(CHECKS_OPENROAD) flow/scripts/rc_correlation.tcl >$$log 2>&1 ;; \
 		current_*) env CURRENT_DB=$(CURRENT_DB) CURRENT_SPEF=$(CURRENT_SPEF) CURRENT_OUT=$(CASES_OUT)/$$name \
 				RC_FILE=$(RC_FILE) $$settings $(CHECKS_PYTHON) flow/scripts/current_density.py >$$log 2>&1 ;; \

@@ -22,53 +22,37 @@ proc median {values} {
     return [expr {([lindex $sorted [expr {$middle - 1}]] + [lindex $sorted $middle]) / 2.0}]
 }
 
-# Setup slack in ns of the worst path to each endpoint, from the report's endpoint lines
-proc read_report {file} {
-    set channel [open $file]
-    set report [read $channel]
-    close $channel
-    return $report
-}
-
-proc endpoint_slacks {count} {
-    set file $::out_dir/endpoints.rpt
-    report_checks -path_delay max -scenes slow -group_path_count $count -endpoint_path_count 1 -format end > $file
-    set report [read_report $file]
-    set slacks {}
-    foreach line [split $report "\n"] {
-        if {![regexp {^(\S+) \(.*\)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \((MET|VIOLATED)\)$} $line \
-                -> endpoint required arrival slack]} continue
-        if {![dict exists $slacks $endpoint] || $slack < [dict get $slacks $endpoint]} {
-            dict set slacks $endpoint $slack
+# Header and rows (name -> numbers) of a table written by rc_fit.py
+proc read_table {path columns} {
+    set channel [open $path]
+    set header [split [gets $channel] "\t"]
+    if {[lrange $header 0 [llength $columns]-1] ne $columns} {
+        fail "input: $path does not start with the columns $columns"
+    }
+    set rows [dict create]
+    set number 1
+    while {[gets $channel line] >= 0} {
+        incr number
+        set fields [split $line "\t"]
+        if {[llength $fields] != [llength $header]} { fail "input: cannot read line $number of $path" }
+        foreach value [lrange $fields 1 end] {
+            if {![string is double -strict $value]} { fail "input: cannot read line $number of $path" }
         }
+        dict set rows [lindex $fields 0] [lrange $fields 1 end]
     }
-    return $slacks
+    close $channel
+    if {![dict size $rows]} { fail "input: $path holds no rows" }
+    return [list $header $rows]
 }
 
-proc worst {slacks count} {
-    return [lrange [lsort -real -stride 2 -index 1 $slacks] 0 [expr {2 * $count - 1}]]
-}
-
-proc slack_at {endpoint} {
-    set objects [get_pins -quiet $endpoint]
-    if {$objects eq ""} { set objects [get_ports -quiet $endpoint] }
-    if {$objects eq ""} { fail "timing: endpoint $endpoint not found in the routed session" }
-    set file $::out_dir/endpoint.rpt
-    report_checks -path_delay max -scenes slow -to $objects -format end > $file
-    set report [read_report $file]
-    if {![regexp -line {\s(-?[0-9.]+) \((MET|VIOLATED)\)$} $report -> slack]} {
-        fail "timing: no routed path to $endpoint"
-    }
-    return $slack
-}
-
-set db_file [need_file [setting RC_DB] database]
+set grt_db [need_file [setting RC_GRT_DB] "global-routed database"]
 set platform [setting PLATFORM_DIR build/platform/ihp-sg13g2]
 set rc_file [need_file [setting RC_FILE flow/layer_rc.tcl] "RC file"]
-set spef_file [need_file [setting RC_SPEF build/h_rc/rc_fit.spef] SPEF]
-set table_file [need_file [setting RC_NETS build/h_rc/rc_nets.tsv] "net table"]
+set extracted_file [need_file [setting RC_EXTRACTED] "extracted net table"]
+set lengths_file [need_file [setting RC_LENGTHS] "global-route length table"]
+set endpoint_file [need_file [setting RC_ENDPOINTS] "routed slack table"]
 set sdc_file [need_file [setting RC_SDC flow/constraints/cmd_flow.sdc] SDC]
-set out_dir [setting RC_OUT_DIR build/h_rc]
+set out_dir [setting RC_OUT_DIR]
 file mkdir $out_dir
 set cap_tolerance 0.08
 set slack_tolerance 0.25
@@ -85,9 +69,9 @@ if {[catch {
         if {[llength $files] != 4} { fail "input: [llength $files] $corner Liberty files in $platform/lib, 4 expected" }
         foreach file [lsort $files] { read_liberty -corner $corner $file }
     }
-    read_db $db_file
+    read_db $grt_db
+    if {![grt::have_routes]} { fail "input: $grt_db holds no global routes" }
     source $rc_file
-    if {![grt::have_routes]} { fail "input: $db_file holds no global routes" }
 
     # As in the flow, the SDC is read again once parasitics give the clock arrival
     read_sdc $sdc_file
@@ -98,55 +82,44 @@ if {[catch {
 } message]} {
     fail "load: $message"
 }
-puts "database $db_file, RC from $rc_file, extraction $spef_file"
-
-# GLOBAL-ROUTE ESTIMATE
-# Wire capacitance of every net in the extraction table, and the endpoint slacks
-set scene [sta::find_scene slow]
-set table [open $table_file]
-set header [split [gets $table] "\t"]
-if {[lrange $header 0 3] ne {net clock cap_pf res_kohm} || [llength $header] < 5} {
-    fail "input: $table_file has no net table header"
-}
-set layers [lrange $header 4 end]
-set rows {}
-while {[gets $table line] >= 0} {
-    set fields [split $line "\t"]
-    if {[llength $fields] != [llength $header]} { fail "input: cannot read '$line' in $table_file" }
-    foreach value [lrange $fields 2 end] {
-        if {![string is double -strict $value]} { fail "input: cannot read '$line' in $table_file" }
-    }
-    set net [get_nets -quiet [lindex $fields 0]]
-    if {$net eq ""} { fail "input: net [lindex $fields 0] of $table_file is not in $db_file" }
-    lappend rows [list [$net wire_capacitance $scene max] {*}$fields]
-}
-close $table
-if {![llength $rows]} { fail "input: $table_file lists no nets" }
-
-set estimated [endpoint_slacks $endpoint_count]
-if {[dict size $estimated] < $endpoint_count} {
-    fail "timing: [dict size $estimated] endpoints with setup paths after global routing, $endpoint_count needed"
-}
-set estimated_worst [worst $estimated $endpoint_count]
-
-# EXTRACTED
-if {[catch {read_spef $spef_file} message]} { fail "load: $message" }
-set routed_worst [worst [endpoint_slacks $endpoint_count] $endpoint_count]
-set failures 0
+puts "global route $grt_db, RC from $rc_file"
+puts "extraction $extracted_file, routed slack $endpoint_file"
 
 # CAPACITANCE BY LAYER
-# Each net counts for the layer that holds most of its routed length. The table holds
-# the extracted capacitance in pF, and STA reports farads.
-set unit [sta::capacitance_ui_sta 1.0]
-foreach layer $layers { set ratios($layer) {} }
-foreach row $rows {
-    set lengths [lrange $row 5 end]
-    set total [tcl::mathop::+ {*}$lengths]
-    if {$total < $min_length} continue
-    set longest [lindex [lsort -real -decreasing $lengths] 0]
-    set layer [lindex $layers [lsearch -real $lengths $longest]]
-    lappend ratios($layer) [expr {[lindex $row 0] / $unit / [lindex $row 3]}]
+# Each net counts for the layer that carries most of its global-route length. The
+# tables hold picofarads and micrometres, and STA reports farads.
+lassign [read_table $extracted_file {net clock cap_pf res_kohm routed_um}] extracted_header extracted
+lassign [read_table $lengths_file {net total_um}] lengths_header lengths
+set layers [lrange $lengths_header 2 end]
+if {![llength $layers]} { fail "input: $lengths_file has no layer columns" }
+
+set scene [sta::find_scene slow]
+set estimate [dict create]
+foreach net [get_nets *] {
+    dict set estimate [[sta::sta_to_db_net $net] getName] [$net wire_capacitance $scene max]
 }
+foreach layer $layers { set ratios($layer) {} }
+set missing 0
+set counted 0
+dict for {name row} $lengths {
+    set layer_lengths [lassign $row total]
+    if {$total < $min_length} continue
+    if {![dict exists $extracted $name] || ![dict exists $estimate $name]} {
+        incr missing
+        continue
+    }
+    set longest [tcl::mathfunc::max {*}$layer_lengths]
+    set layer [lindex $layers [lsearch -exact -real $layer_lengths $longest]]
+    set capacitance [lindex [dict get $extracted $name] 1]
+    if {$capacitance <= 0.0} { fail "input: net $name has no extracted capacitance in $extracted_file" }
+    lappend ratios($layer) [expr {[dict get $estimate $name] * 1e12 / $capacitance}]
+    incr counted
+}
+if {$missing > 0.01 * $counted} {
+    fail "input: $missing nets of $min_length um or more in $lengths_file lack an extraction or an estimate"
+}
+
+set failures 0
 set judged 0
 foreach layer $layers {
     set count [llength $ratios($layer)]
@@ -164,17 +137,37 @@ foreach layer $layers {
 if {!$judged} { fail "capacitance: no layer has $min_nets nets over $min_length um" }
 
 # SLACK
-set differences {}
-foreach {endpoint slack} $estimated_worst {
-    lappend differences [expr {abs($slack - [slack_at $endpoint])}]
+# Worst setup slack of each endpoint at global route against the same endpoint routed
+lassign [read_table $endpoint_file {endpoint slack_ns}] endpoint_header routed
+set estimated {}
+foreach pin [sta::endpoints] {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && abs($slack) < 1e6} { lappend estimated [list [get_full_name $pin] $slack] }
 }
+if {[llength $estimated] < $endpoint_count} {
+    fail "timing: [llength $estimated] endpoints with setup paths after global routing, $endpoint_count needed"
+}
+set estimated_worst [lrange [lsort -real -index 1 $estimated] 0 $endpoint_count-1]
+set routed_worst [lrange [lsort -real [concat {*}[dict values $routed]]] 0 $endpoint_count-1]
+
+set differences {}
+set channel [open $out_dir/[file rootname [file tail $rc_file]].slack.tsv w]
+puts $channel "endpoint\tglobal_route_ns\trouted_ns"
+foreach pair $estimated_worst {
+    lassign $pair endpoint slack
+    if {![dict exists $routed $endpoint]} { fail "timing: endpoint $endpoint has no routed slack in $endpoint_file" }
+    set routed_slack [lindex [dict get $routed $endpoint] 0]
+    lappend differences [expr {abs($slack - $routed_slack)}]
+    puts $channel [format "%s\t%.4f\t%.4f" $endpoint $slack $routed_slack]
+}
+close $channel
 set largest [tcl::mathfunc::max {*}$differences]
 set verdict [expr {$largest <= $slack_tolerance ? "PASS" : "FAIL"}]
 if {$verdict eq "FAIL"} { incr failures }
 puts [format "%s slack: largest difference %.3f ns, median %.3f ns, over the %d worst global-route endpoints, within %.2f required" \
     $verdict $largest [median $differences] $endpoint_count $slack_tolerance]
 set ranked {}
-foreach {endpoint slack} $estimated_worst {other routed} $routed_worst { lappend ranked [expr {abs($slack - $routed)}] }
+foreach pair $estimated_worst routed_slack $routed_worst { lappend ranked [expr {abs([lindex $pair 1] - $routed_slack)}] }
 puts [format "INFO slack: WNS %.3f ns global route, %.3f ns routed, largest rank-by-rank difference %.3f ns" \
-    [lindex $estimated_worst 1] [lindex $routed_worst 1] [tcl::mathfunc::max {*}$ranked]]
+    [lindex $estimated_worst 0 1] [lindex $routed_worst 0] [tcl::mathfunc::max {*}$ranked]]
 exit [expr {$failures > 0}]

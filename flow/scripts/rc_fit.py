@@ -2,9 +2,6 @@ import os
 import statistics
 import sys
 
-import odb
-from openroad import Design, Tech
-
 
 def fail(message):
     print(f"FAIL {message}", flush=True)
@@ -26,37 +23,174 @@ def need_file(path, what):
     return path
 
 
+# TABLES
+# A table is written under a temporary name and renamed once complete, so that make
+# never takes a cut-short table for an up-to-date one.
+def write_table(path, header, rows):
+    os.makedirs(os.path.dirname(os.path.abspath(path)), exist_ok=True)
+    with open(path + ".part", "w") as table:
+        table.write("\t".join(header) + "\n")
+        for row in rows:
+            table.write("\t".join(row) + "\n")
+    os.replace(path + ".part", path)
+
+
+def read_table(path, first_columns):
+    """Header and rows of a table whose columns after the net name are all numbers."""
+    with open(need_file(path, "table")) as table:
+        header = table.readline().rstrip("\n").split("\t")
+        if header[:len(first_columns)] != first_columns:
+            fail(f"input: {path} does not start with the columns {' '.join(first_columns)}")
+        rows = {}
+        for number, line in enumerate(table, 2):
+            fields = line.rstrip("\n").split("\t")
+            try:
+                if len(fields) != len(header):
+                    raise ValueError
+                rows[fields[0]] = [float(value) for value in fields[1:]]
+            except ValueError:
+                fail(f"input: cannot read line {number} of {path}")
+    if not rows:
+        fail(f"input: {path} holds no rows")
+    return header, rows
+
+
+def read_rc_file(path):
+    """Layer, via and wire values of an RC file, in kohm/um and pF/um."""
+    layer, via, wire = {}, {}, {}
+    with open(need_file(path, "RC file")) as rc_file:
+        for line in rc_file:
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            try:
+                if words[0] == "set_layer_rc":
+                    options = dict(zip(words[1::2], words[2::2]))
+                    if len(words) % 2 == 0 or set(options) - {"-layer", "-via", "-resistance", "-capacitance"}:
+                        raise ValueError
+                    if "-layer" in options:
+                        layer[options["-layer"]] = (float(options["-resistance"]), float(options["-capacitance"]))
+                    else:
+                        via[options["-via"]] = float(options["-resistance"])
+                elif words[0] == "set_wire_rc" and words[1] in ("-signal", "-clock") and len(words) == 6:
+                    options = dict(zip(words[2::2], words[3::2]))
+                    wire[words[1]] = (float(options["-resistance"]), float(options["-capacitance"]))
+                else:
+                    raise ValueError
+            except (KeyError, ValueError, IndexError):
+                fail(f"input: cannot read '{line.strip()}' in {path}")
+    if not layer or not via or len(wire) != 2:
+        fail(f"input: {path} lacks layer, via or wire values")
+    return layer, via, wire
+
+
+# OPENROAD SESSION
+LOAD = """
+define_corners slow fast
+foreach {corner patterns} {slow *slow_1p08V_125C.lib fast {*fast_1p32V_m40C.lib *fast_1p32V_m55C.lib}} {
+    set files {}
+    foreach pattern $patterns { lappend files {*}[glob -nocomplain {PLATFORM}/lib/$pattern] }
+    if {[llength $files] != 4} { error "[llength $files] $corner Liberty files in {PLATFORM}/lib, 4 expected" }
+    foreach file [lsort $files] { read_liberty -corner $corner $file }
+}
+read_db {DB}
+"""
+
+# The flow reads the SDC again once the parasitics give the clock arrival
+CONSTRAIN = """
+read_sdc {SDC}
+{PARASITICS}
+set ::clock_tree_built 1
+read_sdc {SDC}
+set_propagated_clock [all_clocks]
+"""
+
+# Wire capacitance in farads of every net, under its database name
+NET_CAPACITANCE = """
+set scene [sta::find_scene slow]
+set lines {}
+foreach net [get_nets *] {
+    lappend lines "[[sta::sta_to_db_net $net] getName]\t[$net wire_capacitance $scene max]"
+}
+join $lines "\n"
+"""
+
+# Worst setup slack in ns of every constrained endpoint
+ENDPOINT_SLACK = """
+set lines {}
+foreach pin [sta::endpoints] {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && abs($slack) < 1e6} { lappend lines "[get_full_name $pin]\t$slack" }
+}
+join $lines "\n"
+"""
+
+
 def tcl(design, command):
     # evalTclString does not raise on a Tcl error, so the result is checked by catch
-    result = design.evalTclString(f"if {{[catch {{{command}}} message]}} {{ set message \"error: $message\" }} else {{ set message }}")
+    result = design.evalTclString(f"if {{[catch {{{command}}} message]}} {{ set message \"error: $message\" }} "
+                                  "else { set message }")
     if result.startswith("error: "):
         fail(f"{command.split()[0]}: {result[7:400]}")
     return result
 
 
-def other_layer(via, layer):
-    bottom, top = via.getBottomLayer(), via.getTopLayer()
-    return top if layer is not None and layer.getName() == bottom.getName() else bottom
+def open_design(db_file):
+    from openroad import Design, Tech
+    # The design keeps no reference to its technology, so the session holds it
+    open_design.tech = Tech()
+    design = Design(open_design.tech)
+    platform = setting("PLATFORM_DIR", "build/platform/ihp-sg13g2")
+    tcl(design, LOAD.replace("{PLATFORM}", platform).replace("{DB}", db_file))
+    block = design.getBlock()
+    if block is None or not block.getInsts():
+        fail(f"input: {db_file} holds no instances")
+    return design, block
 
 
-def wire_lengths(wire, dbu):
-    """Routed length in um per metal layer and cut count per via layer of one net."""
-    lengths, cuts = {}, {}
+def constrain(design, parasitics):
+    sdc_file = need_file(setting("RC_SDC", "flow/constraints/cmd_flow.sdc"), "SDC")
+    tcl(design, CONSTRAIN.replace("{SDC}", sdc_file).replace("{PARASITICS}", parasitics))
+
+
+def tcl_rows(text, what):
+    rows = {}
+    for line in text.splitlines():
+        fields = line.split("\t")
+        try:
+            if len(fields) != 2:
+                raise ValueError
+            rows[fields[0]] = float(fields[1])
+        except ValueError:
+            fail(f"{what}: cannot read '{line}'")
+    if not rows:
+        fail(f"{what}: no value")
+    return rows
+
+
+def routing_layers(block):
+    layers = [layer for layer in block.getTech().getLayers() if layer.getType() == "ROUTING"]
+    return sorted(layers, key=lambda layer: layer.getRoutingLevel())
+
+
+def wire_shape(wire, dbu):
+    """Routed length in um and cut count per cut layer of one net."""
+    import odb
+    length, cuts = 0.0, {}
     decoder = odb.dbWireDecoder()
     decoder.begin(wire)
-    layer, previous = None, None
+    previous = None
     while True:
         opcode = decoder.next()
         if opcode == odb.dbWireDecoder.END_DECODE:
             break
         if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION,
                       odb.dbWireDecoder.SHORT, odb.dbWireDecoder.VWIRE):
-            layer, previous = decoder.getLayer(), None
+            previous = None
         elif opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
             point = decoder.getPoint()[:2] if opcode == odb.dbWireDecoder.POINT else decoder.getPoint_ext()[:2]
             if previous is not None:
-                step = (abs(point[0] - previous[0]) + abs(point[1] - previous[1])) / dbu
-                lengths[layer.getName()] = lengths.get(layer.getName(), 0.0) + step
+                length += (abs(point[0] - previous[0]) + abs(point[1] - previous[1])) / dbu
             previous = point
         elif opcode in (odb.dbWireDecoder.VIA, odb.dbWireDecoder.TECH_VIA):
             via = decoder.getVia() if opcode == odb.dbWireDecoder.VIA else decoder.getTechVia()
@@ -64,74 +198,20 @@ def wire_lengths(wire, dbu):
                 cut = box.getTechLayer()
                 if cut is not None and cut.getType() == "CUT":
                     cuts[cut.getName()] = cuts.get(cut.getName(), 0) + 1
-            layer = other_layer(via, layer)
-    return lengths, cuts
+    return length, cuts
 
 
-def fit_layers(nets, layers, start, value_of, dominant=0.7, minimum_nets=10):
-    """Per-layer value per um that matches the extracted totals.
-
-    Each pass takes, for every layer, the median over the nets that run mostly on it of
-    (extracted total minus the other layers' share) / length on the layer. Three passes
-    settle the small shares that the nets have on other layers.
-    """
-    values = dict(start)
-    counts = {}
-    for _ in range(3):
-        for layer in layers:
-            ratios = []
-            for net in nets:
-                total = sum(net["length"].values())
-                here = net["length"].get(layer, 0.0)
-                if total <= 0.0 or here / total < dominant:
-                    continue
-                rest = sum(values[other] * length for other, length in net["length"].items() if other != layer)
-                ratios.append((value_of(net) - rest) / here)
-            counts[layer] = len(ratios)
-            if len(ratios) >= minimum_nets:
-                values[layer] = max(statistics.median(ratios), 0.0)
-    return values, counts
-
-
-def main():
-    db_file = need_file(setting("RC_DB"), "database")
+# EXTRACTION OF THE ROUTED BLOCK
+def extract():
+    db_file = need_file(setting("RC_DB"), "routed database")
     platform = setting("PLATFORM_DIR", "build/platform/ihp-sg13g2")
-    rules = need_file(os.path.join(platform, "IHP_rcx_patterns.rules"), "extraction rules")
-    stock_file = need_file(setting("RC_STOCK", os.path.join(platform, "setRC.tcl")), "stock RC file")
-    out_file = setting("RC_OUT", "flow/layer_rc.tcl")
-    spef_file = setting("RC_SPEF", "build/h_rc/rc_fit.spef")
-    table_file = setting("RC_NETS", "build/h_rc/rc_nets.tsv")
-    min_length = float(setting("RC_MIN_LENGTH", "20"))
-    for path in (out_file, spef_file, table_file):
-        os.makedirs(os.path.dirname(os.path.abspath(path)), exist_ok=True)
+    rules = need_file(setting("RC_RULES", os.path.join(platform, "rcx_patterns.rules")), "extraction rules")
+    spef_file = setting("RC_SPEF")
+    extracted_file = setting("RC_EXTRACTED")
+    endpoint_file = setting("RC_ENDPOINTS")
+    os.makedirs(os.path.dirname(os.path.abspath(spef_file)), exist_ok=True)
 
-    # STOCK VALUES
-    stock_layer, stock_via, stock_wire = {}, {}, {}
-    with open(stock_file) as stock:
-        for line in stock:
-            words = line.split()
-            if not words or words[0] not in ("set_layer_rc", "set_wire_rc"):
-                continue
-            # set_wire_rc takes a bare -signal or -clock before its values
-            values = words[2:] if words[0] == "set_wire_rc" else words[1:]
-            options = dict(zip(values[0::2], values[1::2]))
-            try:
-                if "-layer" in options:
-                    stock_layer[options["-layer"]] = (float(options["-resistance"]), float(options["-capacitance"]))
-                elif "-via" in options:
-                    stock_via[options["-via"]] = float(options["-resistance"])
-                elif words[1] in ("-signal", "-clock"):
-                    stock_wire[words[1]] = (float(options["-resistance"]), float(options["-capacitance"]))
-            except (KeyError, ValueError):
-                fail(f"input: cannot read '{line.strip()}' in {stock_file}")
-    if not stock_layer or not stock_via or len(stock_wire) != 2:
-        fail(f"input: {stock_file} lacks layer, via or wire values")
-
-    # EXTRACTION
-    tech = Tech()
-    design = Design(tech)
-    tcl(design, f"read_db {db_file}")
-    block = design.getBlock()
+    design, block = open_design(db_file)
     dbu = block.getDbUnitsPerMicron()
     routed = [net for net in block.getNets()
               if net.getSigType() in ("SIGNAL", "CLOCK") and net.getWire() is not None]
@@ -139,59 +219,164 @@ def main():
         fail(f"input: {db_file} has no routed signal nets")
     tcl(design, "define_process_corner -ext_model_index 0 X")
     tcl(design, f"extract_parasitics -ext_model_file {rules}")
-    tcl(design, f"write_spef {spef_file}")
+    tcl(design, f"write_spef {spef_file}.part")
     print(f"extracted {len(routed)} routed nets of {db_file} with {rules}")
 
-    # NETS
-    # Extracted capacitance is ground plus coupling, in fF, and resistance in ohm.
-    # The estimate has no pin capacitance either, so none is added here.
-    nets, mismatched = [], 0
+    # Capacitance is ground plus coupling, and neither side counts pin capacitance
+    cut_layers = [layer.getName() for layer in block.getTech().getLayers() if layer.getType() == "CUT"]
+    rows, mismatched = [], 0
     for net in routed:
-        lengths, cuts = wire_lengths(net.getWire(), dbu)
-        total = sum(lengths.values())
-        if abs(total - net.getWire().getLength() / dbu) > 0.01 * total + 1.0:
+        length, cuts = wire_shape(net.getWire(), dbu)
+        if abs(length - net.getWire().getLength() / dbu) > 0.01 * length + 1.0:
             mismatched += 1
-        if total < min_length:
-            continue
-        capacitance = net.getTotalCapacitance(0, True)
-        resistance = net.getTotalResistance(0)
-        if capacitance <= 0.0 or resistance <= 0.0:
-            fail(f"extraction: net {net.getName()} has {capacitance} fF and {resistance} ohm")
-        nets.append({"name": net.getName(), "clock": net.getSigType() == "CLOCK", "length": lengths,
-                     "cuts": cuts, "cap": capacitance * 1e-3, "res": resistance * 1e-3})
+        capacitance = net.getTotalCapacitance(0, True) * 1e-3
+        resistance = net.getTotalResistance(0) * 1e-3
+        if length > 0.0 and (capacitance <= 0.0 or resistance <= 0.0):
+            fail(f"extraction: net {net.getName()} has {capacitance} pF and {resistance} kohm over {length:.1f} um")
+        rows.append([net.getName(), str(int(net.getSigType() == "CLOCK")), f"{capacitance:.6e}",
+                     f"{resistance:.6e}", f"{length:.3f}"] + [str(cuts.get(cut, 0)) for cut in cut_layers])
     if mismatched > 0.01 * len(routed):
         fail(f"decode: routed length of {mismatched} nets differs from the database's wire length")
-    if not nets:
-        fail(f"input: no net of {min_length} um or more")
 
-    layers = sorted({layer for net in nets for layer in net["length"]},
-                    key=lambda name: block.getTech().findLayer(name).getRoutingLevel())
+    # ROUTED SLACK
+    constrain(design, f"read_spef {spef_file}.part")
+    slacks = tcl_rows(tcl(design, ENDPOINT_SLACK), "routed slack")
+
+    write_table(extracted_file, ["net", "clock", "cap_pf", "res_kohm", "routed_um"] + cut_layers, rows)
+    write_table(endpoint_file, ["endpoint", "slack_ns"], ([name, f"{slack:.4f}"] for name, slack in slacks.items()))
+    os.replace(spef_file + ".part", spef_file)
+    print(f"PASS extraction: {len(rows)} nets in {extracted_file}, {len(slacks)} endpoints in {endpoint_file}, "
+          f"worst routed slack {min(slacks.values()):.3f} ns")
+
+
+# LAYER LENGTHS OF THE ESTIMATE
+# estimate_parasitics -global_routing charges each layer's capacitance per um of the
+# route it draws on that layer, pin access included. Raising one layer's value by a
+# known step and taking the change of every net's wire capacitance gives that length
+# exactly as the estimate sees it.
+def lengths():
+    db_file = need_file(setting("RC_GRT_DB"), "global-routed database")
+    stock_file = setting("RC_STOCK", os.path.join(setting("PLATFORM_DIR", "build/platform/ihp-sg13g2"), "setRC.tcl"))
+    stock_layer, _, _ = read_rc_file(stock_file)
+    lengths_file = setting("RC_LENGTHS")
+
+    design, block = open_design(db_file)
+    if tcl(design, "grt::have_routes") != "1":
+        fail(f"input: {db_file} holds no global routes")
+    tcl(design, f"source {stock_file}")
+    constrain(design, "estimate_parasitics -global_routing")
+    layers = [layer.getName() for layer in routing_layers(block) if layer.getName() in stock_layer]
+    base = tcl_rows(tcl(design, NET_CAPACITANCE), "estimate")
+    increment = 1.0e-3
+    length = {}
+    for layer in layers:
+        resistance, capacitance = stock_layer[layer]
+        tcl(design, f"set_layer_rc -layer {layer} -resistance {resistance} -capacitance {capacitance + increment}")
+        tcl(design, "estimate_parasitics -global_routing")
+        raised = tcl_rows(tcl(design, NET_CAPACITANCE), "estimate")
+        if raised.keys() != base.keys():
+            fail(f"estimate: the nets differ between two estimates with {layer} raised")
+        length[layer] = {net: (raised[net] - base[net]) * 1e12 / increment for net in base}
+        tcl(design, f"set_layer_rc -layer {layer} -resistance {resistance} -capacitance {capacitance}")
+        print(f"{layer}: {sum(length[layer].values()):.0f} um of estimated route")
+
+    # The stock values times these lengths must give back the first estimate
+    worst = 0.0
+    for net, capacitance in base.items():
+        rebuilt = sum(stock_layer[layer][1] * length[layer][net] for layer in layers) * 1e-12
+        worst = max(worst, abs(rebuilt - capacitance) / max(capacitance, 1e-16))
+    if worst > 1e-3:
+        fail(f"estimate: wire capacitance is not linear in the layer values, {worst:.2e} relative error")
+    rows = []
+    for net in sorted(base):
+        values = [max(length[layer][net], 0.0) for layer in layers]
+        rows.append([net, f"{sum(values):.3f}"] + [f"{value:.3f}" for value in values])
+    write_table(lengths_file, ["net", "total_um"] + layers, rows)
+    print(f"PASS lengths: {len(rows)} nets of {db_file} in {lengths_file}, "
+          f"stock values rebuild the estimate within {worst:.1e}")
+
+
+# FIT
+def dominant_layer(lengths_by_layer, layers):
+    return max(layers, key=lambda layer: lengths_by_layer[layer])
+
+
+def scale_to_medians(nets, layers, start, target, minimum_nets):
+    """Scale each layer's value until the median estimate/target of the nets that run
+    mostly on it is 1.0. Layers with too few such nets keep their start value."""
+    values = dict(start)
+    groups = {layer: [net for net in nets if net["layer"] == layer and target(net) > 0.0] for layer in layers}
+    fitted = [layer for layer in layers if len(groups[layer]) >= minimum_nets]
+    for _ in range(200):
+        largest = 0.0
+        for layer in fitted:
+            ratio = statistics.median(sum(values[other] * net["length"][other] for other in layers) / target(net)
+                                      for net in groups[layer])
+            values[layer] /= ratio
+            largest = max(largest, abs(ratio - 1.0))
+        if largest < 1e-6:
+            return values, {layer: len(groups[layer]) for layer in layers}
+    fail("fit: per-layer medians do not settle")
+
+
+def median_ratios(nets, layers, values, target):
+    ratios = {}
+    for layer in layers:
+        group = [sum(values[other] * net["length"][other] for other in layers) / target(net)
+                 for net in nets if net["layer"] == layer and target(net) > 0.0]
+        ratios[layer] = statistics.median(group) if group else None
+    return ratios
+
+
+def fit():
+    platform = setting("PLATFORM_DIR", "build/platform/ihp-sg13g2")
+    stock_file = setting("RC_STOCK", os.path.join(platform, "setRC.tcl"))
+    stock_layer, stock_via, stock_wire = read_rc_file(stock_file)
+    db_file = setting("RC_DB")
+    grt_db_file = setting("RC_GRT_DB")
+    out_file = setting("RC_OUT", "flow/layer_rc.tcl")
+    min_length = float(setting("RC_MIN_LENGTH", "50"))
+    minimum_nets = 10
+
+    extracted_header, extracted = read_table(setting("RC_EXTRACTED"), ["net", "clock", "cap_pf", "res_kohm", "routed_um"])
+    length_header, estimated = read_table(setting("RC_LENGTHS"), ["net", "total_um"])
+    layers = length_header[2:]
+    cut_layers = extracted_header[5:]
     for layer in layers:
         if layer not in stock_layer:
             fail(f"input: {stock_file} has no values for {layer}")
 
-    # Via resistance is kept at the stock values and taken off before the fit
-    def net_cap(net):
-        return net["cap"]
+    # Nets of the routed block matched to the global-route estimate by name
+    nets, missing = [], 0
+    for name, (clock, capacitance, resistance, routed, *cuts) in extracted.items():
+        if name not in estimated:
+            missing += routed >= min_length
+            continue
+        total, *values = estimated[name]
+        if total < min_length:
+            continue
+        net_length = dict(zip(layers, values))
+        via_resistance = sum(stock_via.get(cut, 0.0) * count for cut, count in zip(cut_layers, cuts))
+        nets.append({"name": name, "clock": clock > 0.5, "length": net_length, "layer": dominant_layer(net_length, layers),
+                     "cap": capacitance, "wire_res": resistance - via_resistance})
+    if missing > 0.01 * max(len(nets), 1):
+        fail(f"input: {missing} routed nets of {min_length:.0f} um or more have no global-route estimate")
+    if not nets:
+        fail(f"input: no net with {min_length:.0f} um or more of global route")
 
-    def net_wire_res(net):
-        return net["res"] - sum(stock_via.get(cut, 0.0) * count for cut, count in net["cuts"].items())
-
-    capacitance, cap_counts = fit_layers(nets, layers, {layer: stock_layer[layer][1] for layer in stock_layer}, net_cap)
-    resistance, _ = fit_layers(nets, layers, {layer: stock_layer[layer][0] for layer in stock_layer}, net_wire_res)
-
-    with open(table_file, "w") as table:
-        table.write("net\tclock\tcap_pf\tres_kohm\t" + "\t".join(layers) + "\n")
-        for net in nets:
-            table.write(f"{net['name']}\t{int(net['clock'])}\t{net['cap']:.6e}\t{net['res']:.6e}\t"
-                        + "\t".join(f"{net['length'].get(layer, 0.0):.3f}" for layer in layers) + "\n")
+    # Via resistance stays at the stock values and is taken off the extracted total
+    capacitance, counts = scale_to_medians(nets, layers, {layer: stock_layer[layer][1] for layer in layers},
+                                           lambda net: net["cap"], minimum_nets)
+    resistance, _ = scale_to_medians(nets, layers, {layer: stock_layer[layer][0] for layer in layers},
+                                     lambda net: net["wire_res"], minimum_nets)
+    before = median_ratios(nets, layers, {layer: stock_layer[layer][1] for layer in layers}, lambda net: net["cap"])
+    after = median_ratios(nets, layers, capacitance, lambda net: net["cap"])
 
     # WIRE VALUES
-    # Length-weighted mean of the fitted layers over each net class, as used by the placement estimate
+    # Global-route length-weighted mean of the fitted layers over each net class
     wire = {}
     for kind, clock in (("-signal", False), ("-clock", True)):
-        chosen = [net for net in nets if net["clock"] == clock]
-        used = {layer: sum(net["length"].get(layer, 0.0) for net in chosen) for layer in layers}
+        used = {layer: sum(net["length"][layer] for net in nets if net["clock"] == clock) for layer in layers}
         total = sum(used.values())
         if total <= 0.0:
             wire[kind] = stock_wire[kind]
@@ -199,26 +384,41 @@ def main():
         wire[kind] = (sum(resistance[layer] * used[layer] for layer in layers) / total,
                       sum(capacitance[layer] * used[layer] for layer in layers) / total)
 
-    # OUTPUT
-    lines = [f"# Generated by flow/scripts/rc_fit.py from OpenRCX extraction of {os.path.basename(db_file)}",
-             f"# {len(nets)} routed nets of {min_length:.0f} um or more. Resistance in kohm/um, capacitance in pF/um.",
-             "# A layer with fewer than 10 nets that run mostly on it keeps the platform value."]
-    print(f"{'layer':10} {'nets':>6} {'length um':>11} {'C pF/um':>12} {'stock':>12} {'R kohm/um':>12} {'stock':>12}")
-    for layer in sorted(stock_layer, key=lambda name: block.getTech().findLayer(name).getRoutingLevel()):
-        length = sum(net["length"].get(layer, 0.0) for net in nets)
-        print(f"{layer:10} {cap_counts.get(layer, 0):6d} {length:11.0f} {capacitance[layer]:12.5e} "
-              f"{stock_layer[layer][1]:12.5e} {resistance[layer]:12.5e} {stock_layer[layer][0]:12.5e}")
-        lines.append(f"set_layer_rc -layer {layer} -resistance {resistance[layer]:.5E} "
-                     f"-capacitance {max(capacitance[layer], 1e-10):.5E}")
+    # REPORT
+    print(f"{len(nets)} nets with {min_length:.0f} um or more of global route, {missing} routed nets unmatched")
+    print(f"{'layer':10} {'nets':>6} {'route um':>10} {'C pF/um':>12} {'stock':>12} {'R kohm/um':>12} {'stock':>12} "
+          f"{'est/ext before':>15} {'after':>7}")
+    for layer in layers:
+        route = sum(net["length"][layer] for net in nets)
+        ratios = [f"{ratio:.3f}" if ratio is not None else "-" for ratio in (before[layer], after[layer])]
+        print(f"{layer:10} {counts[layer]:6d} {route:10.0f} {capacitance[layer]:12.5e} {stock_layer[layer][1]:12.5e} "
+              f"{resistance[layer]:12.5e} {stock_layer[layer][0]:12.5e} {ratios[0]:>15} {ratios[1]:>7}")
     for kind in ("-signal", "-clock"):
         print(f"wire {kind[1:]:7} R {wire[kind][0]:.5e} C {wire[kind][1]:.5e}")
+
+    # OUTPUT
+    kept = [layer for layer in layers if counts[layer] < minimum_nets]
+    lines = [f"# Generated by make rc-fit (flow/scripts/rc_fit.py), fitted on {db_file} and {grt_db_file}",
+             f"# Global-route estimate matched to OpenRCX extraction, per layer median over {len(nets)} nets "
+             f"of {min_length:.0f} um or more. Resistance in kohm/um, capacitance in pF/um."]
+    if kept:
+        lines.append(f"# Platform values kept for {', '.join(kept)}, which carry fewer than {minimum_nets} such nets.")
+    for layer in layers:
+        lines.append(f"set_layer_rc -layer {layer} -resistance {resistance[layer]:.5E} "
+                     f"-capacitance {capacitance[layer]:.5E}")
+    for kind in ("-signal", "-clock"):
         lines.append(f"set_wire_rc {kind} -resistance {wire[kind][0]:.5E} -capacitance {wire[kind][1]:.5E}")
     lines.append("")
     for via, value in stock_via.items():
         lines.append(f"set_layer_rc -via {via} -resistance {value:.5E}")
+    os.makedirs(os.path.dirname(os.path.abspath(out_file)), exist_ok=True)
     with open(out_file, "w") as out:
         out.write("\n".join(lines) + "\n")
-    print(f"PASS rc-fit: wrote {out_file}, {spef_file} and {table_file}")
+    print(f"PASS rc-fit: wrote {out_file}")
 
 
-main()
+steps = {"extract": extract, "lengths": lengths, "fit": fit}
+step = setting("RC_STEP")
+if step not in steps:
+    fail(f"input: RC_STEP '{step}' is none of {', '.join(steps)}")
+steps[step]()
