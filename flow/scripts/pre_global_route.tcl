@@ -2,8 +2,9 @@
 # fewer of their tracks moves long nets up to Metal4 and Metal5, which carried 16% and
 # 23% of their tracks at the first global route, and eases detailed routing below.
 # With 0.65 on Metal2, 0.5 on Metal3 and 0.15 above, place-3 overflowed by 19 on
-# Metal3 to Metal5, so each direction keeps more of its tracks here than with the
-# flow's flat 0.3.
+# Metal3 to Metal5, where the horizontal layers had run short. Here the horizontal
+# layers together keep 3% more tracks than with the flow's flat 0.3, and the vertical
+# ones 7% fewer.
 set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4-Metal5 0.2
