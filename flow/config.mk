@@ -97,3 +97,4 @@ export MIN_ROUTING_LAYER = Metal2
 # margin and sign-off reports take their place
 export SKIP_REPORT_METRICS = 1
 export PRE_GLOBAL_ROUTE_TCL = flow/scripts/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/scripts/post_global_route.tcl

@@ -29,7 +29,7 @@ FLOORPLAN_INPUTS = flow/scripts/floorplan.tcl flow/scripts/make_tracks.tcl flow/
 GLOBAL_PLACE_INPUTS = flow/scripts/scan_stitch.tcl flow/scripts/pins.tcl
 PLACE_INPUTS =
 CTS_INPUTS = flow/scripts/post_cts.tcl
-ROUTE_INPUTS = flow/scripts/pre_global_route.tcl
+ROUTE_INPUTS = flow/scripts/pre_global_route.tcl flow/scripts/post_global_route.tcl
 FINAL_INPUTS =
 
 config_lines = awk -v wanted='$(1)' '/^\# [A-Z ]+$$/ { section = substr($$0, 3) } \
