@@ -136,41 +136,28 @@ module label_table (
   logic       mq_load;
   logic [8:0] mq_follow_a;
   logic [8:0] mq_follow_b;
-  logic       mq_merged_a;        // merged bit of the held labels, kept current
+  logic       mq_merged_a;        // merged bit of the head labels, kept current
   logic       mq_merged_b;
-  logic       mq_popped;          // the queue shows its follow entry
-  logic       mq_follow_load;
-  logic [8:0] mq_held_a;
-  logic [8:0] mq_held_b;
-  logic [8:0] mq_follow_next_a;
-  logic [8:0] mq_follow_next_b;
-  logic       mq_follow_merged_a; // merged bit of the follow labels, kept current
-  logic       mq_follow_merged_b;
 
   merge_queue u_merge_queue (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .push          (merge_push),
-    .push_a        (merge_a),
-    .push_b        (merge_b),
-    .push_parity   (merge_parity),
-    .full          (merge_full),
-    .head_valid    (mq_valid),
-    .head_a        (mq_a),
-    .head_b        (mq_b),
-    .head_parity   (mq_parity),
-    .pop           (mq_pop),
-    .held_a        (mq_held_a),
-    .held_b        (mq_held_b),
-    .head_update   (mq_update),
-    .update_a      (mq_update_a),
-    .update_b      (mq_update_b),
-    .head_load     (mq_load),
-    .follow_a      (mq_follow_a),
-    .follow_b      (mq_follow_b),
-    .follow_load   (mq_follow_load),
-    .follow_next_a (mq_follow_next_a),
-    .follow_next_b (mq_follow_next_b)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .push        (merge_push),
+    .push_a      (merge_a),
+    .push_b      (merge_b),
+    .push_parity (merge_parity),
+    .full        (merge_full),
+    .head_valid  (mq_valid),
+    .head_a      (mq_a),
+    .head_b      (mq_b),
+    .head_parity (mq_parity),
+    .pop         (mq_pop),
+    .head_update (mq_update),
+    .update_a    (mq_update_a),
+    .update_b    (mq_update_b),
+    .head_load   (mq_load),
+    .follow_a    (mq_follow_a),
+    .follow_b    (mq_follow_b)
   );
 
   // AGING TABLE
@@ -194,6 +181,7 @@ module label_table (
   // LOOKUP PORTS
   // The first port serves the merge label a, the run label or the find, the
   // second the merge label b. The closure scan has lookups of its own.
+  logic [8:0] look_second;
   logic       first_root;
   logic       first_fresh;
   logic       second_root;
@@ -419,44 +407,39 @@ module label_table (
   logic rl;
   logic ml;
   logic fl;
-  logic wa;
-  logic wb;
   logic read_ok_a;
   logic read_ok_b;
   logic read_ok_l;
   logic read_ok_c;
 
   assign merge_candidate = (state == StRun) & mq_valid & (mq_parity == proc_parity);
+  assign look_second     = mq_b;
 
-  assign merge_root   = ~(mq_popped ? mq_follow_merged_a : mq_merged_a);
+  assign merge_root   = ~mq_merged_a;
   assign find_root    = ~find_merged;
   assign run_root     = ~run_merged[0];
-  assign merge_aging  = mq_popped ? aging_match(mq_follow_a) : aging_match(mq_held_a);
+  assign merge_aging  = aging_match(mq_a);
   assign run_aging    = aging_match(run_label[0]);
 
   assign first_root   = merge_candidate ? merge_root : ((state == StFind) ? find_root : run_root);
   assign first_fresh  = run_fresh[0];
-  assign second_root  = ~(mq_popped ? mq_follow_merged_b : mq_merged_b);
-  assign second_aging = mq_popped ? aging_match(mq_follow_b) : aging_match(mq_held_b);
+  assign second_root  = ~mq_merged_b;
+  assign second_aging = aging_match(look_second);
 
   // A split plot goes to the closer in the execute stage, after the closures
   // of the previous processing, so a checked load waits for an idle closer.
   assign split_ready = win_empty & closer_ready & batch_idle;
 
-  // The compares are made on the held and the follow labels both and then
-  // selected, which keeps the head selection out of the issue decision.
   always_comb begin
-    ma = mq_popped ? member(mq_follow_a) : member(mq_held_a);
-    mb = mq_popped ? member(mq_follow_b) : member(mq_held_b);
+    ma = member(mq_a);
+    mb = member(mq_b);
     ra = merge_root;
     rb = second_root;
     ml = member(run_label[0]);
     rl = run_root;
     fl = first_fresh;
-    wa = mq_popped ? (writeback_addr == mq_follow_a) : (writeback_addr == mq_held_a);
-    wb = mq_popped ? (writeback_addr == mq_follow_b) : (writeback_addr == mq_held_b);
-    read_ok_a = ~slot[2] & ~(switch_in_flight & wa) & (~merge_aging | split_ready);
-    read_ok_b = ~slot[2] & ~(switch_in_flight & wb) & (~second_aging | split_ready);
+    read_ok_a = ~slot[2] & ~(switch_in_flight & (writeback_addr == mq_a)) & (~merge_aging | split_ready);
+    read_ok_b = ~slot[2] & ~(switch_in_flight & (writeback_addr == mq_b)) & (~second_aging | split_ready);
     read_ok_l = ~slot[2] & (~run_aging | split_ready);
     read_ok_c = ~slot[2] & ~(switch_in_flight & (writeback_addr == close_candidate));
   end
@@ -756,8 +739,8 @@ module label_table (
   assign find_member   = find_done & member(find_parent);
 
   assign mq_update   = find_done & (find_kind != 2'd2);
-  assign mq_update_a = (find_kind == 2'd0) ? find_parent : mq_held_a;
-  assign mq_update_b = (find_kind == 2'd1) ? find_parent : mq_held_b;
+  assign mq_update_a = (find_kind == 2'd0) ? find_parent : mq_a;
+  assign mq_update_b = (find_kind == 2'd1) ? find_parent : mq_b;
   assign run_update       = find_done & (find_kind == 2'd2);
   assign run_update_label = find_parent;
 
@@ -810,38 +793,16 @@ module label_table (
   end
 
   // MERGE HEAD LOOKUPS
-  // The queue removes a popped head one cycle late and shows its follow entry
-  // meanwhile, so the follow labels keep merged bits of their own. They are
-  // looked up as the follow entry loads, which keeps the lookup out of the
-  // issue decision.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      mq_popped <= 1'b0;
-    end else begin
-      mq_popped <= mq_pop & mq_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (mq_follow_load) begin
-      mq_follow_merged_a <= merged_next(merged[mq_follow_next_a], mq_follow_next_a);
-      mq_follow_merged_b <= merged_next(merged[mq_follow_next_b], mq_follow_next_b);
-    end else begin
-      mq_follow_merged_a <= merged_next(mq_follow_merged_a, mq_follow_a);
-      mq_follow_merged_b <= merged_next(mq_follow_merged_b, mq_follow_b);
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (mq_update) begin
-      mq_merged_a <= (find_kind == 2'd0) ? merged_next(1'b0, find_parent) : merged_next(mq_merged_a, mq_held_a);
-      mq_merged_b <= (find_kind == 2'd1) ? merged_next(1'b0, find_parent) : merged_next(mq_merged_b, mq_held_b);
+      mq_merged_a <= (find_kind == 2'd0) ? merged_next(1'b0, find_parent) : merged_next(mq_merged_a, mq_a);
+      mq_merged_b <= (find_kind == 2'd1) ? merged_next(1'b0, find_parent) : merged_next(mq_merged_b, mq_b);
     end else if (mq_load) begin
-      mq_merged_a <= merged_next(mq_follow_merged_a, mq_follow_a);
-      mq_merged_b <= merged_next(mq_follow_merged_b, mq_follow_b);
+      mq_merged_a <= merged_next(merged[mq_follow_a], mq_follow_a);
+      mq_merged_b <= merged_next(merged[mq_follow_b], mq_follow_b);
     end else begin
-      mq_merged_a <= merged_next(mq_merged_a, mq_held_a);
-      mq_merged_b <= merged_next(mq_merged_b, mq_held_b);
+      mq_merged_a <= merged_next(mq_merged_a, mq_a);
+      mq_merged_b <= merged_next(mq_merged_b, mq_b);
     end
   end
 
