@@ -75,6 +75,16 @@ placement parasitics unless the record says otherwise.
      - not run
      - core 3,174.72 x 1,871.10 um, 51.9% at the floorplan
 
+   * - ``place-5``
+     - f1ae6bf
+     - detailed placement (failed, taken back)
+     - -3.59
+     - -106
+     - not run
+     - not run
+     - not run
+     - as ``place-4``
+
 .. [#] Synthesized from the working RTL while the plot extractor's last edits of
    that commit were still being made, so its netlist is close to, but not proved
    equal to, that commit.
@@ -88,3 +98,4 @@ Records
 * ``cts-0``: ``cts-0.rst``
 * ``place-3``: ``place-3.rst``
 * ``place-4``: ``place-4.rst``
+* ``place-5``: ``place-5.rst``
