@@ -9,6 +9,9 @@ ifneq ($(UPDATE_ENGINES),)
 export VERILOG_TOP_PARAMS = UPDATE_ENGINES $(UPDATE_ENGINES)
 endif
 
+# Per-layer R and C fitted to an OpenRCX extraction of the routed block (make rc-fit)
+export LAYER_PARASITICS_FILE = flow/layer_rc.tcl
+
 export SDC_FILE = flow/constraints/cmd_flow.sdc
 # SDC_FILE is unset once the flow is past synthesis, and the SDC is read again after the tree
 export CMD_SDC_FILE = $(SDC_FILE)
