@@ -175,3 +175,13 @@ flow-views: flow-final
 		$(OPENROAD) flow/scripts/write_views.tcl >$(VIEWS_DIR)/shift.log 2>&1 \
 		|| { tail -5 $(VIEWS_DIR)/shift.log; exit 1; }
 	@ls $(VIEWS_DIR)
+
+# Pictures of a routed database, for review
+.PHONY: flow-report-layout
+flow-report-layout:
+	@mkdir -p $(FLOW_REVIEW)
+	@test -f $(REPORT_DB) || { echo "FAIL no database $(REPORT_DB)"; exit 1; }
+	@CHECK_DB=$(REPORT_DB) REPORT_DIR=$(FLOW_REVIEW) $(ORFS_RUN_GUI) \
+		FLOW_RUN_SCRIPT=flow/scripts/layout_report.tcl >$(FLOW_REVIEW)/layout_report.log 2>&1 \
+		|| { tail -5 $(FLOW_REVIEW)/layout_report.log; exit 1; }
+	@ls $(FLOW_REVIEW)

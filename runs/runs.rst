@@ -85,6 +85,16 @@ placement parasitics unless the record says otherwise.
      - not run
      - as ``place-4``
 
+   * - ``route-1``
+     - 67124ab
+     - GDS (no repair after placement)
+     - -7.05 routed
+     - see record
+     - see record
+     - 0
+     - 0 (router)
+     - 55% utilization with fill
+
 .. [#] Synthesized from the working RTL while the plot extractor's last edits of
    that commit were still being made, so its netlist is close to, but not proved
    equal to, that commit.
@@ -99,3 +109,4 @@ Records
 * ``place-3``: ``place-3.rst``
 * ``place-4``: ``place-4.rst``
 * ``place-5``: ``place-5.rst``
+* ``route-1``: ``route-1.rst``
