@@ -101,5 +101,35 @@ and -7.05 ns routed. Paths of this netlist are up to 15 ns long, so the same
 relative error gives a large absolute one; the figure is to be judged again on a
 netlist that meets timing.
 
+``make check-margins`` on this run's databases, with the fitted RC table before
+routing and the final extraction after it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Stage
+     - Setup WNS, slow (ns)
+     - Required
+     - Hold WNS, fast (ns)
+   * - Placement
+     - -5.73
+     - +0.60
+     - -0.25 (not judged)
+   * - Clock tree
+     - -5.98
+     - +0.35
+     - -0.49
+   * - Global route
+     - -6.39
+     - +0.20
+     - -0.80
+   * - Routed
+     - -7.05
+     - 0
+     - -0.53
+
+Hold was never repaired in this run, and setup carries the place-2 logic.
+
 Not run on this database: gatesim, equiv and rtl (the netlist is older than the
 bench), and the function checks (they judge the RTL).
