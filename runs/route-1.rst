@@ -54,6 +54,45 @@ drc,lvs``). What had finished when this record was written::
    ERROR power        the workload test=workload fails on the final netlist
    ERROR ir           the workload test=workload fails on the final netlist
 
+Timing, both modes, on the extracted parasitics with 5% OCV:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Mode, check
+     - Slow (1.08 V, 125 C)
+     - Typical
+     - Fast (1.32 V, -40 C)
+   * - ``func`` setup
+     - -7.78 ns, 3,232 endpoints
+     - -1.03 ns, 10 endpoints
+     - met
+   * - ``func`` hold
+     - -0.89 ns, 906 endpoints
+     - -0.58 ns, 1,024 endpoints
+     - -0.47 ns, 1,311 endpoints
+   * - ``shift`` setup
+     - -0.03 ns, 1 endpoint
+     - met
+     - met
+   * - ``shift`` hold
+     - -0.89 ns
+     - -0.58 ns
+     - -0.47 ns
+
+The worst setup path is the free-label search of that RTL (``group_any`` to
+``alloc_label``), since replaced. The worst hold paths end at SRAM inputs
+(``u_run_list0`` ``A_DIN``, ``u_run_list1`` ``A_ADDR``), whose clock pins arrive
+after the registers that feed them, and at scan inputs. Electrical fails on 77
+pins of slew and 47 of capacitance at the slow corner; the worst load is 174.6
+fF on ``u_feature2``'s ``A_DOUT[45]`` against the macro's 64 fF::
+
+   FAIL  slack        27 of 36 items passed
+   FAIL  electrical   7 of 19 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  corners      12 of 12 items passed
+
 Power and IR drop need the workload on the final netlist, which fails because
 this netlist predates the bench's map prefetch rules. ORFS's own report gave
 0.316 W and 0.48% of static drop on VDD from its default activity, which is not
