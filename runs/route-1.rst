@@ -170,5 +170,11 @@ routing and the final extraction after it:
 
 Hold was never repaired in this run, and setup carries the place-2 logic.
 
+``make check-current`` did not reach a verdict on this run: it stops with
+``FAIL VDD: 8544 of 885705 grid resistors lie on no supply shape``, because it
+cannot tell which layer and width those resistors of OpenROAD's grid model stand
+for (most likely the SRAMs' own supply pins). The check has to learn the macro
+pins before it can judge the block.
+
 Not run on this database: gatesim, equiv and rtl (the netlist is older than the
 bench), and the function checks (they judge the RTL).
