@@ -92,6 +92,15 @@ fF on ``u_feature2``'s ``A_DOUT[45]`` against the macro's 64 fF::
    FAIL  electrical   7 of 19 items passed
    PASS  parasitics   3 of 3 items passed
    PASS  corners      12 of 12 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          21 of 21 items passed
+   FAIL  clocks       14 of 16 items passed
+           fail slew/func/typ_1p20V_25C: 203.06 ps (at most 150),
+           u_run_walker.g_list[1].g_list1.u_run_list1.read_data[48]$_DFFE_PP_/CLK; 2 of 13716 pins over
+
+The clock tree of this run had the stock settings of ``cts-0``; two clock pins
+beside ``u_run_list1`` see 203 ps of slew at the typical corner.
 
 Power and IR drop need the workload on the final netlist, which fails because
 this netlist predates the bench's map prefetch rules. ORFS's own report gave
