@@ -70,6 +70,7 @@ export PDN_TCL = flow/scripts/pdn.tcl
 export PLACE_DENSITY = 0.50
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scripts/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = flow/scripts/pins.tcl
+export POST_DETAIL_PLACE_TCL = flow/scripts/post_detail_place.tcl
 # South pins from west, each bus LSB first. The four groups fill the pin channels
 # west of thr_row, between thr_row and map_hi, between map_hi and map_lo and east of map_lo.
 export PINS_SOUTH = smp_valid smp_sweep smp_data smp_azimuth smp_offset \

@@ -8,8 +8,11 @@ estimate_parasitics -placement
 # endpoints) it took WNS from -3.45 to -0.84 ns and TNS from -264 to -39 ns in the first
 # 300, and then ran for more than 50 minutes, at about one ns of TNS in 20 iterations,
 # while the worst path, which sizing cannot fix, stayed where it was.
+# Sizing may change a cell's footprint, as after placement, and repair aims at the
+# stage margin of +0.35 ns.
 set ::env(TNS_END_PERCENT) 10
-repair_timing_helper -setup -max_iterations 400
+set ::env(MATCH_CELL_FOOTPRINT) 0
+repair_timing_helper -setup -setup_margin 0.35 -max_iterations 400
 
 # HOLD
 # Hold repair may only insert the platform's hold cells. The delay cells are

@@ -9,10 +9,12 @@ set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4-Metal5 0.2
 
-# Repair after global route works on the worst tenth of the failing endpoints and stops
-# after 400 iterations, as after the tree (post_cts.tcl). The stock step passes no limit,
-# so its helper is wrapped here.
+# Repair after global route works on the worst tenth of the failing endpoints, aims at
+# the stage margin of +0.20 ns and stops after 400 iterations, as after the tree
+# (post_cts.tcl). The stock step passes no limit, so its helper is wrapped here.
 set ::env(TNS_END_PERCENT) 10
+set ::env(MATCH_CELL_FOOTPRINT) 0
+set ::env(SETUP_SLACK_MARGIN) 0.20
 if {[info commands ::repair_timing_stock] eq ""} {
     rename ::repair_timing_helper ::repair_timing_stock
     proc ::repair_timing_helper {args} {

@@ -1,0 +1,22 @@
+# The stock detailed placement step reads the platform's RC table after loading the
+# design, over the one fitted to this block, so the fitted table is read again here.
+source $::env(LAYER_PARASITICS_FILE)
+estimate_parasitics -placement
+
+# SETUP
+# Repair aims at the placement stage margin of +0.60 ns, which the clock tree and
+# routing use up later. Up to the tree the clocks are ideal, so port budgets count
+# from the clock edge. On place-4 the worst paths crossed the label table on
+# single-strength gates with a nanosecond of wire each, and sizing two of them
+# took the worst slack from -0.76 to +0.19 ns without a margin.
+# The platform holds sizing to cells of the same footprint, which leaves most cells
+# no stronger twin, and detailed placement below legalizes the larger ones.
+set ::env(TNS_END_PERCENT) 10
+set ::env(MATCH_CELL_FOOTPRINT) 0
+repair_timing_helper -setup -setup_margin 0.60 -max_iterations 400
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_tns
+report_worst_slack -max
