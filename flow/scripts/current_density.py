@@ -4,34 +4,11 @@ import os
 import re
 import sys
 
+import odb
 from openroad import Design, Tech
 
-
-def fail(message):
-    print(f"FAIL {message}", flush=True)
-    sys.exit(1)
-
-
-def setting(name, default=None):
-    value = os.environ.get(name, "")
-    if value:
-        return value
-    if default is None:
-        fail(f"input: {name} is not set")
-    return default
-
-
-def need_file(path, what):
-    if not os.path.isfile(path):
-        fail(f"input: no {what} {path}")
-    return path
-
-
-def tcl(design, command):
-    result = design.evalTclString(f"if {{[catch {{{command}}} message]}} {{ set message \"error: $message\" }} else {{ set message }}")
-    if result.startswith("error: "):
-        fail(f"{command.split()[0]}: {result[7:400]}")
-    return result
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from check_inputs import fail, need_file, setting, tcl  # noqa: E402
 
 
 def lef_limits(path, scale):
@@ -168,6 +145,28 @@ def main():
                 else:
                     shapes.add(box.getTechLayer().getName(), rect, None)
 
+        # The SRAMs' own supply pins (Metal4) are part of the grid model, and their
+        # resistors are held to the pin's width like a strap
+        pins = 0
+        for inst in block.getInsts():
+            if not inst.getMaster().isBlock():
+                continue
+            transform = inst.getTransform()
+            for iterm in inst.getITerms():
+                if iterm.getNet() is None or iterm.getNet().getName() != name:
+                    continue
+                for mpin in iterm.getMTerm().getMPins():
+                    for box in mpin.getGeometry():
+                        if box.getTechLayer() is None or box.getTechLayer().getType() != "ROUTING":
+                            continue
+                        corners = [odb.Point(box.xMin(), box.yMin()), odb.Point(box.xMax(), box.yMax())]
+                        for point in corners:
+                            transform.apply(point)
+                        xs = sorted(point.x() / dbu for point in corners)
+                        ys = sorted(point.y() / dbu for point in corners)
+                        shapes.add(box.getTechLayer().getName(), (xs[0], ys[0], xs[1], ys[1]), None)
+                        pins += 1
+
         em_file = os.path.join(out_dir, f"em_{name}.csv")
         if os.path.exists(em_file):
             os.remove(em_file)
@@ -233,7 +232,7 @@ def main():
             failures += verdict == "FAIL"
             print(f"{verdict} current {name} {layer}: {current:.4f} mA on {where}, {100 * ratio:.1f}% of the limit")
         print(f"INFO current {name}: {segments} resistors, {len(vias)} via arrays, "
-              f"{in_cells} Metal1 resistors inside cell pins not judged")
+              f"{in_cells} Metal1 resistors inside cell pins not judged, {pins} macro supply pin shapes")
 
     # SIGNAL NETS
     # The charge current C V f of one transition per cycle on every data net and two on

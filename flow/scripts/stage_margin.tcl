@@ -1,18 +1,4 @@
-proc fail {message} {
-    puts "FAIL $message"
-    exit 1
-}
-
-proc setting {name {default ""}} {
-    if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
-    if {$default eq ""} { fail "input: $name is not set" }
-    return $default
-}
-
-proc need_file {path what} {
-    if {![file isfile $path]} { fail "input: no $what $path" }
-    return $path
-}
+source [file join [file dirname [info script]] check_inputs.tcl]
 
 # Required setup slack at the slow corner, in ns, for each stage
 array set setup_margin {place 0.60 cts 0.35 grt 0.20 route 0.0}
