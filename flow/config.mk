@@ -68,7 +68,11 @@ export PDN_TCL = flow/scripts/pdn.tcl
 # PLACEMENT
 # Below the stock 0.65, so that logic spreads over the channels between the macros
 export PLACE_DENSITY = 0.50
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/scripts/capture_place.tcl
+# The flow hides the floorplan's settings from the placement steps
+export CAPTURE_HALO = $(MACRO_PLACE_HALO)
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = flow/scripts/capture_release.tcl
 export PRE_IO_PLACEMENT_TCL = flow/scripts/pins.tcl
 export POST_DETAIL_PLACE_TCL = flow/scripts/post_detail_place.tcl
 # South pins from west, each bus LSB first. The four groups fill the pin channels

@@ -26,7 +26,8 @@ SYNTH_INPUTS = $(RTL_FILES) flow/constraints/cmd_flow.sdc flow/constraints/cmd_f
 	flow/constraints/cmd_interfaces.sdc
 FLOORPLAN_INPUTS = flow/layer_rc.tcl flow/scripts/floorplan.tcl flow/scripts/make_tracks.tcl flow/scripts/fastroute.tcl \
 	flow/scripts/scan_replace.tcl flow/scripts/macro_place.tcl flow/scripts/tapcell.tcl flow/scripts/pdn.tcl
-GLOBAL_PLACE_INPUTS = flow/scripts/scan_stitch.tcl flow/scripts/pins.tcl
+GLOBAL_PLACE_INPUTS = flow/scripts/capture_place.tcl flow/scripts/scan_stitch.tcl flow/scripts/pins.tcl \
+	flow/scripts/capture_release.tcl
 PLACE_INPUTS = flow/scripts/post_detail_place.tcl
 CTS_INPUTS = flow/scripts/post_cts.tcl
 ROUTE_INPUTS = flow/scripts/pre_global_route.tcl flow/scripts/post_global_route.tcl
