@@ -554,7 +554,9 @@ An SRAM read at the slow corner takes 6.42 to 6.59 ns from the clock to
 8.44 ns of the period left after uncertainty. The remaining 1.1 ns covers the skew
 between the macro's clock pin and the capture flop and one 2:1 multiplexer, but
 no wire across the block, so every read is captured by a register placed beside
-the macro.
+the macro. Left to itself the placer moves those registers towards their loads,
+up to 500 um from the pins (run ``route-2``), so the flow holds each one in front
+of its output pin through global placement.
 
 Clocks, resets and modes
 ------------------------

@@ -85,6 +85,26 @@ placement parasitics unless the record says otherwise.
      - not run
      - as ``place-4``
 
+   * - ``place-6``
+     - fb997ea
+     - detailed placement with setup repair (run ``route-2``)
+     - -0.16
+     - -0.16
+     - not run
+     - not run
+     - not run
+     - as ``place-4``
+
+   * - ``place-7``
+     - fb997ea
+     - detailed placement, read captures held at the SRAMs
+     - +0.35
+     - 0
+     - not run
+     - not run
+     - not run
+     - as ``place-4``
+
    * - ``route-1``
      - 67124ab
      - GDS (no repair after placement)
@@ -110,3 +130,5 @@ Records
 * ``place-4``: ``place-4.rst``
 * ``place-5``: ``place-5.rst``
 * ``route-1``: ``route-1.rst``
+* ``place-6``: ``place-6.rst``
+* ``place-7``: ``place-7.rst``
