@@ -24,7 +24,14 @@ foreach cell [get_lib_cells {sg13g2_buf_* sg13g2_dlygate*}] {
 }
 unset_dont_use $hold_cells
 set_dont_use $held_back
+
+# The SRAM inputs are repaired with 0.35 ns more margin than the rest. On route-2
+# they read up to 0.31 ns worse with global-route parasitics than here, and hold
+# repair with those parasitics took minutes an iteration.
+set sram_clock_pins [get_pins *u_macro/A_CLK]
+set_clock_uncertainty -hold 0.40 $sram_clock_pins
 repair_timing_helper -hold
+unset_clock_uncertainty -hold $sram_clock_pins
 unset_dont_use $held_back
 set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
 

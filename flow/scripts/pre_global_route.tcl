@@ -12,12 +12,15 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.2
 # Repair after global route works on the worst tenth of the failing endpoints, aims at
 # the stage margin of +0.20 ns and stops after 400 iterations, as after the tree
 # (post_cts.tcl). The stock step passes no limit, so its helper is wrapped here.
+# Hold is left to the tree's repair, which keeps extra margin at the SRAM inputs:
+# with global-route parasitics each hold iteration legalizes the block again, and
+# route-2 took 15 minutes for 10 of them with 223 endpoints to go.
 set ::env(TNS_END_PERCENT) 10
 set ::env(MATCH_CELL_FOOTPRINT) 0
 set ::env(SETUP_SLACK_MARGIN) 0.20
 if {[info commands ::repair_timing_stock] eq ""} {
     rename ::repair_timing_helper ::repair_timing_stock
     proc ::repair_timing_helper {args} {
-        ::repair_timing_stock {*}$args -max_iterations 400
+        ::repair_timing_stock {*}$args -setup -max_iterations 400
     }
 }
