@@ -95,6 +95,16 @@ placement parasitics unless the record says otherwise.
      - not run
      - as ``place-4``
 
+   * - ``route-2``
+     - fb997ea
+     - global route (stopped in hold repair)
+     - -0.17 at global route
+     - see record
+     - -0.26 at global route
+     - 0
+     - not run
+     - as ``place-4``
+
    * - ``place-7``
      - fb997ea
      - detailed placement, read captures held at the SRAMs
@@ -131,4 +141,5 @@ Records
 * ``place-5``: ``place-5.rst``
 * ``route-1``: ``route-1.rst``
 * ``place-6``: ``place-6.rst``
+* ``route-2``: ``route-2.rst``
 * ``place-7``: ``place-7.rst``
