@@ -29,7 +29,7 @@ FLOORPLAN_INPUTS = flow/layer_rc.tcl flow/scripts/floorplan.tcl flow/scripts/mak
 GLOBAL_PLACE_INPUTS = flow/scripts/capture_place.tcl flow/scripts/scan_stitch.tcl flow/scripts/pins.tcl \
 	flow/scripts/capture_release.tcl
 PLACE_INPUTS = flow/scripts/post_detail_place.tcl
-CTS_INPUTS = flow/scripts/post_cts.tcl
+CTS_INPUTS = flow/scripts/post_cts.tcl flow/scripts/sram_clock_skew.tcl
 ROUTE_INPUTS = flow/scripts/pre_global_route.tcl flow/scripts/post_global_route.tcl
 FINAL_INPUTS =
 

@@ -105,6 +105,16 @@ placement parasitics unless the record says otherwise.
      - not run
      - as ``place-4``
 
+   * - ``cts-1``
+     - fb997ea
+     - clock tree, SRAM clock pins moved up
+     - -0.004 after the tree
+     - -0.01
+     - +0.03
+     - not run
+     - not run
+     - 888 hold buffers
+
    * - ``place-7``
      - fb997ea
      - detailed placement, read captures held at the SRAMs
@@ -143,3 +153,4 @@ Records
 * ``place-6``: ``place-6.rst``
 * ``route-2``: ``route-2.rst``
 * ``place-7``: ``place-7.rst``
+* ``cts-1``: ``cts-1.rst``

@@ -2,6 +2,7 @@
 set ::clock_tree_built 1
 read_sdc $::env(CMD_SDC_FILE)
 estimate_parasitics -placement
+source flow/scripts/sram_clock_skew.tcl
 
 # SETUP
 # Repair stops after 400 iterations. On the block after the tree (place-3, 845 failing
@@ -24,14 +25,7 @@ foreach cell [get_lib_cells {sg13g2_buf_* sg13g2_dlygate*}] {
 }
 unset_dont_use $hold_cells
 set_dont_use $held_back
-
-# The SRAM inputs are repaired with 0.35 ns more margin than the rest. On route-2
-# they read up to 0.31 ns worse with global-route parasitics than here, and hold
-# repair with those parasitics took minutes an iteration.
-set sram_clock_pins [get_pins *u_macro/A_CLK]
-set_clock_uncertainty -hold 0.40 $sram_clock_pins
 repair_timing_helper -hold
-unset_clock_uncertainty -hold $sram_clock_pins
 unset_dont_use $held_back
 set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
 
