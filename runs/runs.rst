@@ -135,6 +135,16 @@ placement parasitics unless the record says otherwise.
      - 0 (router)
      - 55% utilization with fill
 
+   * - ``route-3``
+     - fb997ea
+     - GDS and views (sign-off cut off)
+     - -0.16 at global route
+     - see record
+     - not judged
+     - 0
+     - 0 (router)
+     - 97,869 cells
+
 .. [#] Synthesized from the working RTL while the plot extractor's last edits of
    that commit were still being made, so its netlist is close to, but not proved
    equal to, that commit.
@@ -154,3 +164,4 @@ Records
 * ``route-2``: ``route-2.rst``
 * ``place-7``: ``place-7.rst``
 * ``cts-1``: ``cts-1.rst``
+* ``route-3``: ``route-3.rst``
