@@ -27,8 +27,14 @@ proc um {value} {
 
 set macros {}
 set cells {}
+# Fill cells take the free sites of a routed block and do not count as used
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} { lappend macros $inst } else { lappend cells $inst }
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        lappend macros $inst
+    } elseif {[$master getType] ne "CORE_SPACER"} {
+        lappend cells $inst
+    }
 }
 
 # OUTLINE
