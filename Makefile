@@ -28,12 +28,13 @@ function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # IMPLEMENTATION
-.PHONY: synth floorplan place cts route final
+.PHONY: synth floorplan place cts route eco final
 synth: flow-synth
 floorplan: flow-floorplan
 place: flow-place
 cts: flow-cts
 route: flow-route
+eco: flow-eco
 final: flow-final
 
 # CHECKS BEFORE ROUTING

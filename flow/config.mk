@@ -106,3 +106,10 @@ export MIN_ROUTING_LAYER = Metal2
 export SKIP_REPORT_METRICS = 1
 export PRE_GLOBAL_ROUTE_TCL = flow/scripts/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/scripts/post_global_route.tcl
+
+# ECO
+# Setup and hold misses of the routed block are repaired on its extraction before fill.
+# The route stage clears HOLD_SLACK_MARGIN, so the margins have names of their own.
+export PRE_FILLCELL_TCL = flow/scripts/route_eco.tcl
+export ECO_SETUP_MARGIN = 0.10
+export ECO_HOLD_MARGIN = 0.05

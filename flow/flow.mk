@@ -29,8 +29,9 @@ FLOORPLAN_INPUTS = flow/layer_rc.tcl flow/scripts/floorplan.tcl flow/scripts/mak
 GLOBAL_PLACE_INPUTS = flow/scripts/capture_place.tcl flow/scripts/scan_stitch.tcl flow/scripts/pins.tcl \
 	flow/scripts/capture_release.tcl
 PLACE_INPUTS = flow/scripts/post_detail_place.tcl
-CTS_INPUTS = flow/scripts/post_cts.tcl flow/scripts/sram_clock_skew.tcl
+CTS_INPUTS = flow/scripts/post_cts.tcl flow/scripts/sram_clock_skew.tcl flow/scripts/hold_cells.tcl
 ROUTE_INPUTS = flow/scripts/pre_global_route.tcl flow/scripts/post_global_route.tcl
+ECO_INPUTS = flow/scripts/route_eco.tcl flow/scripts/extract_spef.tcl flow/scripts/hold_cells.tcl
 FINAL_INPUTS =
 
 config_lines = awk -v wanted='$(1)' '/^\# [A-Z ]+$$/ { section = substr($$0, 3) } \
@@ -67,8 +68,9 @@ $(eval $(call flow_stage,floorplan,synth,$(FLOORPLAN_INPUTS),FLOORPLAN,do-floorp
 $(eval $(call flow_stage,global-place,floorplan,$(GLOBAL_PLACE_INPUTS),PLACEMENT,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,$(FLOW_RESULTS)/3_3_place_gp.odb))
 $(eval $(call flow_stage,place,global-place,$(PLACE_INPUTS),PLACEMENT,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,$(FLOW_RESULTS)/3_place.odb))
 $(eval $(call flow_stage,cts,place,$(CTS_INPUTS),CLOCK TREE,do-cts,$(FLOW_RESULTS)/4_cts.odb))
-$(eval $(call flow_stage,route,cts,$(ROUTE_INPUTS),ROUTING,do-route,$(FLOW_RESULTS)/5_route.odb))
-$(eval $(call flow_stage,final,route,$(FINAL_INPUTS),ROUTING,do-final do-gds,$(FLOW_RESULTS)/6_final.gds))
+$(eval $(call flow_stage,route,cts,$(ROUTE_INPUTS),ROUTING,do-5_1_grt do-5_2_route,$(FLOW_RESULTS)/5_2_route.odb))
+$(eval $(call flow_stage,eco,route,$(ECO_INPUTS),ROUTING+ECO,do-5_3_fillcell do-5_route do-5_route.sdc,$(FLOW_RESULTS)/5_route.odb))
+$(eval $(call flow_stage,final,eco,$(FINAL_INPUTS),ROUTING+ECO,do-final do-gds,$(FLOW_RESULTS)/6_final.gds))
 
 # CHECKS
 # The checks run inside the ORFS environment, so they read the same settings and views as the flow

@@ -16,18 +16,8 @@ set ::env(MATCH_CELL_FOOTPRINT) 0
 repair_timing_helper -setup -setup_margin 0.35 -max_iterations 400
 
 # HOLD
-# Hold repair may only insert the platform's hold cells. The delay cells are
-# released for this step, and every other buffer is held back.
-set hold_cells [get_lib_cells $::env(HOLD_BUF_CELLS)]
-set held_back {}
-foreach cell [get_lib_cells {sg13g2_buf_* sg13g2_dlygate*}] {
-    if {[get_name $cell] ni $::env(HOLD_BUF_CELLS)} { lappend held_back $cell }
-}
-unset_dont_use $hold_cells
-set_dont_use $held_back
-repair_timing_helper -hold
-unset_dont_use $held_back
-set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
+source flow/scripts/hold_cells.tcl
+with_hold_cells_only repair_timing_helper -hold
 
 detailed_placement
 check_placement -verbose
