@@ -145,6 +145,26 @@ placement parasitics unless the record says otherwise.
      - 0 (router)
      - 97,869 cells
 
+   * - ``route-4``
+     - fb997ea
+     - GDS, views and a complete sign-off report
+     - -1.82 routed (sign-off)
+     - -35.3
+     - -0.28 routed (sign-off)
+     - 0
+     - 0 (router); DRC not finished
+     - 97,869 cells; 53.8% without fill
+
+   * - ``route-4`` ECO ``r4eco3``
+     - fb997ea
+     - ECO on the routed database, GDS, sign-off timing groups
+     - -2.41 routed (sign-off)
+     - -61.4
+     - +0.070 routed (sign-off)
+     - 0
+     - 0 (router); DRC not run
+     - 426 cells changed, 902 nets routed again
+
 .. [#] Synthesized from the working RTL while the plot extractor's last edits of
    that commit were still being made, so its netlist is close to, but not proved
    equal to, that commit.
@@ -165,3 +185,4 @@ Records
 * ``place-7``: ``place-7.rst``
 * ``cts-1``: ``cts-1.rst``
 * ``route-3``: ``route-3.rst``
+* ``route-4``: ``route-4.rst``
