@@ -93,9 +93,9 @@ The groups run again (``--only rtl,routing,ir,drc,lvs``)::
    PASS  rtl          6 of 6 items passed, 2067 s
    PASS  lvs          12 of 12 items passed, 2544 s
 
-DRC was still running when this record was written: the kit's main, front-end,
-back-end, well and three of the extra rule decks had found nothing, and three
-extra decks had run for over 90 minutes.
+DRC was still running when this record was written. Its front-end, back-end and
+well decks and three of its six extra decks had found nothing, and the other
+three extra decks were still running, two of them for over 90 minutes.
 
 Clocks, power and IR failed only on their stale pending rows, which are now
 removed. The power group's per-instance table sums to 92.5 mW on the workload,
@@ -141,7 +141,7 @@ table's ``mq_merged_a``. Three weak cells in a row drive routed loads of 250 to
    4  281.1599    1.9048    2.2088    7.0433 ^ _286534_/Y (sg13g2_inv_1)
    7  252.5871    1.5856    1.6544    8.6977 ^ place51327/X (sg13g2_buf_1)
 
-Global route saw this path at -0.008 ns, so its estimate missed those loads. The
+Global route saw no path worse than -0.008 ns, so its estimate missed those loads. The
 worst hold paths go from registers behind the map update's clock gate straight
 into scan inputs of the plot closer, whose clock arrives 0.8 ns later on the
 free branch of the tree::
@@ -185,7 +185,7 @@ one for hold:
    * - After global route
      - -0.012 ns (+0.20)
      - -0.246 ns (0)
-     -
+     - ``follow_b[3]``
    * - Routed
      - -1.111 ns (0)
      - -0.119 ns (0)
