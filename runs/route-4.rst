@@ -260,8 +260,8 @@ the routed wires then load with 225 to 270 fF::
    4  225.0217    1.4187    1.4017    6.8211 ^ fanout61155/X (sg13g2_buf_1)
    8  101.8526    0.6491    0.9261    7.7471 ^ fanout61154/X (sg13g2_buf_1)
 
-Setup repair saw these new nets only through the global-route estimate, so it
-judged the path met. That the misses were the diodes is likely but was not
-checked net by net. The next ECO should repair slew and capacitance without the
+Setup repair saw these new nets with no wire at all (EST-0027), so it judged the
+path met. Each of the 33 nets has 8 loads or fewer without its antenna diodes
+(``eco-1``). The next ECO should repair slew and capacitance without the
 fanout rule, and extract and repair setup once more after its own routing. Electrical misses rose to 56 slew pins at the slow corner, the worst at
 the write enables of ``u_feature1`` and ``u_feature2`` (1.09 ns).

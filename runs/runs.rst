@@ -165,6 +165,28 @@ placement parasitics unless the record says otherwise.
      - 0 (router); DRC not run
      - 426 cells changed, 902 nets routed again
 
+   * - ``eco-1`` ``r4eco4``
+     - fb997ea
+     - ECO in two rounds on ``route-4``'s routed database, GDS, sign-off but
+       DRC and the bench's groups
+     - -0.14 routed (sign-off)
+     - -0.31
+     - +0.065 routed (sign-off)
+     - 0
+     - 0 (router); DRC not run; 1 antenna net
+     - 54 slew and 30 capacitance misses
+
+   * - ``eco-1`` ``r4eco5``
+     - fb997ea
+     - ECO in three rounds (ab4ada7) on ``route-4``'s routed database, GDS,
+       sign-off but DRC and the bench's groups
+     - -0.10 routed (sign-off)
+     - -0.34
+     - +0.063 routed (sign-off)
+     - 0
+     - 0 (router); DRC not run
+     - 26 slew and 28 capacitance misses
+
 .. [#] Synthesized from the working RTL while the plot extractor's last edits of
    that commit were still being made, so its netlist is close to, but not proved
    equal to, that commit.
@@ -186,3 +208,4 @@ Records
 * ``cts-1``: ``cts-1.rst``
 * ``route-3``: ``route-3.rst``
 * ``route-4``: ``route-4.rst``
+* ``eco-1``: ``eco-1.rst``
