@@ -14,12 +14,12 @@ checks_verdict = status=$$?; grep -E "^(PASS|FAIL|INFO)" $(1); \
 
 # STAGE MARGINS
 # STAGE_DBS holds stage=database pairs. By default every stage database of the variant
-# that exists is judged, the routed one on its final extraction when the flow wrote it.
+# that exists is judged. The routed one is extracted again for each corner, because
+# the flow's final SPEF is nominal.
 STAGE_DBS ?= $(if $(wildcard $(CHECKS_RESULTS)/3_place.odb),place=$(CHECKS_RESULTS)/3_place.odb) \
 	$(if $(wildcard $(CHECKS_RESULTS)/4_cts.odb),cts=$(CHECKS_RESULTS)/4_cts.odb) \
 	$(if $(wildcard $(CHECKS_RESULTS)/5_1_grt.odb),grt=$(CHECKS_RESULTS)/5_1_grt.odb) \
 	$(if $(wildcard $(CHECKS_RESULTS)/6_final.odb),route=$(CHECKS_RESULTS)/6_final.odb,$(if $(wildcard $(CHECKS_RESULTS)/5_route.odb),route=$(CHECKS_RESULTS)/5_route.odb))
-FINAL_SPEF = $(wildcard $(CHECKS_RESULTS)/6_final.spef)
 RC_FILE ?= $(firstword $(wildcard flow/layer_rc.tcl) build/platform/ihp-sg13g2/setRC.tcl)
 
 .PHONY: check-margins
@@ -28,8 +28,7 @@ check-margins:
 	@test -n "$(strip $(STAGE_DBS))" || { echo "FAIL no stage database in $(CHECKS_RESULTS)"; exit 1; }
 	@failed=0; for pair in $(STAGE_DBS); do \
 		stage=$${pair%%=*}; db=$${pair#*=}; log=$(CHECKS_OUT)/margin/$$(basename $$db .odb).log; \
-		spef=; [ $$stage = route ] && [ "$$(basename $$db)" = 6_final.odb ] && spef="$(FINAL_SPEF)"; \
-		MARGIN_DB=$$db MARGIN_STAGE=$$stage MARGIN_SPEF=$$spef MARGIN_OUT=$(CHECKS_OUT)/margin RC_FILE=$(RC_FILE) \
+		MARGIN_DB=$$db MARGIN_STAGE=$$stage MARGIN_OUT=$(CHECKS_OUT)/margin RC_FILE=$(RC_FILE) \
 			$(CHECKS_OPENROAD) flow/scripts/stage_margin.tcl >$$log 2>&1; \
 		( $(call checks_verdict,$$log) ) || failed=1; \
 	done; exit $$failed

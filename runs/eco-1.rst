@@ -157,10 +157,12 @@ misses are output buffers with up to 328 fF of wire to their port, besides the
 port's 20 fF, and buffers like ``fanout61439`` above.
 
 On ``r4eco5`` the project's scan shift simulation passed on all nine chains and
-the four-state simulation passed. The stage margin check passes the routed
-database at +0.225 ns of setup and +0.046 ns of hold. It reads the flow's nominal
-extraction, while sign-off scales capacitance by 1.12 at the slow corner, so it
-passes where sign-off does not. This weakness of the check is listed.
+the four-state simulation passed. The stage margin check passed the routed
+database at +0.225 ns of setup and +0.046 ns of hold, because it read the flow's
+nominal SPEF while sign-off scales capacitance by 1.12 at the slow corner. The
+check now extracts the routed block itself with each corner's scale. On the same
+database it then fails, with -0.241 ns of setup at ``run_fresh[1]`` and +0.031 ns
+of hold, 0.14 ns below sign-off's setup figure.
 
 Next, the fanout repair should leave diodes out, a round that repairs slew and
 capacitance again should follow the third, and output buffers should be placed

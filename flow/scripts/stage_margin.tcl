@@ -46,15 +46,25 @@ if {[catch {
             estimate_parasitics -global_routing
         }
         route {
-            set spef [setting MARGIN_SPEF none]
-            if {$spef eq "none"} {
+            set spef(slow) [setting MARGIN_SPEF none]
+            if {$spef(slow) eq "none"} {
+                # The kit's rules are nominal. Sign-off scales capacitance by 1.12 at the
+                # slow corner and 0.88 at the fast one, and so does this check.
                 set rules [need_file $platform/IHP_rcx_patterns.rules "extraction rules"]
                 define_process_corner -ext_model_index 0 X
                 extract_parasitics -ext_model_file $rules
-                set spef $out_dir/[file rootname [file tail $db_file]].spef
-                write_spef $spef
+                foreach {corner scale} {slow 1.12 fast 0.88} {
+                    adjust_rc -cc_factor $scale -gndc_factor $scale
+                    set spef($corner) $out_dir/[file rootname [file tail $db_file]]_$corner.spef
+                    write_spef $spef($corner)
+                }
+            } else {
+                need_file $spef(slow) "slow SPEF"
+                set spef(fast) [setting MARGIN_SPEF_FAST]
             }
-            read_spef [need_file $spef SPEF]
+            foreach corner {slow fast} {
+                read_spef -corner $corner [need_file $spef($corner) "$corner SPEF"]
+            }
         }
     }
     if {$stage ne "place"} {
