@@ -164,6 +164,14 @@ check now extracts the routed block itself with each corner's scale. On the same
 database it then fails, with -0.241 ns of setup at ``run_fresh[1]`` and +0.031 ns
 of hold, 0.14 ns below sign-off's setup figure.
 
+A fourth round was tried on ``r4eco5``'s routed database (trial ``r4eco6``, not
+committed): fill removed, slew and capacitance repaired again (12 buffers), setup
+resized, then routed and filled. Its own extraction read -0.24 ns before the
+repair and +0.02 ns after it, but sign-off found -0.393 ns at ``run_fresh[1]``
+(6 endpoints), with 24 slew and 27 capacitance misses. The output buffers' loads
+did not change. So the script stays at three rounds. Note also that the ECO's
+extraction read -0.24 ns on ``r4eco5``, where sign-off read -0.098 ns.
+
 Next, the fanout repair should leave diodes out, a round that repairs slew and
 capacitance again should follow the third, and output buffers should be placed
 at their pins. Every round

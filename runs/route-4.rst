@@ -93,9 +93,12 @@ The groups run again (``--only rtl,routing,ir,drc,lvs``)::
    PASS  rtl          6 of 6 items passed, 2067 s
    PASS  lvs          12 of 12 items passed, 2544 s
 
-DRC was still running when this record was written. Its front-end, back-end and
-well decks and three of its six extra decks had found nothing, and the other
-three extra decks were still running, two of them for over 90 minutes.
+DRC was still running when that session ended. It was run again alone
+(``signoff run --only drc -j 8``) on the same GDS. Its front-end, back-end and
+well decks and five of its six extra decks found nothing. The front-end rules
+with a single thread (``extra0``) took 4 h 16 min. The latchup rules (``extra4``,
+LU.c and LU.c1) had run for 4 h 50 min and were still running when this record
+was last written, so DRC is not judged.
 
 Clocks, power and IR failed only on their stale pending rows, which are now
 removed. The power group's per-instance table sums to 92.5 mW on the workload,

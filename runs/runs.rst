@@ -152,7 +152,7 @@ placement parasitics unless the record says otherwise.
      - -35.3
      - -0.28 routed (sign-off)
      - 0
-     - 0 (router); DRC not finished
+     - 0 (router); DRC not finished after 4 h 50 min, nothing found by then
      - 97,869 cells; 53.8% without fill
 
    * - ``route-4`` ECO ``r4eco3``
@@ -186,6 +186,17 @@ placement parasitics unless the record says otherwise.
      - 0
      - 0 (router); DRC not run
      - 26 slew and 28 capacitance misses
+
+   * - ``eco-1`` ``r4eco6``
+     - fb997ea
+     - a fourth round on ``r4eco5``'s routed database, GDS, sign-off slack,
+       electrical, antenna, routing and equivalence
+     - -0.39 routed (sign-off)
+     - -1.96
+     - +0.063 routed (sign-off)
+     - 0
+     - 0 (router); DRC not run
+     - 24 slew and 27 capacitance misses
 
 .. [#] Synthesized from the working RTL while the plot extractor's last edits of
    that commit were still being made, so its netlist is close to, but not proved
