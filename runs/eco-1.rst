@@ -163,10 +163,10 @@ nominal SPEF while sign-off scales capacitance by 1.12 at the slow corner. The
 check now extracts the routed block itself with each corner's scale. On the same
 database it then fails, with -0.241 ns of setup at ``run_fresh[1]`` and +0.031 ns
 of hold, 0.14 ns below sign-off's setup figure. Its slow SPEF gives every net
-the capacitance of sign-off's within 0.001%. The check times the flow's
-constraints, which leave ``scan_en`` and ``test_mode`` free, where sign-off's
-``func`` mode holds both at 0. That is the likely source of the gap, and it was
-not checked.
+the capacitance of sign-off's within 0.001%. Timed with the ``func`` constraints
+in place of the flow's, it gives the same -0.241 ns. On ``run_fresh[1]`` the
+required time is the same as sign-off's (11.49 ns), and the data arrives 0.14 ns
+later (11.73 against 11.59 ns). The cause of that is not known.
 
 A fourth round was tried on ``r4eco5``'s routed database (trial ``r4eco6``, not
 committed): fill removed, slew and capacitance repaired again (12 buffers), setup
