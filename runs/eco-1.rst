@@ -12,7 +12,7 @@ Cause
 -----
 
 The one-round ECO of ``route-4`` (trial ``r4eco3``) left ``func`` setup at
--2.41 ns. A session on the routed database read the same worst slack three ways
+-2.41 ns. An OpenROAD session on the routed database read the same worst slack three ways
 at the slow corner:
 
 .. list-table::

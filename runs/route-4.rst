@@ -93,7 +93,7 @@ The groups run again (``--only rtl,routing,ir,drc,lvs``)::
    PASS  rtl          6 of 6 items passed, 2067 s
    PASS  lvs          12 of 12 items passed, 2544 s
 
-DRC was still running when that session ended. It was run again alone
+DRC was still running when this record was first written. It was run again alone
 (``signoff run --only drc -j 8``) on the same GDS. Its front-end, back-end and
 well decks and five of its six extra decks found nothing. The front-end rules
 with a single thread (``extra0``) took 4 h 16 min. The latchup rules (``extra4``,
