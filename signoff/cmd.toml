@@ -11,6 +11,14 @@ synth = "build/flow/results/ihp-sg13g2/cmd/$variant/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/cmd/$variant/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/cmd/$variant/6_final.gds"
 
+# The kit's extra DRC rules are left out, as a release run of a block over
+# 10,000 cells does. The command runs each extra deck flat on one thread: on the
+# route-4 GDS the first took 4 h 16 min and the latchup deck had not ended after
+# 5 h 25 min, which no single run of the whole flow can wait for. The main, back
+# end and well decks still run. The command prints this setting on every run.
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
