@@ -166,7 +166,14 @@ of hold, 0.14 ns below sign-off's setup figure. Its slow SPEF gives every net
 the capacitance of sign-off's within 0.001%. Timed with the ``func`` constraints
 in place of the flow's, it gives the same -0.241 ns. On ``run_fresh[1]`` the
 required time is the same as sign-off's (11.49 ns), and the data arrives 0.14 ns
-later (11.73 against 11.59 ns). The cause of that is not known.
+later (11.73 against 11.59 ns). The cause is the standard cells' Liberty:
+the flow and the check read the kit's own views (revision 0.1.4), and sign-off
+read the flow platform's older copy (revision 0.1.3). A one-corner OpenSTA
+session on ``r4eco5`` with sign-off's slow SPEF gives -0.241 ns with the first
+and -0.098 ns with the second. The sign-off configuration now names the kit's
+views for every corner. ``signoff run --only timing`` on ``r4eco5`` with it
+gives -0.241 ns of ``func`` setup on 9 endpoints (TNS -1.46 ns), +0.033 ns of
+hold, and 27 slew and 28 capacitance misses at the slow corner.
 
 A fourth round was tried on ``r4eco5``'s routed database (trial ``r4eco6``, not
 committed): fill removed, slew and capacitance repaired again (12 buffers), setup

@@ -97,8 +97,10 @@ DRC was still running when this record was first written. It was run again alone
 (``signoff run --only drc -j 8``) on the same GDS. Its front-end, back-end and
 well decks and five of its six extra decks found nothing. The front-end rules
 with a single thread (``extra0``) took 4 h 16 min. The latchup rules (``extra4``,
-LU.c and LU.c1) had run for 4 h 50 min and were still running when this record
-was last written, so DRC is not judged.
+LU.c and LU.c1) ran for 5 h 25 min on one thread without ending, until the
+machine stopped, so DRC is not judged on this GDS. Since then the sign-off
+configuration leaves the extra decks out (``extra_rules = false``), as a release
+run of a block over 10,000 cells does; the command prints that on every run.
 
 Clocks, power and IR failed only on their stale pending rows, which are now
 removed. The power group's per-instance table sums to 92.5 mW on the workload,

@@ -152,7 +152,7 @@ placement parasitics unless the record says otherwise.
      - -35.3
      - -0.28 routed (sign-off)
      - 0
-     - 0 (router); DRC not finished after 4 h 50 min, nothing found by then
+     - 0 (router); DRC: main, well and five extra decks clean, the latchup deck unfinished after 5 h 25 min
      - 97,869 cells; 53.8% without fill
 
    * - ``route-4`` ECO ``r4eco3``

@@ -19,6 +19,25 @@ gds = "build/flow/results/ihp-sg13g2/cmd/$variant/6_final.gds"
 [decks]
 extra_rules = false
 
+# The standard cells are timed with the kit's own Liberty, the views that the
+# flow builds and repairs with (revision 0.1.4). The command's default is the
+# flow platform's older copy (revision 0.1.3), which gave 0.14 ns more slack
+# on the worst routed path of the eco-1 trial. The SRAMs keep the kit's views.
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"]
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
