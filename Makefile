@@ -49,13 +49,14 @@ test: function flow-ci early
 # SIGN-OFF
 # From a clean checkout to GDS and the hand-off views, then the command and the
 # project's own checks of what the command does not measure. Every check runs
-# even after another has failed.
+# even after another has failed. RECORD=1 also writes the run's main figures to
+# runs/signoff.csv (signoff run --record), which the command's record check reads.
 OWN_CHECKS = scan-shift four-state flow-check-floorplan check-margins rc-refit check-rc check-current
 
 .PHONY: signoff own-checks rc-refit
 signoff: flow-views
 	@status=0; \
-	$(SIGNOFF) --out build/signoff/cmd || status=1; \
+	$(SIGNOFF) $(if $(RECORD),--record) --out build/signoff/cmd || status=1; \
 	$(MAKE) --no-print-directory -k own-checks CHECK_DB=$(FLOW_RESULTS)/6_final.odb || status=1; \
 	exit $$status
 

@@ -180,7 +180,7 @@ placement parasitics unless the record says otherwise.
      - fb997ea
      - ECO in three rounds (ab4ada7) on ``route-4``'s routed database, GDS,
        sign-off but DRC and the bench's groups
-     - -0.10 routed (sign-off)
+     - -0.10 routed (sign-off, platform Liberty); -0.241 with the kit's
      - -0.34
      - +0.063 routed (sign-off)
      - 0
@@ -197,6 +197,16 @@ placement parasitics unless the record says otherwise.
      - 0
      - 0 (router); DRC not run
      - 24 slew and 27 capacitance misses
+
+   * - ``route-5``
+     - fb997ea
+     - GDS with the timing ECO, views and a complete sign-off report
+     - -0.241 routed (sign-off)
+     - -1.46
+     - +0.033 routed (sign-off)
+     - 0
+     - 0 (main, back-end and well decks; extra decks not run)
+     - 53.9% without fill; 27 slew and 28 capacitance misses
 
 .. [#] Synthesized from the working RTL while the plot extractor's last edits of
    that commit were still being made, so its netlist is close to, but not proved
@@ -220,3 +230,8 @@ Records
 * ``route-3``: ``route-3.rst``
 * ``route-4``: ``route-4.rst``
 * ``eco-1``: ``eco-1.rst``
+* ``route-5``: ``route-5.rst``
+
+``signoff.csv`` holds ``route-5``'s main figures as ``signoff run --record``
+wrote them (``make signoff RECORD=1``). The command's record check holds later
+runs to them.
