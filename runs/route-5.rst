@@ -142,6 +142,36 @@ standard-cell Liberty):
      - +0.067 ns
      - +0.033 ns
 
+The worst path of each check, start to end, as the sign-off reports give them
+(``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Mode, corner
+     - Setup
+     - Hold
+   * - ``func`` slow
+     - ``u_label_table.arrive_label[0]`` to ``u_label_table.run_fresh[1]``
+     - ``u_mean_step.sum_row[19]`` to ``u_map_prefetch.in_word[0][121]``
+   * - ``func`` typical
+     - ``mrd_data[1]`` to ``u_map_prefetch.close_position[7]``
+     - ``u_mean_step.sum_row[7]`` to ``u_merge_queue.entry_a[1][5]``
+   * - ``func`` fast
+     - ``mrd_data[1]`` to ``u_map_prefetch.close_position[7]``
+     - ``smp_azimuth[1]`` to ``u_sample_input.port_azimuth[1]``
+   * - ``shift`` slow
+     - ``u_ring_node.bridge_address[0]`` to
+       ``u_control_registers.bridge_read_data[10]``
+     - ``u_mean_step.sum_row[19]`` to ``u_map_prefetch.in_word[0][121]``
+   * - ``shift`` typical
+     - as at slow
+     - ``u_mean_step.sum_row[7]`` to ``u_merge_queue.entry_a[1][5]``
+   * - ``shift`` fast
+     - as at slow
+     - ``smp_azimuth[1]`` to ``u_sample_input.port_azimuth[1]``
+
 The worst setup path runs from the label table's ``arrive_label[0]`` to
 ``run_fresh[1]``. Its weakest stage is ``fanout61434``, a ``sg13g2_buf_2`` that
 the ECO's fanout repair added, on 210 fF::
