@@ -189,4 +189,43 @@ at their pins. Every round
 costs 15 to 35 minutes, most of it in the router's first passes.
 
 Not run on either trial: DRC, and the bench, coverage and mutant groups. The
-three-round script has not yet run inside a ``make signoff``.
+three-round script then ran inside ``make signoff`` as run ``route-5``, whose
+ECO result is the same file as ``r4eco5``'s.
+
+Diodes held apart (``r4eco7``)
+------------------------------
+
+The three rounds again, on ``route-4``'s routed database, with the antenna
+diodes disconnected while ``repair_design`` runs and connected to the same nets
+after it. The flow ran on 3 threads beside ``route-5``. It was killed for lack of
+memory after its third round's routing, before fill, so round 3 was run again
+alone (``r4eco7b``, 4 threads) on the database that round 2 had routed, then
+fill and the final report. Each round in the ECO's own extraction, against
+``r4eco5``'s:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Round
+     - ``r4eco7`` (diodes held apart)
+     - ``r4eco5``
+   * - 1
+     - no fanout miss; 24 buffers; before -1.91 ns, 716 cells changed
+     - 33 fanout misses; 66 buffers; before -1.91 ns
+   * - 2
+     - before -0.34 ns, after -0.02 ns; 9 buffers
+     - before -2.70 ns, after -0.16 ns; 6 fanout misses, 25 buffers
+   * - 3
+     - before -0.17 ns, after -0.06 ns (``r4eco7b``)
+     - before -1.17 ns, after -0.05 ns
+
+``signoff run -D variant=r4eco7b --only timing,antenna,routing`` (kit Liberty):
+``func`` setup -0.223 ns on 1 of 28,397 endpoints, from
+``u_detector.det_hit[0]`` to ``u_run_builder.held_pair[15]``, where an
+``sg13g2_xnor2_1`` drives 165 fF with a 2.1 ns slew. Hold +0.039 ns at the
+worst; ``shift`` setup +0.386 ns. Antenna and routing passed. Electrical: 31
+slew misses (``u_feature2`` ``A_ADDR[8]`` 1.125 ns the worst) and 28
+capacitance misses at the slow corner, against ``route-5``'s 27 and 28. The
+script of the flow now holds the diodes apart in this way; as a whole, in one
+session, it has not run yet.

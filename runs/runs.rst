@@ -198,6 +198,19 @@ placement parasitics unless the record says otherwise.
      - 0 (router); DRC not run
      - 24 slew and 27 capacitance misses
 
+   * - ``eco-1`` ``r4eco7``
+     - fb997ea
+     - ECO in three rounds with antenna diodes held apart from the slew,
+       capacitance and fanout repair, on ``route-4``'s routed database
+       (round 3 run again alone as ``r4eco7b``); sign-off timing, antenna,
+       routing
+     - -0.223 routed (sign-off)
+     - -0.22
+     - +0.039 routed (sign-off)
+     - 0
+     - 0 (router); DRC not run
+     - 31 slew and 28 capacitance misses
+
    * - ``route-5``
      - fb997ea
      - GDS with the timing ECO, views and a complete sign-off report

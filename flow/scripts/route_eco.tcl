@@ -136,12 +136,33 @@ proc legalize_and_route {before} {
     check_antennas -report_file $::env(REPORTS_DIR)/5_3_eco_antennas.log
 }
 
+# The resizer counts antenna diodes as fanout, and sign-off does not, so the diodes
+# leave their nets while slew, capacitance and fanout are repaired, and join the
+# same nets again after it. Otherwise it splits nets that only their diodes take
+# over the fanout limit, with buffers that it sees with no wire (eco-1).
+proc repair_design_without_diodes {args} {
+    set held {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} { continue }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                lappend held $iterm $net
+                $iterm disconnect
+            }
+        }
+    }
+    puts "Timing ECO: [expr {[llength $held] / 2}] diode pins held apart during repair_design"
+    repair_design {*}$args
+    foreach {iterm net} $held { $iterm connect $net }
+}
+
 # ROUND 1
 # Slew, capacitance and fanout, then setup and hold
 extract_and_read 5_3_eco1
 set before [snapshot]
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+repair_design_without_diodes -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 10 -max_iterations 200
 with_hold_cells_only repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_iterations 200
 with_hold_cells_only mend_hold 1
@@ -155,7 +176,7 @@ foreach round {2 3} {
     extract_and_read 5_3_eco$round
     set before [snapshot]
     global_route -start_incremental
-    if {$round == 2} { repair_design -slew_margin 10 -cap_margin 10 }
+    if {$round == 2} { repair_design_without_diodes -slew_margin 10 -cap_margin 10 }
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 10 -max_iterations 200 \
         -skip_buffering -skip_gate_cloning -skip_buffer_removal
     with_hold_cells_only repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_iterations 200
