@@ -514,14 +514,38 @@ Floorplan and sizes
 
 The outline is a rectangle of 1.7:1, wide side south, at 52% utilization of the
 core by standard cells and macros. The ten macros take 1.255 mm2 (seven of
-784.48 x 191.34 um, two of 416.64 x 191.34 um and one of 236.8 x 191.34 um). The
-core is derived from the synthesized cell area A, without the buffers that ABC
-leaves, grown by 30% for scan, the clock tree and timing repair:
-``core = (1.30 A + 1.255 mm2) / 0.52``. The first netlist gave A = 1.361 mm2, so
-the core is 5.825 mm2, 3,144.96 by 1,852.20 um on the placement grid (run
-``place-1``). This is larger than the 2,600 by 1,530 um first estimated, because
-the cell count is more than twice the estimate. The outline is frozen from the
-measured area once timing closes.
+784.48 x 191.34 um, two of 416.64 x 191.34 um and one of 236.8 x 191.34 um).
+Until RTL freeze the core was derived from each synthesized netlist, from its
+cell area A without the buffers that ABC leaves, grown by 30% for scan, the clock
+tree and timing repair: ``core = (1.30 A + 1.255 mm2) / 0.52`` (5.825 mm2 in run
+``place-1``, 5.940 mm2 in ``route-5``).
+
+At RTL freeze the outline is fixed from the routed block instead. In run
+``route-5`` the standard cells take 1.948 mm2 after scan, the tree, repair and the
+ECO, without fill:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Width x height (um)
+     - Area (mm2)
+   * - Core at 52%: (1.948 + 1.255) / 0.52
+     -
+     - 6.160
+   * - Core at 1.7:1
+     - 3,236 x 1,904
+     - 6.160
+   * - Core on the grid: 6,742 sites of 0.48 um, 504 rows of 3.78 um
+     - 3,236.16 x 1,905.12
+     - 6.165
+   * - Die: 7.20 um and 7.56 um margins, on the same grid
+     - 3,250.56 x 1,920.24
+     - 6.242
+
+The die's aspect is 1.693. The flow takes the core as ``CORE_SIZE`` and no longer
+derives it from the netlist.
 
 .. code-block:: text
 

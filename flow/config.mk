@@ -44,9 +44,10 @@ export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 
 # FLOORPLAN
-# The outline is derived from the synthesized area in the PRE_FLOORPLAN hook.
-# CORE_SIZE = "WIDTH HEIGHT" in um fixes it instead.
-export CORE_SIZE ?=
+# The outline is frozen: 6,742 sites by 504 rows, derived in the plan (Floorplan
+# and sizes). Without CORE_SIZE the PRE_FLOORPLAN hook derives it from the
+# synthesized area, which it prints either way.
+export CORE_SIZE ?= 3236.16 1905.12
 export CORE_GROWTH = 1.30
 export CORE_TARGET_UTILIZATION = 0.52
 export CORE_ASPECT = 1.7

@@ -1,6 +1,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 64000
+# Planned size: twice the 98,000 cells that synthesis of the full design gives
+# (run route-5), since synthesis settings alone move the count by half
+cells = 196000
 
 [[timing.clock]]
 name = ["clk"]
@@ -68,3 +70,18 @@ max = 4096
 [[goal]]
 figure = "bench_map_latency_cycles"
 max = 15
+
+# OUTLINE
+# Frozen at RTL freeze: 1.255 mm2 of SRAMs and 1.948 mm2 of routed standard cells
+# (run route-5) at 52% utilization give a core of 6.16 mm2, 3,236 x 1,904 um at 1.7:1,
+# and a die of about 6.24 mm2 with the core margin
+[[goal]]
+figure = "die_area_um2"
+min = 6160000
+max = 6320000
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.68
+max = 1.72
