@@ -1,17 +1,21 @@
 Interface of the cmd block
 ==========================
 
-The block has two clocks, ``clk`` (115 MHz) for everything but the ring node and
-``ring_clk`` (20 MHz) for the ring node. Every input is sampled and every output
-is driven by a register on the rising edge of its clock. Time in this document
-is counted in ``clk`` cycles unless ``ring_clk`` is named.
+The block has two clocks, ``clk`` (115 MHz, 8.70 ns) for everything but the ring
+node and ``ring_clk`` (20 MHz, 50 ns) for the ring node. Every input but the resets
+and the two static test inputs is sampled on the rising edge of its clock. Every
+output but ``plot_valid`` comes straight from a register, and ``plot_valid`` is
+decoded from the three-bit count of the plot queue. Time in this document is counted
+in ``clk`` cycles unless ``ring_clk`` is named. The function behind the ports is
+specified in *Clutter-map detector and plot extractor* (the plan), which this
+document cites by section.
 
 Ports
 -----
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 6 6 12 58
+   :widths: 18 6 6 14 56
 
    * - Port
      - Dir
@@ -27,8 +31,9 @@ Ports
      - in
      - 1
      - async
-     - Reset of the ``clk`` domain, active low, asserted asynchronously and
-       released through a two-stage synchronizer.
+     - Reset of the ``clk`` domain, active low. Asserted asynchronously and
+       released through a two-stage synchronizer on ``clk``. A second
+       synchronizer passes it to the ``ring_clk`` domain.
    * - ``smp_valid``
      - in
      - 1
@@ -109,7 +114,9 @@ Ports
      - in
      - 1
      - async
-     - Reset of the ring node, active low, released through a synchronizer.
+     - Reset of the ring node, active low. Asserted asynchronously and released
+       through a two-stage synchronizer on ``ring_clk``. A second synchronizer
+       passes it to the ``clk`` domain.
    * - ``ring_in``, ``ring_in_frame``
      - in
      - 8, 1
@@ -119,32 +126,38 @@ Ports
      - out
      - 8, 1
      - ``ring_clk``
-     - Byte to the next node and its frame marker.
+     - Byte to the next node and its frame marker. ``ring_out`` is zero
+       outside a frame.
    * - ``scan_en``
      - in
      - 1
-     -
-     - Scan shift enable. Also the test enable of every clock gate.
+     - static
+     - Scan shift enable. Also the test enable of every clock gate. Held at 0
+       in functional use.
    * - ``test_mode``
      - in
      - 1
-     -
-     - Bypasses the reset synchronizers so that scan controls every reset.
+     - static
+     - Bypasses the four reset synchronizers, so that ``rst_n`` and
+       ``ring_rst_n`` reach every flop directly and scan controls every reset.
        Held at 0 in functional use.
    * - ``scan_in``
      - in
      - 9
-     -
-     - Scan chain inputs, chains 0 to 7 on ``clk``, chain 8 on ``ring_clk``.
+     - ``clk`` (0 to 7), ``ring_clk`` (8)
+     - Scan chain inputs, chain ``k`` starting at bit ``k``.
    * - ``scan_out``
      - out
      - 9
-     -
-     - Scan chain outputs. Driven low in the RTL and connected by scan insertion.
+     - ``clk`` (0 to 7), ``ring_clk`` (8)
+     - Scan chain outputs. Driven low in the RTL and connected to the last flop
+       of each chain by scan insertion.
 
 A valid/ready transfer takes place in a cycle in which both are high. ``mwr_valid``
 and ``plot_valid`` never fall without a transfer, and their data is stable while
 they are high. ``mrd_ready`` may change in any cycle, with or without ``mrd_valid``.
+``mwr_data`` and ``plot_data`` hold no reset value. They are unknown until the
+first word or record after reset and are defined only while their valid is high.
 
 Samples
 -------
@@ -154,9 +167,9 @@ A sweep is exactly 4,096 beats. ``smp_sweep`` marks its first beat, and the next
 ``smp_valid`` are allowed anywhere. A beat marked by ``smp_sweep`` before the
 previous sweep has its 4,096 beats is taken as an ordinary beat of that sweep,
 its header is ignored, and the sticky flag ``sweep_short`` is set, because the
-cells of a row must all close. Beats after the 4,096th
-and before the next ``smp_sweep`` are ignored. Beats before the first
-``smp_sweep`` after reset are ignored.
+cells of a row must all close. Beats after the 4,096th and before the next
+``smp_sweep`` are ignored. Beats before the first ``smp_sweep`` after reset are
+ignored.
 
 Map word
 --------
@@ -196,7 +209,9 @@ Both streams carry the same 96-bit word, one for each map cell.
      - ``fast_square``
      - Fast hypothesis, as ``slow_square``.
 
-The arithmetic that makes these fields is given in the plan, under *Map update*.
+The arithmetic that makes these fields is given in the plan, section *Map update*.
+An uninitialized word, whether owed or written for a missing row, carries its
+``row`` and ``column`` and zero in every other field.
 
 Plot record
 -----------
@@ -245,8 +260,7 @@ Plot record
      -
      - Zero.
 
-Plots leave in the order in which they close. The order of the plots that close
-after the same sweep is free.
+Plots leave in the order in which they close.
 
 Control ring
 ------------
@@ -263,7 +277,7 @@ with the frame marker high in consecutive cycles. The block is one node.
    * - 0
      - Bit 7 low (request), bits 6:0 hop count.
    * - 1
-     - Bit 7 high for a write, bits 6:0 zero.
+     - Bit 7 high for a write. Bits 6:0 are sent as zero and ignored.
    * - 2
      - Register address.
    * - 3
@@ -284,33 +298,40 @@ with the frame marker high in consecutive cycles. The block is one node.
    * - 2
      - Register address.
    * - 3
-     - Data bits 15:8: read data, or the write data.
+     - Data bits 15:8. A write returns its write data. A read returns the
+       register, or zero when it is answered busy or finds no register.
    * - 4
      - Data bits 7:0.
 
-The node forwards every response frame, and every request whose hop count is not
-zero with the hop count less one, one ``ring_clk`` cycle later and otherwise
-unchanged. A request with hop count zero is consumed. The node answers it with a
-response frame once the access is done, as soon as its output is idle. A frame
-shorter than five bytes is dropped. Bytes after the fifth are ignored.
+The node forwards every frame whose first byte has bit 7 high (a response), and
+every request whose hop count is not zero with the hop count less one. A
+forwarded frame leaves one ``ring_clk`` cycle later, otherwise unchanged and
+whatever its length. A request with hop count zero is for this node. The node
+takes it when it has no access of its own in progress, and answers it with a
+response frame once the access is done and its output is idle, so a frame being
+forwarded goes first. Such a request shorter than five bytes is dropped without
+an answer, and bytes after its fifth are ignored.
 
-The controller keeps one request outstanding on the ring. A frame that reaches the
-node while the node sends its own response is dropped, and the sticky flag
-``ring_collision`` is set.
+The controller keeps one request outstanding on the ring. A request for this node
+that arrives while the node still works on the previous one, before its response
+starts, is dropped without a flag. Any frame that starts while the node sends its
+response is dropped, and the sticky flag ``ring_collision`` is set.
 
 An access to a register is done in the ``clk`` domain. The ring node passes the
-address, write flag and data to it in held registers, by a request and acknowledge
-handshake through two-stage synchronizers. The answer is ``busy``, and the access
-is not done, when the ``clk`` side is in reset at the time of the request or
-enters reset before it acknowledges.
+address, write flag and data to it in held registers, which have no reset, by a
+request and acknowledge handshake through two-stage synchronizers. The answer is
+``busy``, and the access is not done, when the ``clk`` side is in reset at the
+time of the request or enters reset before its acknowledge reaches the node.
 
 Registers
 ---------
 
 Registers are 16 bits wide. Reads of reserved bits give zero, and writes to them
 are ignored. The configuration registers (``CONTROL`` to ``ALPHA_FAST`` and
-``SHAPE``) are written into a pending copy, which is read back, and take effect at
-the next north crossing (see the plan).
+``SHAPE``) are written into a pending copy, which is what a read returns. The
+datapath uses only the active copy, which loads the whole pending copy at the
+next north crossing (the ``north`` pulse of the plan, section *Sweeps, rows and
+scans*).
 
 .. list-table::
    :header-rows: 1
@@ -336,8 +357,8 @@ the next north crossing (see the plan).
      - ``SWEEPS``
      - RW
      - ``0x0004``
-     - K, sweeps per map row, bits 4:0. A write below 2 stores 2, and one above
-       16 stores 16.
+     - K, sweeps per map row, bits 4:0. Bits 4:0 of a write below 2 store 2,
+       and above 16 store 16.
    * - ``0x03``
      - ``ROWS``
      - RW
@@ -357,8 +378,7 @@ the next north crossing (see the plan).
      - ``STATUS``
      - RW1C
      - ``0x0000``
-     - Sticky flags, below. Writing 1 clears a flag. A flag set in the same
-       cycle as its clear stays set.
+     - Sticky flags, bits 12:0, below. Writing 1 clears a flag.
    * - ``0x07``
      - ``LABELS``
      - RO
@@ -368,14 +388,16 @@ the next north crossing (see the plan).
      - ``PLOTS``
      - RO
      - ``0x0000``
-     - Plots sent, modulo 65,536.
+     - Plots transferred on ``plot_*``, modulo 65,536.
    * - ``0x40`` to ``0x7F``
      - ``SHAPE``
      - RW
      - ``0x0300``
-     - Threshold factor for shape index 0 to 63, unsigned 8.8.
+     - Threshold factor for shape index 0 to 63 (address less ``0x40``),
+       unsigned 8.8.
 
-Any other address answers ``no such register``, and a write there changes nothing.
+A write to a read-only register answers done and changes nothing. Any other
+address answers ``no such register``, and a write there changes nothing.
 
 .. list-table:: Sticky flags in ``STATUS``
    :header-rows: 1
@@ -386,17 +408,19 @@ Any other address answers ``no such register``, and a write there changes nothin
      - Set when
    * - 0
      - ``mwr_dropped``
-     - A map word found the write queue full and was replaced by an
-       uninitialized word sent later.
+     - A map word found the write queue full, or owed words ahead of it, and was
+       replaced by an uninitialized word sent later.
    * - 1
      - ``mwr_lost``
-     - More than 1,023 replacement words were owed. Words are then lost.
+     - A map word could not be owed, because 1,023 words were owed already or
+       a fifth run of owed cells would have been needed. The word is lost.
    * - 2
      - ``mrd_discarded``
      - A map word was discarded because its row or column was not expected.
    * - 3
      - ``mrd_late``
-     - A map word arrived after its cell had closed.
+     - A map word arrived after its cell had closed, or a held word's cell
+       closed before the word reached its slot.
    * - 4
      - ``runs_dropped``
      - A sweep had more than 512 runs. The later runs were dropped.
@@ -428,28 +452,36 @@ Any other address answers ``no such register``, and a write there changes nothin
 Map streams and the DMA
 -----------------------
 
-The block writes exactly R × 512 words in every scan, R being ``ROWS`` as it was
-at the scan's north crossing: rows 0 to R-1 in order, and within a row the cells
-in the order in which they close, which is range order from the nearest cell. The
-DMA gives them back in the next scan on ``mrd_*`` in the same order. The block
-takes each row's words during the last sweep of the row before (slots free as the
-cells close), and holds up to eight words whose slots are not yet free. The DMA is
-expected to offer words as fast as the block takes them. No address is exchanged.
+Unless a word is lost with ``mwr_lost``, the block writes exactly R × 512 words in
+every scan, R being ``ROWS`` as it was at the scan's north crossing. Rows 0 to R-1
+come in order, and within a row the cells in the order in which they close, which is
+range order from the nearest cell. The DMA gives them back in the next scan on
+``mrd_*`` in the same order. No address is exchanged.
+
+The block fetches each row's words from the start of the last sweep of the row
+before. A taken word waits in an eight-word holding buffer until its slot is free
+(its column has closed in the open row), and words behind it can pass. Because
+``mrd_ready`` comes from a register, words first enter a two-word input queue,
+and the rules below apply to a word as it leaves that queue, in stream order. A
+word that goes into the holding buffer leaves the queue at most every other
+cycle, since the threshold unit takes one word per two cycles. A discarded word
+leaves it in any cycle. No word leaves in one cycle at the start of every sweep,
+in which the row state changes. The DMA is expected to offer words as fast as the
+block takes them.
 
 The block checks the ``row`` and ``column`` fields of every word it reads, so that
 a stream that has slipped finds its place again:
 
-* A word of the row being fetched is taken. One of a row already passed is
-  discarded at full rate (stale), with ``mrd_discarded``. One of a later row
-  waits until that row is fetched.
-
-Because ``mrd_ready`` comes from a register, the block takes words into a
-two-word input queue before it checks them. The rules above apply to a word when
-it leaves that queue, in stream order. A word of a later row therefore stops the
-stream with at most two words taken, and those two are used once their row is
-fetched.
-* A word whose column already holds a word of its row, or whose cell has closed,
-  is discarded (``mrd_discarded`` or ``mrd_late``).
+* A word of the row being fetched is taken. A word of the open row is still taken
+  as a late word until the 4,096th beat of the row's last sweep.
+* A word of a row already passed is discarded at full rate (stale), with
+  ``mrd_discarded``.
+* A word of a later row waits until that row is fetched, and stops the stream
+  with at most two words in the input queue, which are used once their row is
+  fetched.
+* A word whose column already holds or has queued a word of its row is discarded
+  with ``mrd_discarded``. One whose cell has closed is discarded with
+  ``mrd_late``.
 * A cell whose word did not come detects nothing in the row and is written as a
   new cell from its own moments.
 
@@ -458,21 +490,66 @@ scan, then row 0 of the next scan. With ``e`` the row being fetched, a word whos
 four-bit ``row`` field equals that of one of the seven rows after ``e`` in this
 order is of a later row, and any other word is of an earlier row (stale).
 
-When a word cannot enter the four-deep write queue because ``mwr_ready`` has been
-low, it is not sent. The block counts such cells and, once the queue has room,
-sends for each one an uninitialized word with its ``row`` and ``column`` and all
-other fields zero, in order and ahead of later words. Later words join the owed
-count until it is back to zero, so that the order of the stream stays that of the
-cells. The owed count saturates at 1,023 (``mwr_lost``).
+When a scan ends early (``scan_short``), the words of the rows it did not reach
+are still in the read stream ahead of the next scan's row 0. The block takes them
+at full rate and drops them without a flag. A row that opens while another row is
+being fetched clears every slot and every held word without a flag. This happens
+when a scan begins at a sweep that starts a row, before the last row of the scan
+was reached.
+
+Words leave through a four-deep write queue. When a word cannot enter the queue
+because ``mwr_ready`` has been low, it is not sent. The block owes such cells and,
+once the queue has room, sends for each one an uninitialized word, in order and
+ahead of later words. The uninitialized rows of a short scan (plan, section
+*Sweeps, rows and scans*) are owed the same way, so a word that closes while they
+are still being written is also replaced. Later words join the owed words until
+none are left, so that the order of the stream stays that of the cells. The owed
+words are kept as at most four runs of consecutive cells and count at most 1,023
+replacement words. A cell that would exceed either is lost with ``mwr_lost``.
+
+The latency from the beat that closes a cell to ``mwr_valid`` of its word, both at
+the pins, is given in the plan, section *Latency*, for an empty write queue. A
+word queued behind others leaves later, one per cycle.
 
 Plots
 -----
 
 ``plot_*`` leaves through a four-deep queue. A plot that finds the queue full is
-dropped with ``plot_dropped``, because the sample stream cannot be stopped.
+dropped with ``plot_dropped``, because the sample stream cannot be stopped. The
+queue counts as full when four records remain after this cycle's transfer. The
+closer takes a closed component every eight cycles, and the label table holds
+its closures until the closer can take them, so no plot is lost before the
+queue.
 
 Resets
 ------
+
+Each reset is asserted asynchronously and released through two synchronizer stages
+on its own clock, unless ``test_mode`` is high. Count the rising edges of ``clk``
+from the first one after ``rst_n`` rises, with ``rst_n`` meeting recovery to it. The
+``clk`` domain leaves reset at edge 2. At edge 3 the port registers take the first
+sample beat and ``mrd_ready`` rises, so a word offered in the cycle after edge 3 is
+taken at edge 4. The ``ring_clk`` domain behaves the same on its own edges after
+``ring_rst_n`` rises, and the first frame byte it takes is the one at edge 3. Each
+domain also sees the other's reset through a synchronizer of its own, so that either
+side sees the other in reset for at least two of its own cycles however short the
+pulse.
+
+No port accepts a transfer while the logic behind it is in reset:
+
+* ``smp_*``: the port register of ``smp_valid`` is held low, so no beat is taken.
+* ``mrd_*``: ``mrd_ready`` is low from the assertion until edge 3.
+* ``mwr_*``, ``plot_*``: ``mwr_valid`` and ``plot_valid`` are low from the
+  assertion until a word or record is queued.
+* ``ring_*``: the node in reset takes no frame and ``ring_out_frame`` is low. A
+  frame under way when the ring reset ends is dropped to its end.
+* Register accesses: the node answers ``busy`` while it sees the ``clk`` side in
+  reset, from the assertion of ``rst_n`` until the second ``ring_clk`` edge after
+  it rises. The ``clk`` side takes no request while it sees the ring node in
+  reset.
+
+The three handshake outputs and ``ring_out_frame`` fall as soon as their reset is
+asserted, at any time in the cycle.
 
 .. list-table::
    :header-rows: 1
@@ -481,27 +558,36 @@ Resets
    * - Reset
      - Effect
    * - ``rst_n`` alone
-     - Every register of the ``clk`` domain takes its reset value. Open
-       components, queued words and plots and the row state are lost. Column
-       valid bits are cleared, so no bin detects until thresholds arrive.
-       ``mrd_ready``, ``mwr_valid`` and ``plot_valid`` are low from the
-       assertion until three cycles after ``rst_n`` rises. The block then waits
-       for the next north crossing before it maps or detects, and fetches row
-       0's words meanwhile. The ring node keeps forwarding, and answers accesses
-       with ``busy`` until the ``clk`` side is out of reset.
+     - Every register of the ``clk`` domain that has a reset takes its reset
+       value, the configuration, both shape tables, ``STATUS``, ``LABELS`` and
+       ``PLOTS`` included. Open components, queued and owed words, queued plots
+       and the row state are lost. Column valid bits are cleared, so no bin
+       detects until thresholds arrive. The SRAMs are not cleared, but the valid
+       bits, label vectors and list counts that guard their words are. The block
+       then waits for the next north crossing before it maps or detects, and
+       fetches and places row 0's words meanwhile. The ring node keeps
+       forwarding, and answers accesses with ``busy`` as above.
    * - ``ring_rst_n`` alone
-     - The ring node drops any frame in progress and any pending request, and
-       drives ``ring_out_frame`` low. The ``clk`` side stops waiting for the
-       request. A write that the ``clk`` side had taken before the ring reset
-       reached it is done once. A write that it had not taken is not done.
-       Nothing else in the ``clk`` domain changes.
-
-The first cycle after either reset ends accepts a transfer on every port.
+     - The ring node drops any frame in progress and any pending request, sends
+       no response for it, and drives ``ring_out_frame`` low. Frames passing
+       through the node are lost while it is in reset. The ``clk`` side stops
+       waiting for the request. A write that the ``clk`` side had taken before
+       the ring reset reached it is done once. A write that it had not taken is
+       not done. Nothing else in the ``clk`` domain changes, and no
+       ``ring_collision`` is raised by the reset.
+   * - Both
+     - Both of the above. The block must see both resets after power-up, since
+       a domain that was never reset starts from unknown state.
 
 Where requests meet
 -------------------
 
-.. list-table::
+The tables list every place where two requests can meet on one port, register,
+memory or queue, with the outcome. Where the order is free, the table says so. The
+access schedules and budgets of the memories are in the plan, section *Memories
+and access schedules*.
+
+.. list-table:: Ports and registers
    :header-rows: 1
    :widths: 30 70
 
@@ -509,12 +595,108 @@ Where requests meet
      - Outcome
    * - Flag set and its clear in one cycle
      - The flag stays set.
-   * - Ring write and north crossing in one cycle
-     - The write goes into the pending copy. Whether it takes effect at this
-       crossing or the next is free.
+   * - Flag set in the cycle of a ``STATUS`` read
+     - The read returns the flags as they were before that cycle. The new flag
+       stays set for the next read. ``LABELS`` and ``PLOTS`` are read the same
+       way.
+   * - Ring write and north crossing
+     - The write goes into the pending copy. A write done in the cycle of the
+       ``north`` pulse or later takes effect at the next crossing, and an earlier
+       one at this crossing. Since the ring is asynchronous, which crossing a
+       write near north meets is free.
+   * - Shape table load at north and a word in the threshold unit
+     - A word's slow threshold uses the table active two cycles after the word is
+       taken and its fast threshold the table active three cycles after. A word
+       taken two cycles before the load gets its slow threshold from the old
+       table and its fast threshold from the new one.
+   * - Forgetting factors and the cells of two scans
+     - The update takes the new factors behind the last cell of the old scan, so
+       every cell uses the factors of the scan in which it closes.
+   * - Request for this node during its own access
+     - The request is dropped without an answer or a flag.
+   * - Frame start while the node sends its response
+     - The frame is dropped, whatever its kind, and ``ring_collision`` is set.
+   * - Response ready while a frame is forwarded
+     - The forwarded frame goes first, and the response waits for the output to
+       be idle.
+   * - Ring access and either reset
+     - As in *Resets*: ``busy`` while the ``clk`` side is in reset, no answer when
+       the ring node is reset.
+
+.. list-table:: Map streams
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Meeting
+     - Outcome
    * - Two words for one column of one row
      - The second is discarded with ``mrd_discarded``.
-   * - Map word closing and replacement words owed
-     - The owed words leave first.
+   * - Late word of the open row and the close of its cell
+     - A word placed before the cell's close read is used by the close. A word
+       still held when its cell closes is dropped with ``mrd_late``.
+   * - Next-row word and the close of its column
+     - The word is placed no earlier than the cycle after the column's close
+       read.
+   * - Map word closing and owed words
+     - The owed words leave first, and the closing word is replaced.
+   * - Map word closing and a full write queue
+     - The queue is full when it held four words at the start of the cycle,
+       even if one leaves in that cycle. The word is replaced.
+
+.. list-table:: Memories
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Meeting
+     - Outcome
+   * - ``u_thr_row``: detector read and prefetch write
+     - The read takes the port. The prefetch writes only in cycles without a
+       read. A write to the column whose read is in flight, or whose beats are
+       being compared, reaches the detector by a bypass, so the cell uses the new
+       thresholds.
+   * - ``u_acc_row``: read and write
+     - Never in one cycle. The next cell's read comes at least one cycle after
+       the write of the cell before.
+   * - ``u_map_lo``, ``u_map_hi``: close read and word placement
+     - A word is never placed in a cycle of a close read or of a threshold read.
+       Outcomes are as under *Map streams*.
+   * - ``u_run_list0``, ``u_run_list1``: four users
+     - Priority: walker write, walker read, label rewrite (masked write of bits
+       63:55), feature-store read. The others wait. The feature store reads a run
+       only after its write. A walker read of an entry before its rewrite is
+       detected, and the labels merged in the last processing are then kept one
+       processing longer.
+   * - ``u_parent``: merges, finds and the closure scan
+     - Priority: link write of a merge, last-active write of a root's
+       write-back, root write-back of a find, find read, closure-scan read. Reads
+       wait. The root write-back of a find is skipped when a link or last-active
+       write takes the port in the cycle the find ends, which costs only a longer
+       find later. A scan entry rewritten while the scan holds it is ignored by
+       that scan, so its label is neither closed nor released there.
+   * - ``u_feature0`` to ``u_feature2``: read and write-back
+     - All three share one address. The label table issues no read in the cycle
+       before a write-back, and holds a read of the root being written back until
+       the write is done.
+
+.. list-table:: Queues and overflow
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Meeting
+     - Outcome
+   * - Holding buffer full
+     - The stream stops at the word that needs an entry until one frees.
+   * - More than 512 runs in a sweep
+     - The later runs are dropped with ``runs_dropped``.
+   * - No free label for a new run
+     - The run is dropped with ``labels_full``.
+   * - Merge and a full merge queue
+     - The queue is full when it held 16 merges at the start of the cycle. The
+       merge is dropped with ``merge_dropped``.
+   * - Plot and a full plot queue
+     - The plot is dropped with ``plot_dropped``.
    * - Plots that close after the same sweep
      - Their order on ``plot_*`` is free.
+   * - Sum beyond its width
+     - The sums stop at their largest values, the plot has ``saturated`` and
+       ``sum_saturated`` is set.
