@@ -1,0 +1,416 @@
+Integration notes for the chip top
+==================================
+
+The ``cmd`` block goes into the chip as one hard macro. It is built flat on IHP
+SG13G2 with ten single-port SRAMs, routes its signals on Metal1 to Metal5, takes
+its supply on TopMetal1 and leaves TopMetal2 to the chip. Its die is frozen at
+3,250.56 x 1,920.24 um (6.242 mm2, core 3,236.16 x 1,905.12 um), as derived in
+*Clutter-map detector and plot extractor*, section *Floorplan and sizes*. The runs
+made so far, ``route-5`` and ``route-6``, used the earlier die of 3,189.12 x
+1,886.22 um, so positions and figures quoted below from them are indicative.
+The ports, protocols and resets are specified in *Interface of the cmd block*.
+These notes cover what the chip top has to provide around them.
+
+Pins and edges
+--------------
+
+All 423 signal pins sit on the south and west edges, and none on the north or
+east edge. ``PINS_SOUTH`` and ``PINS_WEST`` in ``flow/config.mk`` hold the order,
+which ``flow/scripts/pins.tcl`` applies and the floorplan check holds.
+
+The south edge carries 382 pins in four groups, in this order from west to east,
+each bus LSB first. Each group sits in the channel that leads north past the
+south macros, which start 100 um east of the core's west edge with 100 um between
+them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 44 8 40
+
+   * - Group
+     - Pins, in order
+     - Count
+     - Channel
+   * - 1
+     - ``smp_valid``, ``smp_sweep``, ``smp_data``, ``smp_azimuth``,
+       ``smp_offset``
+     - 55
+     - West of ``u_thr_row``
+   * - 2
+     - ``mrd_valid``, ``mrd_ready``, ``mrd_data``
+     - 98
+     - Between ``u_thr_row`` and ``u_map_hi``
+   * - 3
+     - ``clk``, ``mwr_valid``, ``mwr_ready``, ``mwr_data``
+     - 99
+     - Between ``u_map_hi`` and ``u_map_lo``
+   * - 4
+     - ``plot_valid``, ``plot_ready``, ``plot_data``
+     - 130
+     - East of ``u_map_lo``
+
+The west edge carries the other 41 pins in this order: ``ring_in``,
+``ring_in_frame``, ``ring_out``, ``ring_out_frame``, ``ring_clk``,
+``ring_rst_n``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``,
+``scan_out``. The floorplan check holds only the set of west pins, not their
+order.
+
+In ``route-6`` the south pins are on Metal2 at a pitch of 0.96 um, each group
+packed from the west end of its channel, starting at x = 7.1, 523.6, 1,040.1 and
+1,925.2 um from the die's south-west corner. The west pins are
+on Metal3 at a pitch of 0.84 um, from y = 471.6 um (``ring_in[0]``) north to
+505.2 um (``scan_out[8]``). The south offsets depend only on the west margin and
+the macro widths, which the frozen outline keeps. The west positions depend on the
+die height and may move. The chip top must take every position from the LEF of
+the run it integrates.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 18 48
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Notes
+   * - ``clk``
+     - 8.70 ns (115 MHz)
+     - 40 ns
+     - South pin in group 3. Setup uncertainty 0.26 ns, hold 0.05 ns.
+   * - ``ring_clk``
+     - 50 ns (20 MHz)
+     - 40 ns
+     - West pin. Asynchronous to ``clk``.
+
+The two clocks are asynchronous and need no phase relation, but the register
+bridge relies on ``ring_clk`` being the slower one. After a ``clk`` reset the
+``clk`` side accepts requests about four ``clk`` cycles after ``rst_n`` rises,
+and the ring node may raise a request from about three ``ring_clk`` cycles after
+it. A request that is already up when the ``clk`` side gets ready is never
+acknowledged, and the node then waits until the next reset.
+
+Every crossing between the clocks is inside the block, through two-flop
+synchronizers (``sync_bit``) for the request, acknowledge and collision toggle of
+the register bridge and through registers held across that handshake for the address
+and data. The constraints bound each crossing by ``set_max_delay`` of one ``clk``
+period with ``-ignore_clock_latency`` and cut its hold check, and declare no clock
+groups. A chip top timed with the Liberty models sees none of this. One that times
+the block's netlist flat must carry these bounds over and must not put the two
+clocks in asynchronous clock groups, which would drop them.
+
+Both resets are active low and asynchronous. Assertion reaches every flop of the
+domain at once, and release passes through a two-stage ``reset_sync`` in each
+domain, so each domain leaves reset at the second rising edge of its clock after
+the pin rises. The exact sequence is given in *Interface of the cmd block*,
+section *Resets*. For the chip top this means:
+
+* Both resets must be asserted after power-up, and both clocks must run for the
+  release to happen.
+* The reset nets must be free of glitches, since any low pulse resets the
+  domain.
+* ``mrd_ready``, ``mwr_valid``, ``plot_valid`` and ``ring_out_frame`` fall as
+  soon as their reset is asserted, at any time in the cycle. A DMA, plot sink or
+  next ring node that stays out of reset must either be reset with the block or
+  see ``rst_n`` and ``ring_rst_n`` asserted in step with the block's clocks.
+* After ``rst_n`` the configuration is back at its reset values and the
+  controller must write it again.
+* The reset pins are constrained by ``set_max_delay`` of 8.70 ns from the port to
+  the synchronizers, with no hold check. The chip top's own reset path to the
+  pins is its own to time.
+* ``test_mode`` must be held at 0 in functional use, because it bypasses the
+  synchronizers.
+
+Port budgets
+------------
+
+The budgets below are external delays from ``flow/constraints/cmd_interfaces.sdc``,
+and ``signoff/cmd.limits.toml`` holds the same figures for sign-off. Every
+minimum delay is 0. They count from the mean arrival of each clock at the block's
+registers after the clock tree, because the flow reads the constraints again once
+the tree is built (plan, section *Clocks, resets and modes*). An input budget is
+therefore the time the chip top has, from a register clocked with the block's
+registers, to bring the signal to the pin. An output budget is the time left to
+the chip top after the pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 16 16 14
+
+   * - Ports
+     - Clock
+     - Input (ns)
+     - Output (ns)
+     - Mode
+   * - ``smp_*``
+     - ``clk``
+     - 3.5
+     -
+     - both
+   * - ``mrd_valid``, ``mrd_data`` and ``mrd_ready``
+     - ``clk``
+     - 4.35
+     - 4.35
+     - both
+   * - ``mwr_ready`` and ``mwr_valid``, ``mwr_data``
+     - ``clk``
+     - 4.35
+     - 4.35
+     - both
+   * - ``plot_ready`` and ``plot_valid``, ``plot_data``
+     - ``clk``
+     - 3.9
+     - 3.9
+     - both
+   * - ``ring_in*`` and ``ring_out*``
+     - ``ring_clk``
+     - 20.0
+     - 20.0
+     - both
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - ``clk``
+     - 3.48, 16.0
+     - 3.48, 16.0
+     - ``func``, ``shift``
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - ``ring_clk``
+     - 3.48, 16.0
+     - 3.48, 16.0
+     - ``func``, ``shift``
+
+Every input is assumed driven by an ``sg13g2_buf_4`` and every output loaded with
+20 fF. The chip top must drive each input at least that strongly and keep the load
+on each output at or below 20 fF, which means a buffer near the pin. Some output
+buffers of the block stand up to 1.3 mm from their ports and already miss the
+Liberty capacitance limit (run ``route-5``, 348 fF against 300 fF). ``scan_en``
+and ``test_mode`` are held constant in both sign-off modes, so no block constraint
+times their changes.
+
+The Liberty models of ``route-6`` give the block's side of each port referred to the
+``clk`` and ``ring_clk`` pins, with the clock tree inside the arcs (at 23.4 fF for
+the outputs, the table point nearest 20 fF):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure (ns)
+     - Slow
+     - Typical
+     - Fast
+   * - ``clk`` insertion delay, shortest to longest tree path
+     - 2.15 to 3.61
+     - 1.45 to 2.34
+     - 1.07 to 1.60
+   * - ``ring_clk`` insertion delay
+     - 0.51 to 0.64
+     - 0.34 to 0.43
+     - 0.24 to 0.31
+   * - Worst setup of a ``clk`` input (``plot_ready``)
+     - 0.55
+     - 0.35
+     - 0.23
+   * - Worst hold of a ``clk`` input (``smp_azimuth``)
+     - 2.57
+     - 1.63
+     - 1.12
+   * - Worst ``clk`` to output (``plot_data``)
+     - 5.76
+     - 3.69
+     - 2.51
+   * - Worst setup of a ``ring_clk`` input, worst ``ring_clk`` to output
+     - 5.73, 1.39
+     - 3.61, 0.92
+     - 2.42, 0.64
+
+The hold figures follow from the insertion delay, because the block's port
+registers sit at the leaves of a tree of 2 to 3.6 ns. The chip's clock tree must
+therefore treat the ``clk`` pin as a sink with that delay, as the models'
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs give it, so that the
+registers on both sides of each port see the clock together. A tree balanced to
+the pin itself leaves the inputs about 2 ns short of hold at the slow corner.
+
+Map DMA timing
+--------------
+
+An updated map word must leave at most 15 cycles after the beat that closes its
+cell, both counted at the pins (plan, section *Latency*). With one update engine
+(``UPDATE_ENGINES`` = 1) and an empty write queue the RTL puts ``mwr_valid`` up in
+cycle 14, and the bench measured 14 cycles on the sustained workload (runs
+``route-5`` and ``route-6``). A word that finds others queued leaves one cycle later
+for each.
+
+* Write side: during the last sweep of a row a cell closes at most every eight
+  cycles, so the four-deep queue rides out about 32 cycles of ``mwr_ready`` low
+  when it starts empty. A longer stop replaces words with uninitialized ones
+  (``mwr_dropped``). Owed words and the rows written for a short scan leave at one
+  per cycle while ``mwr_ready`` is high.
+* Read side: the block takes row n+1's 512 words from the start of row n's last
+  sweep, at most one word every other cycle, in the order they were written. The
+  DMA should offer them from that point on without gaps, so that each word is in
+  its slot before its cell opens in row n+1.
+
+Power grid
+----------
+
+The block has one supply pair, VDD and VSS. The SRAMs' ``VDD!``, ``VDDARRAY!``
+and ``VSS!`` join them inside the block. ``flow/scripts/pdn.tcl`` builds the grid:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 14 14 40
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch
+     - Use
+   * - Metal1
+     - horizontal
+     - 0.44 um
+     - 3.78 um
+     - Rails on every row
+   * - Metal5
+     - horizontal
+     - 2.0 um
+     - 30.24 um
+     - Straps, VDD and VSS four rows apart
+   * - Metal5
+     - horizontal
+     - 2.0 um
+     - 12.0 um
+     - Stripes over each SRAM, to its Metal4 supply pins
+   * - TopMetal1
+     - vertical
+     - 5.0 um
+     - 40.0 um
+     - Straps across the whole die height, which are the supply pins
+
+Each TopMetal1 strap is a pin of its net, VDD and VSS alternating 20 um apart
+(``route-6``: 79 VDD and 80 VSS straps). The chip top connects by horizontal
+TopMetal2 straps laid across the block with vias onto every TopMetal1 strap they
+cross. TopMetal2 is empty inside the block. ``route-5`` drew 93.3 mW on the
+workload, 37.3 mW of it in the clock network, which is about 78 mA at 1.20 V.
+
+The IR-drop limit of 2% per rail (``signoff/cmd.limits.toml``) is set for this
+level. It is measured from the block's TopMetal1 pins to its cells with an ideal
+supply at every TopMetal1 pin shape, and ``route-5`` measured 0.53 mV (0.04%) of
+static drop. Drops add along the path from the pad to a cell, and a rise on VSS
+takes from the cell's supply as much as a drop on VDD. The chip's limit per rail
+therefore has to be shared. The chip grid's drop at the block's TopMetal1 straps
+plus the block's own drop must stay within it on each rail, so a chip that holds
+its cells to 2% per rail can give its own grid at most 2% less the block's drop.
+The sum must be confirmed in one analysis with the block's grid included. That
+analysis also covers the straps themselves, which the block's current-density
+check understates because it fed the grid at every TopMetal1 node (*Physical flow
+of the cmd block*, section *Own checks*).
+
+Keep-outs and blockages
+-----------------------
+
+* The abstract LEF is written with ``-bloat_occupied_layers`` and obstructs
+  Metal1 to TopMetal1 over the whole block. Chip signals and supplies may cross
+  it only on TopMetal2.
+* The pins lie on the south and west die edges only. The chip top must keep
+  routing room outside those edges for 382 Metal2 pins and 41 Metal3 pins. The
+  north and east edges have no pins.
+* The 7.20 um (east and west) and 7.56 um (north and south) margins between core
+  and die hold no cells. The macro halos of 20 um are inside the core.
+* The block has no seal ring, pads or metal fill. Only filler cells were inserted,
+  and the density rules were not run, so the chip top fills and checks density
+  with the block in place.
+* The LEF carries no antenna figures for the pins, so a chip-level antenna check
+  must run on the merged GDS or place its own diodes at the pins.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 18 54
+
+   * - Chain
+     - Clock
+     - Flops (``route-5``)
+     - Ports
+   * - 0 to 7
+     - ``clk``
+     - 1,713 or 1,714
+     - ``scan_in[k]`` to ``scan_out[k]``
+   * - 8
+     - ``ring_clk``
+     - 74
+     - ``scan_in[8]`` to ``scan_out[8]``
+
+The chains are stitched by location after the first global placement. Each
+clock's flops are cut into horizontal bands of equal count, chain 0 the
+southernmost, and each chain runs east along the lower half of its band and back
+west, so both ends lie towards the west edge. No chain changes clock, so there is
+no lockup latch. A chip top that joins chains of the two clocks must add one. The
+shift simulation of ``route-5`` passed on all nine chains.
+
+``scan_en`` drives the scan enable of every flop and the test enable of every
+clock gate. ``test_mode`` hands every reset to its pin. In ``shift`` both clocks
+run at 40 ns, ``scan_en`` and ``test_mode`` are 1 and the tester holds ``rst_n``
+and ``ring_rst_n`` high. The SRAMs are not on any chain, and their BIST ports are
+tied off in the RTL, so the chip cannot test the memories through the block.
+
+Hand-off views
+--------------
+
+``make flow-views`` writes the views of the final database into
+``build/views/VARIANT`` (``base`` by default).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - File
+     - Contents
+   * - ``cmd.gds``
+     - Layout, merged with the SRAMs' GDS.
+   * - ``cmd.lef``
+     - Abstract with pins, supply straps and obstructions.
+   * - ``cmd.v``, ``cmd_pg.v``
+     - Netlist without and with supply connections. Both keep the filler and
+       antenna cells.
+   * - ``cmd.spef``
+     - One OpenRCX extraction with the kit's single set of extraction rules, at
+       nominal RC. There is no SPEF per corner. The flow's margin check scales
+       the capacitance of such an extraction by 1.12 for the slow corner and
+       0.88 for the fast one, as sign-off does, and a chip top that times the
+       block flat must do the same.
+   * - ``cmd_slow.lib``, ``cmd_typ.lib``, ``cmd_fast.lib``
+     - Timing models of the ``func`` mode at 1.08 V and 125 C, 1.20 V and 25 C,
+       and 1.32 V and -40 C (SRAMs at -55 C). Each is built with that corner's
+       libraries from the one SPEF above, so its wires carry nominal RC. Clocks
+       are propagated with zero source latency, and the input driver is left
+       out.
+   * - ``cmd_func.sdc``, ``cmd_shift.sdc``
+     - Both modes' constraints, resolved by OpenSTA. Each budget refers to the
+       clock pin of a register at the mean clock arrival. ``cmd_func.sdc`` is
+       written with the slow model and so carries no input driver, where
+       ``cmd_shift.sdc`` keeps it.
+
+Not signed off
+--------------
+
+No run has passed sign-off, and none has yet been made on the frozen outline. The
+open items stand in ``signoff/pending`` and in *Jaspilite-CMD*, section *Closed
+and open*. For ``route-5`` they are:
+
+* Timing: ``func`` setup misses by 0.241 ns at the slow corner on 9 endpoints of
+  the label table. Hold and ``shift`` setup are met.
+* Electrical: 27 slew and 28 capacitance misses at the slow corner, among them
+  the SRAM address inputs shared by two macros, ``u_feature1``'s clock pin and
+  the far output buffers named above.
+* Stage margins: setup after placement, the clock tree, global route and
+  routing, and hold after the tree and global route.
+* RC correlation: global-route slack lies within 0.809 ns of routed on the 100
+  worst endpoints, against 0.25 ns.
+* Not run: the kit's extra DRC decks and the density rules.
+* The bench's ten runs took 45.9 s in ``route-4`` against a guideline of 40 s.
+
+Until these close, the Liberty models and the budgets above describe a block that
+misses its own period at the slow corner.
