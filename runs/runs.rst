@@ -220,6 +220,15 @@ placement parasitics unless the record says otherwise.
      - 0
      - 0 (main, back-end and well decks; extra decks not run)
      - 53.9% without fill; 27 slew and 28 capacitance misses
+   * - ``route-6``
+     - fb997ea
+     - GDS with the diode-aware ECO, views and a complete sign-off report
+     - -0.223 routed (sign-off)
+     - -0.22
+     - +0.040 routed (sign-off)
+     - 0
+     - 0 (main, back-end and well decks; extra decks not run)
+     - 53.9% without fill; 31 slew and 28 capacitance misses
 
 .. [#] Synthesized from the working RTL while the plot extractor's last edits of
    that commit were still being made, so its netlist is close to, but not proved
@@ -244,6 +253,7 @@ Records
 * ``route-4``: ``route-4.rst``
 * ``eco-1``: ``eco-1.rst``
 * ``route-5``: ``route-5.rst``
+* ``route-6``: ``route-6.rst``
 
 ``signoff.csv`` holds ``route-5``'s main figures as ``signoff run --record``
 wrote them (``make signoff RECORD=1``). The command's record check holds later
