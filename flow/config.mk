@@ -94,6 +94,7 @@ export SCAN_CHAINS_RING_CLK = 1
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
 	-sink_clustering_max_diameter 100 -distance_between_buffers 200 -balance_levels \
 	-buf_list "$(CTS_BUF_LIST)"
+export PRE_CTS_TCL = flow/scripts/sram_inputs.tcl
 # Port budgets follow the built tree, so timing is repaired only after the SDC is read again
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/scripts/post_cts.tcl

@@ -29,7 +29,8 @@ FLOORPLAN_INPUTS = flow/layer_rc.tcl flow/scripts/floorplan.tcl flow/scripts/mak
 GLOBAL_PLACE_INPUTS = flow/scripts/capture_place.tcl flow/scripts/scan_stitch.tcl flow/scripts/pins.tcl \
 	flow/scripts/capture_release.tcl
 PLACE_INPUTS = flow/scripts/post_detail_place.tcl
-CTS_INPUTS = flow/scripts/post_cts.tcl flow/scripts/sram_clock_skew.tcl flow/scripts/hold_cells.tcl
+CTS_INPUTS = flow/scripts/sram_inputs.tcl flow/scripts/post_cts.tcl flow/scripts/clock_balance.tcl \
+	flow/scripts/hold_cells.tcl
 ROUTE_INPUTS = flow/scripts/pre_global_route.tcl flow/scripts/post_global_route.tcl
 ECO_INPUTS = flow/scripts/route_eco.tcl flow/scripts/extract_spef.tcl flow/scripts/hold_cells.tcl
 FINAL_INPUTS =
@@ -112,6 +113,14 @@ flow-report-place:
 		FLOW_RUN_SCRIPT=flow/scripts/place_report.tcl >$(FLOW_REVIEW)/place_report.log 2>&1 \
 		|| { tail -5 $(FLOW_REVIEW)/place_report.log; exit 1; }
 	@ls $(FLOW_REVIEW)
+
+# Insertion delay and skew of each branch of the clock tree
+.PHONY: flow-report-clocks
+flow-report-clocks:
+	@mkdir -p $(FLOW_REVIEW)
+	@test -f $(REPORT_DB) || { echo "FAIL no database $(REPORT_DB)"; exit 1; }
+	@CLOCK_DB=$(REPORT_DB) $(OPENROAD) flow/scripts/clock_report.tcl >$(FLOW_REVIEW)/clock_report.log 2>&1; \
+		status=$$?; cat $(FLOW_REVIEW)/clock_report.log; exit $$status
 
 # Each case under tests/cases damages a copy of the placed database, or the
 # constraints, and names the check that must fail on it

@@ -2,7 +2,7 @@
 set ::clock_tree_built 1
 read_sdc $::env(CMD_SDC_FILE)
 estimate_parasitics -placement
-source flow/scripts/sram_clock_skew.tcl
+source flow/scripts/clock_balance.tcl
 
 # SETUP
 # Repair stops after 400 iterations. On the block after the tree (place-3, 845 failing

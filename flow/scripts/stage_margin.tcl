@@ -33,10 +33,16 @@ if {[catch {
     source $rc_file
 
     # CONSTRAINTS AND PARASITICS
-    # Clocks come first because the estimate treats clock nets apart. After the tree the
-    # SDC is read again with the tree built, as the flow does, so port budgets follow the
-    # measured clock arrival.
-    read_sdc $sdc_file
+    # After the tree the SDC is read with the tree built, as the flow does, so port
+    # budgets follow the measured clock arrival. Clocks are propagated before the
+    # estimate, which gives ideal clock nets no wire.
+    if {$stage eq "place"} {
+        read_sdc $sdc_file
+    } else {
+        set ::clock_tree_built 1
+        read_sdc $sdc_file
+        set_propagated_clock [all_clocks]
+    }
     switch $stage {
         place - cts {
             estimate_parasitics -placement
@@ -66,11 +72,6 @@ if {[catch {
                 read_spef -corner $corner [need_file $spef($corner) "$corner SPEF"]
             }
         }
-    }
-    if {$stage ne "place"} {
-        set ::clock_tree_built 1
-        read_sdc $sdc_file
-        set_propagated_clock [all_clocks]
     }
 } message]} {
     fail "load: $message"
