@@ -35,7 +35,8 @@ if {[catch {
     # CONSTRAINTS AND PARASITICS
     # After the tree the SDC is read with the tree built, as the flow does, so port
     # budgets follow the measured clock arrival. Clocks are propagated before the
-    # estimate, which gives ideal clock nets no wire.
+    # estimate, since the placement estimate gives ideal clock nets no wire, and the
+    # SDC is read once more after it, so that the budgets count that wire too.
     if {$stage eq "place"} {
         read_sdc $sdc_file
     } else {
@@ -72,6 +73,10 @@ if {[catch {
                 read_spef -corner $corner [need_file $spef($corner) "$corner SPEF"]
             }
         }
+    }
+    if {$stage ne "place"} {
+        read_sdc $sdc_file
+        set_propagated_clock [all_clocks]
     }
 } message]} {
     fail "load: $message"
