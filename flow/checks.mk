@@ -35,8 +35,10 @@ check-margins:
 
 # RC FIT AND CORRELATION
 # The routed block is extracted once, and the SPEF, its net and slack tables and the
-# estimate's layer lengths are kept until their database changes.
-RC_DB ?= $(CHECKS_RESULTS)/5_route.odb
+# estimate's layer lengths are kept until their database changes. The routed database
+# is the one before the timing ECO, which holds the global-routed netlist.
+RC_DB_STAGE ?= 5_2_route
+RC_DB ?= $(CHECKS_RESULTS)/$(RC_DB_STAGE).odb
 RC_GRT_DB ?= $(CHECKS_RESULTS)/5_1_grt.odb
 RC_OUT_DIR = $(CHECKS_OUT)/rc
 RC_SPEF = $(RC_OUT_DIR)/$(basename $(notdir $(RC_DB))).spef
@@ -44,6 +46,8 @@ RC_EXTRACTED = $(RC_OUT_DIR)/$(basename $(notdir $(RC_DB))).nets.tsv
 RC_ENDPOINTS = $(RC_OUT_DIR)/$(basename $(notdir $(RC_DB))).endpoints.tsv
 RC_LENGTHS = $(RC_OUT_DIR)/$(basename $(notdir $(RC_GRT_DB))).lengths.tsv
 RC_FIT_OUT ?= flow/layer_rc.tcl
+# Named in the table's header, for example RC_RUN=route-6
+RC_RUN ?=
 RC_SETTINGS = RC_DB=$(RC_DB) RC_GRT_DB=$(RC_GRT_DB) RC_SPEF=$(RC_SPEF) RC_EXTRACTED=$(RC_EXTRACTED) \
 	RC_ENDPOINTS=$(RC_ENDPOINTS) RC_LENGTHS=$(RC_LENGTHS)
 
@@ -64,7 +68,7 @@ $(RC_LENGTHS): $(RC_GRT_DB)
 
 .PHONY: rc-fit
 rc-fit: $(RC_EXTRACTED) $(RC_LENGTHS)
-	@env $(RC_SETTINGS) RC_STEP=fit RC_OUT=$(RC_FIT_OUT) $(CHECKS_PYTHON) flow/scripts/rc_fit.py \
+	@env $(RC_SETTINGS) RC_STEP=fit RC_OUT=$(RC_FIT_OUT) RC_RUN="$(RC_RUN)" $(CHECKS_PYTHON) flow/scripts/rc_fit.py \
 		>$(RC_OUT_DIR)/rc_fit.log 2>&1; \
 	$(call checks_verdict,$(RC_OUT_DIR)/rc_fit.log)
 	@sed -n '/^layer /,/^wire clock/p' $(RC_OUT_DIR)/rc_fit.log
@@ -88,7 +92,8 @@ check-current:
 
 # OWN CASES
 # Every case must make its check fail with the FAIL line that its expect comment names.
-# A margin or current case holds settings (NAME=value lines), and an RC case is an RC file.
+# A margin or current case holds settings (NAME=value lines). An RC case is an RC file,
+# or settings (.env) for a whole check-rc run in a folder of its own.
 OWN_CASES ?= $(sort $(wildcard tests/cases/margin_* tests/cases/rc_* tests/cases/current_*))
 CASE_MARGIN_STAGE ?= $(firstword $(STAGE_DBS))
 CASES_OUT = $(CHECKS_OUT)/cases
@@ -106,8 +111,10 @@ check-own-cases:
 		margin_*) pair="$(CASE_MARGIN_STAGE)"; test -n "$$pair" || { echo "FAIL $$name: no stage database"; exit 1; }; \
 			env MARGIN_DB=$${pair#*=} MARGIN_STAGE=$${pair%%=*} MARGIN_OUT=$(CASES_OUT) RC_FILE=$(RC_FILE) $$settings \
 				$(CHECKS_OPENROAD) flow/scripts/stage_margin.tcl >$$log 2>&1 ;; \
-		rc_*) env $(RC_SETTINGS) RC_FILE=$$case RC_OUT_DIR=$(CASES_OUT) \
-				$(CHECKS_OPENROAD) flow/scripts/rc_correlation.tcl >$$log 2>&1 ;; \
+		rc_*) if [ "$${case##*.}" = env ]; then \
+				env $$settings $(MAKE) --no-print-directory check-rc CHECKS_OUT=$(CASES_OUT)/$$name >$$log 2>&1; \
+			else env $(RC_SETTINGS) RC_FILE=$$case RC_OUT_DIR=$(CASES_OUT) \
+				$(CHECKS_OPENROAD) flow/scripts/rc_correlation.tcl >$$log 2>&1; fi ;; \
 		current_*) env CURRENT_DB=$(CURRENT_DB) CURRENT_SPEF=$(CURRENT_SPEF) CURRENT_OUT=$(CASES_OUT)/$$name \
 				RC_FILE=$(RC_FILE) $$settings $(CHECKS_PYTHON) flow/scripts/current_density.py >$$log 2>&1 ;; \
 		esac; \

@@ -37,7 +37,7 @@ set rc_file [need_file [setting RC_FILE flow/layer_rc.tcl] "RC file"]
 set extracted_file [need_file [setting RC_EXTRACTED] "extracted net table"]
 set lengths_file [need_file [setting RC_LENGTHS] "global-route length table"]
 set endpoint_file [need_file [setting RC_ENDPOINTS] "routed slack table"]
-set sdc_file [need_file [setting RC_SDC flow/constraints/cmd_flow.sdc] SDC]
+set sdc_file [need_file [setting RC_SDC flow/constraints/cmd_func.sdc] SDC]
 set out_dir [setting RC_OUT_DIR]
 file mkdir $out_dir
 set cap_tolerance 0.08
@@ -46,15 +46,12 @@ set endpoint_count 100
 set min_length 50.0
 set min_nets 10
 
+# Sign-off times one corner a session, and setup binds at the slow one
 if {[catch {
-    define_corners slow fast
-    set views {slow *slow_1p08V_125C.lib fast {*fast_1p32V_m40C.lib *fast_1p32V_m55C.lib}}
-    foreach {corner patterns} $views {
-        set files {}
-        foreach pattern $patterns { lappend files {*}[glob -nocomplain $platform/lib/$pattern] }
-        if {[llength $files] != 4} { fail "input: [llength $files] $corner Liberty files in $platform/lib, 4 expected" }
-        foreach file [lsort $files] { read_liberty -corner $corner $file }
-    }
+    define_corners slow
+    set files [lsort [glob -nocomplain $platform/lib/*slow_1p08V_125C.lib]]
+    if {[llength $files] != 4} { fail "input: [llength $files] slow Liberty files in $platform/lib, 4 expected" }
+    foreach file $files { read_liberty -corner slow $file }
     read_db $grt_db
     if {![grt::have_routes]} { fail "input: $grt_db holds no global routes" }
     source $rc_file
@@ -68,16 +65,33 @@ if {[catch {
 } message]} {
     fail "load: $message"
 }
-puts "global route $grt_db, RC from $rc_file"
+puts "global route $grt_db, RC from $rc_file, constraints $sdc_file, slow corner"
 puts "extraction $extracted_file, routed slack $endpoint_file"
 
 # CAPACITANCE BY LAYER
 # Each net counts for the layer that carries most of its global-route length. The
-# tables hold picofarads and micrometres, and STA reports farads.
+# tables hold picofarads at the slow corner and micrometres, and STA reports farads.
 lassign [read_table $extracted_file {net clock cap_pf res_kohm routed_um}] extracted_header extracted
 lassign [read_table $lengths_file {net total_um}] lengths_header lengths
 set layers [lrange $lengths_header 2 end]
 if {![llength $layers]} { fail "input: $lengths_file has no layer columns" }
+
+# SAME NETLIST
+# The timing ECO adds and removes nets, so a routed database after it is not the
+# one that the global route estimates
+set added 0
+dict for {name row} $extracted {
+    if {![dict exists $lengths $name]} { incr added }
+}
+set dropped 0
+dict for {name row} $lengths {
+    if {[lindex $row 0] > 0.0 && ![dict exists $extracted $name]} { incr dropped }
+}
+if {$added || $dropped} {
+    fail "input: $added routed nets are not in the global route and $dropped global-routed nets are not routed,\
+        so the routed database does not hold the global-routed netlist"
+}
+puts "PASS netlist: [dict size $extracted] routed nets, each in the global route"
 
 set scene [sta::find_scene slow]
 set estimate [dict create]
@@ -152,6 +166,11 @@ set verdict [expr {$largest <= $slack_tolerance ? "PASS" : "FAIL"}]
 if {$verdict eq "FAIL"} { incr failures }
 puts [format "%s slack: largest difference %.3f ns, median %.3f ns, over the %d worst global-route endpoints, within %.2f required" \
     $verdict $largest [median $differences] $endpoint_count $slack_tolerance]
+set over 0
+foreach difference $differences { incr over [expr {$difference > $slack_tolerance}] }
+lassign [lindex $estimated_worst [lsearch -exact -real $differences $largest]] worst_endpoint worst_slack
+puts [format "INFO slack: %d of %d endpoints over %.2f ns, the largest at %s (%.3f ns global route, %.3f ns routed)" \
+    $over $endpoint_count $slack_tolerance $worst_endpoint $worst_slack [lindex [dict get $routed $worst_endpoint] 0]]
 set ranked {}
 foreach pair $estimated_worst routed_slack $routed_worst { lappend ranked [expr {abs([lindex $pair 1] - $routed_slack)}] }
 puts [format "INFO slack: WNS %.3f ns global route, %.3f ns routed, largest rank-by-rank difference %.3f ns" \

@@ -68,14 +68,12 @@ def read_rc_file(path):
 
 
 # OPENROAD SESSION
+# Only the slow corner is loaded, as sign-off times one corner a session
 LOAD = """
-define_corners slow fast
-foreach {corner patterns} {slow *slow_1p08V_125C.lib fast {*fast_1p32V_m40C.lib *fast_1p32V_m55C.lib}} {
-    set files {}
-    foreach pattern $patterns { lappend files {*}[glob -nocomplain {PLATFORM}/lib/$pattern] }
-    if {[llength $files] != 4} { error "[llength $files] $corner Liberty files in {PLATFORM}/lib, 4 expected" }
-    foreach file [lsort $files] { read_liberty -corner $corner $file }
-}
+define_corners slow
+set files [lsort [glob -nocomplain {PLATFORM}/lib/*slow_1p08V_125C.lib]]
+if {[llength $files] != 4} { error "[llength $files] slow Liberty files in {PLATFORM}/lib, 4 expected" }
+foreach file $files { read_liberty -corner slow $file }
 read_db {DB}
 """
 
@@ -123,7 +121,7 @@ def open_design(db_file):
 
 
 def constrain(design, parasitics):
-    sdc_file = need_file(setting("RC_SDC", "flow/constraints/cmd_flow.sdc"), "SDC")
+    sdc_file = need_file(setting("RC_SDC", "flow/constraints/cmd_func.sdc"), "SDC")
     tcl(design, CONSTRAIN.replace("{SDC}", sdc_file).replace("{PARASITICS}", parasitics))
 
 
@@ -193,8 +191,13 @@ def extract():
         fail(f"input: {db_file} has no routed signal nets")
     tcl(design, "define_process_corner -ext_model_index 0 X")
     tcl(design, f"extract_parasitics -ext_model_file {rules}")
+
+    # The kit's rules are nominal. Sign-off's slow corner scales their capacitance
+    # by 1.12 and keeps nominal resistance, so the tables and the SPEF do the same.
+    cap_scale = float(setting("RC_CAP_SCALE", "1.12"))
+    tcl(design, f"adjust_rc -cc_factor {cap_scale} -gndc_factor {cap_scale}")
     tcl(design, f"write_spef {spef_file}.part")
-    print(f"extracted {len(routed)} routed nets of {db_file} with {rules}")
+    print(f"extracted {len(routed)} routed nets of {db_file} with {rules}, capacitance times {cap_scale}")
 
     # Capacitance is ground plus coupling, and neither side counts pin capacitance
     cut_layers = [layer.getName() for layer in block.getTech().getLayers() if layer.getType() == "CUT"]
