@@ -278,22 +278,20 @@ def dominant_layer(lengths_by_layer, layers):
     return max(layers, key=lambda layer: lengths_by_layer[layer])
 
 
-def scale_to_medians(nets, layers, start, target, minimum_nets):
-    """Scale each layer's value until the median estimate/target of the nets that run
-    mostly on it is 1.0. Layers with too few such nets keep their start value."""
-    values = dict(start)
-    groups = {layer: [net for net in nets if net["layer"] == layer and target(net) > 0.0] for layer in layers}
-    fitted = [layer for layer in layers if len(groups[layer]) >= minimum_nets]
-    for _ in range(200):
-        largest = 0.0
-        for layer in fitted:
-            ratio = statistics.median(sum(values[other] * net["length"][other] for other in layers) / target(net)
-                                      for net in groups[layer])
-            values[layer] /= ratio
-            largest = max(largest, abs(ratio - 1.0))
-        if largest < 1e-6:
-            return values, {layer: len(groups[layer]) for layer in layers}
-    fail("fit: per-layer medians do not settle")
+# Per-layer medians follow the many nets of 50 to 200 um, whose global route is about
+# 15% longer than their wire, mostly on Metal2. Least squares on the totals weighs the
+# long nets, whose loads decide the worst paths. On route-6 the medians came out 3.3%
+# short on nets over 500 um, and least squares 1.6%.
+def least_squares(nets, layers, target):
+    import numpy
+    lengths = numpy.array([[net["length"][layer] for layer in layers] for net in nets])
+    values, _, rank, _ = numpy.linalg.lstsq(lengths, numpy.array([target(net) for net in nets]), rcond=None)
+    if rank < len(layers):
+        fail(f"fit: the lengths of {', '.join(layers)} do not tell the layers apart")
+    for layer, value in zip(layers, values):
+        if value <= 0.0:
+            fail(f"fit: {layer} comes out at {value:.3e}")
+    return dict(zip(layers, values))
 
 
 def median_ratios(nets, layers, values, target):
@@ -305,14 +303,42 @@ def median_ratios(nets, layers, values, target):
     return ratios
 
 
+def cut_resistance(tech_lef):
+    """Resistance per cut in ohm of every cut layer of the technology LEF."""
+    import odb
+    database = odb.dbDatabase.create()
+    odb.read_lef(database, tech_lef)
+    tech = database.getTech()
+    if tech is None:
+        fail(f"input: {tech_lef} holds no technology")
+    return {layer.getName(): layer.getResistance() for layer in tech.getLayers() if layer.getType() == "CUT"}
+
+
+def rules_resistance(rules, level):
+    """Resistance in ohm/um of an isolated wire on one metal level of the OpenRCX rules."""
+    with open(need_file(rules, "extraction rules")) as rule_file:
+        lines = iter(rule_file)
+        for line in lines:
+            if line.split() == ["Metal", str(level), "RESOVER", "0"]:
+                next(lines)
+                try:
+                    return float(next(lines).split()[3]) * 1e3
+                except (IndexError, ValueError):
+                    break
+    fail(f"input: no resistance of metal level {level} in {rules}")
+
+
 def fit():
     platform = setting("PLATFORM_DIR", "build/platform/ihp-sg13g2")
     stock_file = setting("RC_STOCK", os.path.join(platform, "setRC.tcl"))
     stock_layer, stock_via, stock_wire = read_rc_file(stock_file)
+    tech_lef = need_file(setting("RC_TECH_LEF", os.path.join(platform, "lef/sg13g2_tech.lef")), "technology LEF")
+    rules = setting("RC_RULES", os.path.join(platform, "rcx_patterns.rules"))
     db_file = setting("RC_DB")
     grt_db_file = setting("RC_GRT_DB")
     out_file = setting("RC_OUT", "flow/layer_rc.tcl")
     min_length = float(setting("RC_MIN_LENGTH", "50"))
+    cap_scale = float(setting("RC_CAP_SCALE", "1.12"))
     minimum_nets = 10
 
     extracted_header, extracted = read_table(setting("RC_EXTRACTED"), ["net", "clock", "cap_pf", "res_kohm", "routed_um"])
@@ -322,6 +348,13 @@ def fit():
     for layer in layers:
         if layer not in stock_layer:
             fail(f"input: {stock_file} has no values for {layer}")
+
+    # Cuts are charged at the technology LEF's resistance, as OpenRCX and sign-off
+    # charge them, and the rest of the extracted resistance is wire
+    cut_ohm = cut_resistance(tech_lef)
+    for cut in list(cut_layers) + list(stock_via):
+        if cut not in cut_ohm:
+            fail(f"input: {tech_lef} has no cut layer {cut}")
 
     # Nets of the routed block matched to the global-route estimate by name
     nets, missing = [], 0
@@ -333,24 +366,35 @@ def fit():
         if total < min_length:
             continue
         net_length = dict(zip(layers, values))
-        via_resistance = sum(stock_via.get(cut, 0.0) * count for cut, count in zip(cut_layers, cuts))
+        via_resistance = sum(cut_ohm[cut] * 1e-3 * count for cut, count in zip(cut_layers, cuts))
         nets.append({"name": name, "clock": clock > 0.5, "length": net_length, "layer": dominant_layer(net_length, layers),
-                     "cap": capacitance, "wire_res": resistance - via_resistance})
+                     "cap": capacitance, "wire_res": resistance - via_resistance, "via_res": via_resistance})
     if missing > 0.01 * max(len(nets), 1):
         fail(f"input: {missing} routed nets of {min_length:.0f} um or more have no global-route estimate")
     if not nets:
         fail(f"input: no net with {min_length:.0f} um or more of global route")
 
-    # Via resistance stays at the stock values and is taken off the extracted total
-    capacitance, counts = scale_to_medians(nets, layers, {layer: stock_layer[layer][1] for layer in layers},
-                                           lambda net: net["cap"], minimum_nets)
-    resistance, _ = scale_to_medians(nets, layers, {layer: stock_layer[layer][0] for layer in layers},
-                                     lambda net: net["wire_res"], minimum_nets)
+    counts = {layer: sum(net["layer"] == layer for net in nets) for layer in layers}
+    fitted = [layer for layer in layers if counts[layer] >= minimum_nets]
+    if not fitted:
+        fail(f"fit: no layer carries {minimum_nets} nets")
+    capacitance = least_squares(nets, fitted, lambda net: net["cap"])
+    resistance = least_squares(nets, fitted, lambda net: net["wire_res"])
+
+    # A layer without enough route takes the capacitance of the nearest fitted layer
+    # and the resistance of the extraction rules
+    level = {layer: number for number, layer in enumerate(layers, 1)}
+    nearest = {layer: min(fitted, key=lambda other: abs(level[other] - level[layer]))
+               for layer in layers if layer not in fitted}
+    for layer, other in nearest.items():
+        capacitance[layer] = capacitance[other]
+        resistance[layer] = rules_resistance(rules, level[layer]) * 1e-3
     before = median_ratios(nets, layers, {layer: stock_layer[layer][1] for layer in layers}, lambda net: net["cap"])
     after = median_ratios(nets, layers, capacitance, lambda net: net["cap"])
 
     # WIRE VALUES
-    # Global-route length-weighted mean of the fitted layers over each net class
+    # Global-route length-weighted mean of the fitted layers over each net class. The
+    # placement estimate has no cuts, so their resistance is spread over the length.
     wire = {}
     for kind, clock in (("-signal", False), ("-clock", True)):
         used = {layer: sum(net["length"][layer] for net in nets if net["clock"] == clock) for layer in layers}
@@ -358,7 +402,8 @@ def fit():
         if total <= 0.0:
             wire[kind] = stock_wire[kind]
             continue
-        wire[kind] = (sum(resistance[layer] * used[layer] for layer in layers) / total,
+        cut_total = sum(net["via_res"] for net in nets if net["clock"] == clock)
+        wire[kind] = ((sum(resistance[layer] * used[layer] for layer in layers) + cut_total) / total,
                       sum(capacitance[layer] * used[layer] for layer in layers) / total)
 
     # REPORT
@@ -374,20 +419,25 @@ def fit():
         print(f"wire {kind[1:]:7} R {wire[kind][0]:.5e} C {wire[kind][1]:.5e}")
 
     # OUTPUT
-    kept = [layer for layer in layers if counts[layer] < minimum_nets]
-    lines = [f"# Generated by make rc-fit (flow/scripts/rc_fit.py), fitted on {db_file} and {grt_db_file}",
-             f"# Global-route estimate matched to OpenRCX extraction, per layer median over {len(nets)} nets "
-             f"of {min_length:.0f} um or more. Resistance in kohm/um, capacitance in pF/um."]
-    if kept:
-        lines.append(f"# Platform values kept for {', '.join(kept)}, which carry fewer than {minimum_nets} such nets.")
+    run = os.environ.get("RC_RUN", "")
+    source = f"run {run}" if run else f"flow variant {os.path.basename(os.path.dirname(os.path.abspath(db_file)))}"
+    lines = [f"# Generated by make rc-fit (flow/scripts/rc_fit.py) from {os.path.basename(db_file)} and "
+             f"{os.path.basename(grt_db_file)} of {source}",
+             f"# Slow corner at maximum RC, as sign-off times it: OpenRCX capacitance with the kit's rules times "
+             f"{cap_scale}, nominal resistance, cuts at the technology LEF's resistance.",
+             f"# Least-squares fit of the global-route estimate over {len(nets)} nets of {min_length:.0f} um or more. "
+             f"Resistance in kohm/um, capacitance in pF/um."]
+    for layer, other in nearest.items():
+        lines.append(f"# {layer} carries {counts[layer]} such nets, so it takes the capacitance of {other} "
+                     f"and the resistance of the extraction rules.")
     for layer in layers:
         lines.append(f"set_layer_rc -layer {layer} -resistance {resistance[layer]:.5E} "
                      f"-capacitance {capacitance[layer]:.5E}")
     for kind in ("-signal", "-clock"):
         lines.append(f"set_wire_rc {kind} -resistance {wire[kind][0]:.5E} -capacitance {wire[kind][1]:.5E}")
     lines.append("")
-    for via, value in stock_via.items():
-        lines.append(f"set_layer_rc -via {via} -resistance {value:.5E}")
+    for cut in stock_via:
+        lines.append(f"set_layer_rc -via {cut} -resistance {cut_ohm[cut] * 1e-3:.5E}")
     os.makedirs(os.path.dirname(os.path.abspath(out_file)), exist_ok=True)
     with open(out_file, "w") as out:
         out.write("\n".join(lines) + "\n")
