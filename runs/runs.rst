@@ -221,6 +221,18 @@ placement parasitics unless the record says otherwise.
      - 0 (main, back-end and well decks; extra decks not run)
      - 53.9% without fill; 27 slew and 28 capacitance misses
 
+   * - ``corr-1``
+     - fb997ea
+     - global route against routing on ``route-6``'s databases before the
+       ECO; no flow stage run
+     - -1.129 at global route, -1.906 routed (``cmd_func.sdc``, propagated
+       clocks, slow RC)
+     - see record
+     - not judged
+     - not run
+     - not run
+     - as ``route-6``; slack correlation 0.802 ns worst, 0.193 ns median
+
 .. [#] Synthesized from the working RTL while the plot extractor's last edits of
    that commit were still being made, so its netlist is close to, but not proved
    equal to, that commit.
@@ -244,6 +256,7 @@ Records
 * ``route-4``: ``route-4.rst``
 * ``eco-1``: ``eco-1.rst``
 * ``route-5``: ``route-5.rst``
+* ``corr-1``: ``corr-1.rst``
 
 ``signoff.csv`` holds ``route-5``'s main figures as ``signoff run --record``
 wrote them (``make signoff RECORD=1``). The command's record check holds later
