@@ -108,6 +108,8 @@ export MIN_ROUTING_LAYER = Metal2
 export SKIP_REPORT_METRICS = 1
 export PRE_GLOBAL_ROUTE_TCL = flow/scripts/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/scripts/post_global_route.tcl
+# Hold is repaired again on the global routes, to the tree's margin
+export GRT_HOLD_MARGIN = 0.05
 
 # ECO
 # Setup and hold misses of the routed block are repaired on its extraction before fill.

@@ -1,3 +1,15 @@
+# HOLD
+# The tree's repair sees leaf nets at their placement estimate. Global routes of
+# leaf nets that reach round an SRAM run up to 0.6 ns slower at the fast corner,
+# and scan inputs below them missed hold by 0.41 ns (cts-2), so hold is repaired
+# again here with the hold cells alone. On cts-2 this took 43 s and 222 buffers.
+source flow/scripts/hold_cells.tcl
+estimate_parasitics -global_routing
+global_route -start_incremental
+with_hold_cells_only repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN)
+detailed_placement
+global_route -end_incremental
+
 # Antennas are repaired again with 30% of margin on the ratio, because the global route's
 # estimate runs short of the detailed wires. On the place-2 database detailed routing
 # found 93 antenna violations after this step had cleared every one, and the repairs
