@@ -119,10 +119,11 @@ When a scan ends after row ``r`` with ``r + 1 < R`` (``scan_short``), rows
 and hits zero, ``row`` and ``column`` as for a full row, range order from the
 offset of row ``r``), after the last word of row ``r`` and before any word of the
 new scan. Their words in the read stream are taken and dropped without a flag.
-These words leave at one per cycle as the write queue allows, so the last row of
-a scan that is short by more than seven rows pushes the first words of the next
-scan beyond the latency limit. This only happens after a change of K or of the
-antenna speed that R does not follow.
+These words leave at one per cycle as the write queue allows. After a scan that
+is short by more than seven rows, the first words of the next scan would leave
+beyond the latency limit, so they are replaced by uninitialized words and
+``mwr_dropped`` is set, and their map data is lost. This only happens after a
+change of K or of the antenna speed that R does not follow.
 
 Early north keeps every row's last sweep known at its start: the sweep that
 crosses north unannounced is counted in the row that was open, and the new scan
@@ -191,7 +192,10 @@ Thresholds
 ----------
 
 The threshold unit makes both thresholds from every word that the prefetch
-takes, as it is taken, with the shape table active at that time. For a word with
+takes. The slow hypothesis's threshold uses the shape table that is active two
+cycles after the word is taken, and the fast one's the table active three cycles
+after, so a word taken two cycles before the table loads at north gets its slow
+threshold from the old table and its fast one from the new. For a word with
 ``init`` high, for each hypothesis with mean ``m`` and square ``v``:
 
 .. code-block:: text
@@ -354,7 +358,9 @@ The labels stored in the lists need not be roots. ``u_parent`` holds, for each
 label that is not a root, a parent label. A find follows parents to the root at
 one SRAM read per hop (two cycles). A root flag per label in flip-flops makes a
 find on a root free. After a find of two or more hops, the root is written back
-into the starting label, so the next find from it takes one hop.
+into the starting label, so the next find from it takes one hop. The write-back
+is skipped when a merge's link write or a root's last-active write takes
+``u_parent`` in that cycle, which costs only the shortcut.
 
 A merge joins two roots. The root of lower rank goes under the other, and equal
 ranks put the merged label under the held root and raise its rank. The rank is
@@ -462,7 +468,8 @@ of one address meet. Budgets count accesses in one sweep of 4,096 cycles.
    * - ``u_parent``
      - Link writes at merges (up to one per cycle), last-active writes at a root's
        write-back, find reads (one per hop), and a scan of 512 reads after each
-       processing that finds the closing roots. Priority in that order.
+       processing that finds the closing roots. Priority in that order. A find's
+       root write-back yields to the first two and is then dropped.
      - A scan entry rewritten while its read is in flight is ignored by the scan.
      - About 2,100 (one run bridging 512 components: 511 link writes)
    * - ``u_feature0`` to ``u_feature2``
