@@ -186,7 +186,9 @@ proc hang_on {iterm tap} {
     set old [$iterm getNet]
     set name clock_tap_[incr ::tap_count]
     set buffer [odb::dbInst_create [ord::get_db_block] $::tap_master $name]
-    set output [odb::dbNet_create [ord::get_db_block] $name]
+    # The net must not share the buffer's name: SPEF readers then take the net's
+    # nodes (clock_tap_5:8) for pins of the buffer and drop their parasitics
+    set output [odb::dbNet_create [ord::get_db_block] ${name}_clock]
     $output setSigType CLOCK
     [$buffer findITerm X] connect $output
     $iterm disconnect
