@@ -113,6 +113,27 @@ flow-report-place:
 		|| { tail -5 $(FLOW_REVIEW)/place_report.log; exit 1; }
 	@ls $(FLOW_REVIEW)
 
+# Port buffers and first registers of the south streams, and the electrical checks at the slow corner
+.PHONY: flow-report-ports
+flow-report-ports:
+	@mkdir -p $(FLOW_REVIEW)
+	@test -f $(REPORT_DB) || { echo "FAIL no database $(REPORT_DB)"; exit 1; }
+	@PORT_DB=$(REPORT_DB) PORT_OUT=$(FLOW_REVIEW) $(OPENROAD) flow/scripts/port_report.tcl \
+		>$(FLOW_REVIEW)/port_report.log 2>&1 || { tail -5 $(FLOW_REVIEW)/port_report.log; exit 1; }
+	@sed -n '/^ports of/,/^tables/p' $(FLOW_REVIEW)/port_report.log
+
+# Cells, area and extent of each unit, and a picture coloured by unit
+.PHONY: flow-report-units
+flow-report-units:
+	@mkdir -p $(FLOW_REVIEW)
+	@test -f $(REPORT_DB) || { echo "FAIL no database $(REPORT_DB)"; exit 1; }
+	@test -n "$(PYTHON_EXE)" || { echo "FAIL PYTHON_EXE is not set"; exit 1; }
+	@UNIT_DB=$(REPORT_DB) UNIT_OUT=$(FLOW_REVIEW) $(OPENROAD) flow/scripts/unit_report.tcl \
+		>$(FLOW_REVIEW)/unit_report.log 2>&1 || { tail -5 $(FLOW_REVIEW)/unit_report.log; exit 1; }
+	@name=$$(basename $(REPORT_DB) .odb); \
+	$(PYTHON_EXE) flow/scripts/unit_picture.py $(FLOW_REVIEW)/$$name.cells.tsv $(FLOW_REVIEW)/$$name.units.tsv \
+		$(FLOW_REVIEW)/$$name.units.png && column -t $(FLOW_REVIEW)/$$name.units.tsv
+
 # Each case under tests/cases damages a copy of the placed database, or the
 # constraints, and names the check that must fail on it
 CASES_DB ?= $(FLOW_RESULTS)/3_3_place_gp.odb
