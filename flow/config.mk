@@ -73,6 +73,8 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/scripts/capture_place.tcl
 # The flow hides the floorplan's settings from the placement steps
 export CAPTURE_HALO = $(MACRO_PLACE_HALO)
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scripts/scan_stitch.tcl
+# Port registers are placed again at the placed pins
+export PRE_GLOBAL_PLACE_TCL = flow/scripts/port_place.tcl
 export POST_GLOBAL_PLACE_TCL = flow/scripts/capture_release.tcl
 export PRE_IO_PLACEMENT_TCL = flow/scripts/pins.tcl
 export POST_DETAIL_PLACE_TCL = flow/scripts/post_detail_place.tcl

@@ -27,7 +27,7 @@ SYNTH_INPUTS = $(RTL_FILES) flow/constraints/cmd_flow.sdc flow/constraints/cmd_f
 FLOORPLAN_INPUTS = flow/layer_rc.tcl flow/scripts/floorplan.tcl flow/scripts/make_tracks.tcl flow/scripts/fastroute.tcl \
 	flow/scripts/scan_replace.tcl flow/scripts/macro_place.tcl flow/scripts/tapcell.tcl flow/scripts/pdn.tcl
 GLOBAL_PLACE_INPUTS = flow/scripts/capture_place.tcl flow/scripts/scan_stitch.tcl flow/scripts/pins.tcl \
-	flow/scripts/capture_release.tcl
+	flow/scripts/capture_release.tcl flow/scripts/port_place.tcl flow/scripts/port_procs.tcl
 PLACE_INPUTS = flow/scripts/post_detail_place.tcl
 CTS_INPUTS = flow/scripts/post_cts.tcl flow/scripts/sram_clock_skew.tcl flow/scripts/hold_cells.tcl
 ROUTE_INPUTS = flow/scripts/pre_global_route.tcl flow/scripts/post_global_route.tcl

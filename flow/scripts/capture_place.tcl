@@ -67,3 +67,5 @@ foreach macro [$block getInsts] {
     puts [format "  %-45s %3d registers" $wrapper $count]
 }
 puts "  $held registers held in front of the SRAM outputs"
+
+source [file join [file dirname [info script]] port_place.tcl]
