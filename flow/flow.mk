@@ -27,7 +27,7 @@ SYNTH_INPUTS = $(RTL_FILES) flow/constraints/cmd_flow.sdc flow/constraints/cmd_f
 FLOORPLAN_INPUTS = flow/layer_rc.tcl flow/scripts/floorplan.tcl flow/scripts/make_tracks.tcl flow/scripts/fastroute.tcl \
 	flow/scripts/scan_replace.tcl flow/scripts/macro_place.tcl flow/scripts/tapcell.tcl flow/scripts/pdn.tcl
 GLOBAL_PLACE_INPUTS = flow/scripts/capture_place.tcl flow/scripts/scan_stitch.tcl flow/scripts/pins.tcl \
-	flow/scripts/capture_release.tcl
+	flow/scripts/capture_release.tcl flow/scripts/port_place.tcl flow/scripts/port_procs.tcl
 PLACE_INPUTS = flow/scripts/post_detail_place.tcl
 CTS_INPUTS = flow/scripts/sram_inputs.tcl flow/scripts/post_cts.tcl flow/scripts/clock_balance.tcl \
 	flow/scripts/hold_cells.tcl
@@ -121,6 +121,27 @@ flow-report-clocks:
 	@test -f $(REPORT_DB) || { echo "FAIL no database $(REPORT_DB)"; exit 1; }
 	@CLOCK_DB=$(REPORT_DB) $(OPENROAD) flow/scripts/clock_report.tcl >$(FLOW_REVIEW)/clock_report.log 2>&1; \
 		status=$$?; cat $(FLOW_REVIEW)/clock_report.log; exit $$status
+
+# Port buffers and first registers of the south streams, and the electrical checks at the slow corner
+.PHONY: flow-report-ports
+flow-report-ports:
+	@mkdir -p $(FLOW_REVIEW)
+	@test -f $(REPORT_DB) || { echo "FAIL no database $(REPORT_DB)"; exit 1; }
+	@PORT_DB=$(REPORT_DB) PORT_OUT=$(FLOW_REVIEW) $(OPENROAD) flow/scripts/port_report.tcl \
+		>$(FLOW_REVIEW)/port_report.log 2>&1 || { tail -5 $(FLOW_REVIEW)/port_report.log; exit 1; }
+	@sed -n '/^ports of/,/^tables/p' $(FLOW_REVIEW)/port_report.log
+
+# Cells, area and extent of each unit, and a picture coloured by unit
+.PHONY: flow-report-units
+flow-report-units:
+	@mkdir -p $(FLOW_REVIEW)
+	@test -f $(REPORT_DB) || { echo "FAIL no database $(REPORT_DB)"; exit 1; }
+	@test -n "$(PYTHON_EXE)" || { echo "FAIL PYTHON_EXE is not set"; exit 1; }
+	@UNIT_DB=$(REPORT_DB) UNIT_OUT=$(FLOW_REVIEW) $(OPENROAD) flow/scripts/unit_report.tcl \
+		>$(FLOW_REVIEW)/unit_report.log 2>&1 || { tail -5 $(FLOW_REVIEW)/unit_report.log; exit 1; }
+	@name=$$(basename $(REPORT_DB) .odb); \
+	$(PYTHON_EXE) flow/scripts/unit_picture.py $(FLOW_REVIEW)/$$name.cells.tsv $(FLOW_REVIEW)/$$name.units.tsv \
+		$(FLOW_REVIEW)/$$name.units.png && column -t $(FLOW_REVIEW)/$$name.units.tsv
 
 # Each case under tests/cases damages a copy of the placed database, or the
 # constraints, and names the check that must fail on it
