@@ -242,6 +242,25 @@ placement parasitics unless the record says otherwise.
      - not run
      - as ``route-6``; slack correlation 0.802 ns worst, 0.193 ns median
 
+   * - ``cts-2``
+     - fb997ea
+     - clock tree and global route, trials on ``route-6``'s placement
+     - see record
+     -
+     - see record
+     - 0
+     - not run
+     - as ``route-6``
+   * - ``route-7``
+     - fb997ea
+     - final report of a full run; machine replaced before sign-off
+     - -0.13 routed before the ECO, +0.11 after (flow's reports)
+     - not read
+     - -0.02 before the ECO, +0.05 after (flow's reports)
+     - 0
+     - not run
+     - 50.0% at the floorplan; build folder lost
+
 .. [#] Synthesized from the working RTL while the plot extractor's last edits of
    that commit were still being made, so its netlist is close to, but not proved
    equal to, that commit.
@@ -267,6 +286,8 @@ Records
 * ``route-5``: ``route-5.rst``
 * ``route-6``: ``route-6.rst``
 * ``corr-1``: ``corr-1.rst``
+* ``cts-2``: ``cts-2.rst``
+* ``route-7``: ``route-7.rst``
 
 ``signoff.csv`` holds ``route-5``'s main figures as ``signoff run --record``
 wrote them (``make signoff RECORD=1``). The command's record check holds later
