@@ -2,12 +2,14 @@
 # fewer of their tracks moves long nets up to Metal4 and Metal5, which carried 16% and
 # 23% of their tracks at the first global route, and eases detailed routing below.
 # With 0.65 on Metal2, 0.5 on Metal3 and 0.15 above, place-3 overflowed by 19 on
-# Metal3 to Metal5, where the horizontal layers had run short. Here the horizontal
-# layers together keep 3% more tracks than with the flow's flat 0.3, and the vertical
-# ones 7% fewer.
+# Metal3 to Metal5, where the horizontal layers had run short.
+# The two run lists face each other across a 104 um channel, and every pin of both
+# leaves it through its west mouth. With 0.35 on Metal3 and 0.2 above, route-8
+# overflowed by 48 there, mostly horizontally, and 100 rip-up iterations did not
+# clear it. 0.25 on Metal3 and 0.15 above routed its tree database without overflow.
 set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.35
-set_global_routing_layer_adjustment Metal4-Metal5 0.2
+set_global_routing_layer_adjustment Metal3 0.25
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
 # Repair after global route works on the worst tenth of the failing endpoints, aims at
 # the stage margin of +0.20 ns and stops after 400 iterations, as after the tree
