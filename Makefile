@@ -44,14 +44,14 @@ early: flow-global-place
 
 # CONTINUOUS INTEGRATION
 .PHONY: test
-test: function flow-ci early
+test: check-setup function flow-ci early
 
 # SIGN-OFF
 # From a clean checkout to GDS and the hand-off views, then the command and the
 # project's own checks of what the command does not measure. Every check runs
 # even after another has failed. RECORD=1 also writes the run's main figures to
 # runs/signoff.csv (signoff run --record), which the command's record check reads.
-OWN_CHECKS = scan-shift four-state flow-check-floorplan check-margins rc-refit check-rc check-current
+OWN_CHECKS = check-setup scan-shift four-state flow-check-floorplan check-margins rc-refit check-rc check-current
 
 .PHONY: signoff own-checks rc-refit
 signoff: flow-views

@@ -90,11 +90,35 @@ check-current:
 		$(CHECKS_PYTHON) flow/scripts/current_density.py >$(CHECKS_OUT)/current/current_density.log 2>&1; \
 	$(call checks_verdict,$(CHECKS_OUT)/current/current_density.log)
 
+# SET-UP
+# The platform is built from the rules into the check's folder, and the settings in
+# force are those that the flow's make reads, against the stock platform's alone.
+SETUP_RULES ?= flow/platform.rules
+SETUP_OUT ?= $(CHECKS_OUT)/setup
+SETUP_STOCK_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+
+.PHONY: check-setup
+check-setup:
+	@mkdir -p $(SETUP_OUT)
+	@SETUP_RULES="$(SETUP_RULES)" tclsh flow/setup_platform.tcl $(SETUP_OUT)/platform >$(SETUP_OUT)/platform.log 2>&1 \
+		|| { echo "FAIL input: the platform was not built"; tail -3 $(SETUP_OUT)/platform.log; exit 1; }
+	@$(MAKE) -s --no-print-directory -f $(SETUP_STOCK_DIR)/config.mk -f flow/scripts/print_setup.mk print-setup \
+		PLATFORM_DIR=$(SETUP_STOCK_DIR) >$(SETUP_OUT)/stock.txt 2>$(SETUP_OUT)/stock.log \
+		|| { echo "FAIL input: the stock settings were not read"; tail -3 $(SETUP_OUT)/stock.log; exit 1; }
+	@$(MAKE) -s --no-print-directory -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) \
+		-f flow/scripts/print_setup.mk print-setup PLATFORM_DIR=$(abspath $(SETUP_OUT)/platform) \
+		>$(SETUP_OUT)/flow.txt 2>$(SETUP_OUT)/flow.log \
+		|| { echo "FAIL input: the flow's settings were not read"; tail -3 $(SETUP_OUT)/flow.log; exit 1; }
+	@SETUP_RULES="$(SETUP_RULES)" SETUP_STOCK=$(SETUP_OUT)/stock.txt SETUP_FLOW=$(SETUP_OUT)/flow.txt \
+		python3 flow/scripts/check_setup.py >$(SETUP_OUT)/check_setup.log 2>&1; \
+	$(call checks_verdict,$(SETUP_OUT)/check_setup.log)
+
 # OWN CASES
 # Every case must make its check fail with the FAIL line that its expect comment names.
 # A margin or current case holds settings (NAME=value lines). An RC case is an RC file,
-# or settings (.env) for a whole check-rc run in a folder of its own.
-OWN_CASES ?= $(sort $(wildcard tests/cases/margin_* tests/cases/rc_* tests/cases/current_*))
+# or settings (.env) for a whole check-rc run in a folder of its own. A set-up case holds
+# rules read after flow/platform.rules.
+OWN_CASES ?= $(sort $(wildcard tests/cases/margin_* tests/cases/rc_* tests/cases/current_* tests/cases/setup_*))
 CASE_MARGIN_STAGE ?= $(firstword $(STAGE_DBS))
 CASES_OUT = $(CHECKS_OUT)/cases
 
@@ -115,6 +139,8 @@ check-own-cases:
 				env $$settings $(MAKE) --no-print-directory check-rc CHECKS_OUT=$(CASES_OUT)/$$name >$$log 2>&1; \
 			else env $(RC_SETTINGS) RC_FILE=$$case RC_OUT_DIR=$(CASES_OUT) \
 				$(CHECKS_OPENROAD) flow/scripts/rc_correlation.tcl >$$log 2>&1; fi ;; \
+		setup_*) $(MAKE) --no-print-directory check-setup SETUP_RULES="flow/platform.rules $$case" \
+				SETUP_OUT=$(CASES_OUT)/$$name >$$log 2>&1 ;; \
 		current_*) env CURRENT_DB=$(CURRENT_DB) CURRENT_SPEF=$(CURRENT_SPEF) CURRENT_OUT=$(CASES_OUT)/$$name \
 				RC_FILE=$(RC_FILE) $$settings $(CHECKS_PYTHON) flow/scripts/current_density.py >$$log 2>&1 ;; \
 		esac; \

@@ -104,7 +104,6 @@ export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
 
 # ROUTING
-export MIN_ROUTING_LAYER = Metal2
 # The stock metric reports take minutes a step at this size, and the project's own
 # margin and sign-off reports take their place
 export SKIP_REPORT_METRICS = 1

@@ -1,10 +1,12 @@
 #!/usr/bin/env tclsh
 # Usage: tclsh flow/setup_platform.tcl [OUTPUT_DIR]
+# SETUP_RULES may name other rules files, read in order, in place of flow/platform.rules.
 
 set stock $env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set target [file normalize [expr {$argc ? [lindex $argv 0] : "build/platform/ihp-sg13g2"}]]
 set stamp $target/.inputs.sha256
+set rules_files [expr {[info exists env(SETUP_RULES)] ? $env(SETUP_RULES) : "flow/platform.rules"}]
 
 # SOURCES
 
@@ -42,7 +44,7 @@ foreach sram $srams {
 
 # UP-TO-DATE CHECK
 
-set inputs [list [file normalize [info script]] $stock/config.mk]
+set inputs [list [file normalize [info script]] $stock/config.mk {*}$rules_files]
 foreach name $stock_files { lappend inputs $stock/$name }
 foreach view $views { lappend inputs [lindex $view 0] }
 foreach path $inputs {
@@ -97,37 +99,40 @@ set config [string replace $config $first [expr {$last + 6}]]
 # The stock grid puts a ring and straps on TopMetal2, which the block leaves free.
 edit {^export PDN_TCL \?= .*\n} ""
 
-# Decap cells are inserted ahead of detailed routing, never as filler.
-edit {^export FILL_CELLS \?= .*$} {export FILL_CELLS ?= sg13g2_fill_1 sg13g2_fill_2}
+# RESTRICTIONS
+set cell_kinds {dont_use DONT_USE_CELLS clock_buffer CTS_BUF_LIST hold_buffer HOLD_BUF_CELLS fill_cell FILL_CELLS}
+set layer_kinds {min_routing_layer MIN_ROUTING_LAYER max_routing_layer MAX_ROUTING_LAYER
+    pin_layer_vertical IO_PLACER_V pin_layer_horizontal IO_PLACER_H}
+foreach {kind variable} [concat $cell_kinds $layer_kinds] { set value($kind) {} }
+foreach rules_file $rules_files {
+    set handle [open $rules_file]
+    set number 0
+    foreach line [split [read $handle] "\n"] {
+        incr number
+        if {[regexp {^\s*(#|$)} $line]} continue
+        if {[catch {llength $line} count] || $count != 3} { error "$rules_file:$number: not kind, name and reason" }
+        lassign $line kind name reason
+        if {![info exists value($kind)]} { error "$rules_file:$number: unknown kind $kind" }
+        if {[dict exists $cell_kinds $kind]} { lappend value($kind) $name } else { set value($kind) $name }
+    }
+    close $handle
+}
 
-# Signals stay on Metal1 to Metal5. A design cannot raise the top layer.
-edit {^export MAX_ROUTING_LAYER +\?= .*$} {export MAX_ROUTING_LAYER = Metal5}
-
-append config {
+# The stock lists are replaced or extended, and every setting is fixed with = so
+# that a design cannot loosen it. The stock don't-use list stays in force.
+append config "
 #---------------------------------------------------------
-# Block restrictions
+# Block restrictions, from [join $rules_files {, }]
 #---------------------------------------------------------
-
-# Tri-state drivers have no use in a flat block and break the sizer's buffer model
-export DONT_USE_CELLS += sg13g2_ebufn_2 sg13g2_ebufn_4 sg13g2_ebufn_8
-export DONT_USE_CELLS += sg13g2_einvn_2 sg13g2_einvn_4 sg13g2_einvn_8
-# The RTL has no latches. The scan lockup latch is instantiated by the stitch script.
-export DONT_USE_CELLS += sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1
-# Set-and-reset scan flop, which nothing in the block maps to
-export DONT_USE_CELLS += sg13g2_sdfbbp_1
-# Delay cells are kept for hold repair alone (HOLD_BUF_CELLS below)
-export DONT_USE_CELLS += sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
-
-# Clock tree cells. The tree builder took sg13g2_buf_16 for every stage when it
-# was allowed, and the small buffers leave little drive for the 150 ps slew limit.
-export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8
-
-# Hold repair cells, from the shortest delay to the longest
-# sg13g2_buf_1: small steps, where only a few tens of ps are missing
-# sg13g2_dlygate4sd1_1: the shortest delay gate
-# sg13g2_dlygate4sd2_1: the middle delay gate, same area as sd1
-# sg13g2_dlygate4sd3_1: the longest delay gate, for shift paths between neighbouring flops
-export HOLD_BUF_CELLS = sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+"
+foreach {kind variable} [concat $cell_kinds $layer_kinds] {
+    if {$value($kind) eq ""} continue
+    if {$kind eq "dont_use"} {
+        append config "export $variable += $value($kind)\n"
+    } else {
+        regsub -line -- "^export $variable +\\??= .*\n" $config "" config
+        append config "export $variable = $value($kind)\n"
+    }
 }
 
 set handle [open $scratch/config.mk w]
