@@ -51,7 +51,8 @@ test: check-setup function flow-ci early
 # project's own checks of what the command does not measure. Every check runs
 # even after another has failed. RECORD=1 also writes the run's main figures to
 # runs/signoff.csv (signoff run --record), which the command's record check reads.
-OWN_CHECKS = check-setup scan-shift four-state flow-check-floorplan check-margins rc-refit check-rc check-current
+OWN_CHECKS = check-setup scan-shift four-state flow-check-floorplan check-margins rc-refit check-rc check-current \
+	check-models
 
 .PHONY: signoff own-checks rc-refit
 signoff: flow-views

@@ -189,7 +189,9 @@ times their changes.
 
 The Liberty models of ``route-6`` give the block's side of each port referred to the
 ``clk`` and ``ring_clk`` pins, with the clock tree inside the arcs (at 23.4 fF for
-the outputs, the table point nearest 20 fF):
+the outputs, the table point nearest 20 fF). They were written by
+``write_timing_model`` alone and so carry no derate, which puts them on the
+optimistic side of flat timing (see *Hand-off views*):
 
 .. list-table::
    :header-rows: 1
@@ -309,9 +311,9 @@ of the cmd block*, section *Own checks*).
 Keep-outs and blockages
 -----------------------
 
-* The abstract LEF is written with ``-bloat_occupied_layers`` and obstructs
-  Metal1 to TopMetal1 over the whole block. Chip signals and supplies may cross
-  it only on TopMetal2.
+* The abstract LEF obstructs Metal1 to Metal5 over the whole die. TopMetal1 holds
+  only the supply straps, which are pins, and TopMetal2 is free, so chip signals
+  and supplies cross the block on TopMetal2 or between the TopMetal1 straps.
 * The pins lie on the south and west die edges only. The chip top must keep
   routing room outside those edges for 382 Metal2 pins and 41 Metal3 pins. The
   north and east edges have no pins.
@@ -359,39 +361,110 @@ tied off in the RTL, so the chip cannot test the memories through the block.
 Hand-off views
 --------------
 
-``make flow-views`` writes the views of the final database into
-``build/views/VARIANT`` (``base`` by default).
+``make flow-views`` writes the views of the routed database ``6_final.odb`` into
+``build/views/VARIANT`` (``base`` by default). ``make write-views VIEW_DB=...
+VIEW_GDS=...`` writes them from another routed database without running the flow.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 26 74
 
    * - File
      - Contents
    * - ``cmd.gds``
-     - Layout, merged with the SRAMs' GDS.
+     - Layout, merged with the SRAMs' GDS (the flow's ``6_final.gds``).
    * - ``cmd.lef``
-     - Abstract with pins, supply straps and obstructions.
-   * - ``cmd.v``, ``cmd_pg.v``
-     - Netlist without and with supply connections. Both keep the filler and
-       antenna cells.
-   * - ``cmd.spef``
-     - One OpenRCX extraction with the kit's single set of extraction rules, at
-       nominal RC. There is no SPEF per corner. The flow's margin check scales
-       the capacitance of such an extraction by 1.12 for the slow corner and
-       0.88 for the fast one, as sign-off does, and a chip top that times the
-       block flat must do the same.
+     - Abstract. The 382 south pins on Metal2 and the 41 west pins on Metal3, the
+       VDD and VSS straps on TopMetal1 as pins, Metal1 to Metal5 obstructed over
+       the whole die, and nothing on TopMetal2.
+   * - ``cmd.v``
+     - Netlist without physical cells (fill, decap and antenna diodes; the kit has
+       no tap or end cells), for simulation and timing.
+   * - ``cmd_physical.v``, ``cmd_physical_pg.v``
+     - Netlist with every cell, without and with supply connections.
+   * - ``cmd_slow.spef``, ``cmd_typ.spef``, ``cmd_fast.spef``
+     - One OpenRCX extraction with the kit's rules, which are nominal. The slow
+       and fast files scale coupling and ground capacitance by 1.12 and 0.88, as
+       sign-off does. Resistance is not scaled.
    * - ``cmd_slow.lib``, ``cmd_typ.lib``, ``cmd_fast.lib``
-     - Timing models of the ``func`` mode at 1.08 V and 125 C, 1.20 V and 25 C,
-       and 1.32 V and -40 C (SRAMs at -55 C). Each is built with that corner's
-       libraries from the one SPEF above, so its wires carry nominal RC. Clocks
-       are propagated with zero source latency, and the input driver is left
-       out.
+     - Timing models of ``func``.
+   * - ``cmd_shift_slow.lib``, ``cmd_shift_typ.lib``, ``cmd_shift_fast.lib``
+     - Timing models of ``shift``, whose periods, case analysis and scan budgets
+       differ from ``func``.
    * - ``cmd_func.sdc``, ``cmd_shift.sdc``
-     - Both modes' constraints, resolved by OpenSTA. Each budget refers to the
-       clock pin of a register at the mean clock arrival. ``cmd_func.sdc`` is
-       written with the slow model and so carries no input driver, where
-       ``cmd_shift.sdc`` keeps it.
+     - Both modes' constraints resolved by OpenSTA at the slow corner, with the
+       input driver. Each budget refers to the clock pin of a register at the mean
+       clock arrival.
+
+Each view of a corner is built from that corner's files alone:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 30 28
+
+   * - Corner
+     - Standard cells
+     - SRAMs
+     - Parasitics
+   * - slow
+     - 1.08 V, 125 C
+     - 1.08 V, 125 C
+     - ``cmd_slow.spef``, C x 1.12
+   * - typ
+     - 1.20 V, 25 C
+     - 1.20 V, 25 C
+     - ``cmd_typ.spef``, nominal
+   * - fast
+     - 1.32 V, -40 C
+     - 1.32 V, -55 C
+     - ``cmd_fast.spef``, C x 0.88
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written in an OpenROAD session of its own, with one corner's
+libraries and SPEF loaded, because with several corners loaded the fast model
+takes the slow corner's delays. The constraints are read without the input
+driver, which ``write_timing_model`` would count into every arc, and the clocks
+are propagated with zero source latency, so the arcs hold the insertion delay.
+
+``write_timing_model`` gives the pins and arcs, but its figures leave out the
+mode's derates (0.95 early, 1.05 late) and, for an output, the wire between the
+driving buffer and the pin. On the tree database of the present outline (run
+``views-1``, with the placement estimate for the wires) its
+setup and hold figures were 0.2 to 0.35 ns better than flat timing at the slow
+corner, and its clock-to-output up to 0.88 ns shorter on the outputs with long
+port wires (``scan_out``). Every figure of the model is therefore replaced by
+the flat one, timed on the routed block with the derates and without
+uncertainty (``flow/scripts/fit_model.py``):
+
+* setup and hold of each input, for data rising and falling, from the input at
+  0 ns against each clock in turn,
+* clock to output and output transition of each output, at each of the table's
+  seven loads from 1 to 300 fF,
+* only paths that one clock launches and captures, since the crossings are bounded
+  inside the block.
+
+For the chip top this means:
+
+* The models already carry the block's derates. The chip top must not derate the
+  block's arcs again (``set_timing_derate`` of 1.0 on the ``cmd`` instance), and
+  adds its own clock uncertainty.
+* The ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk`` and
+  ``ring_clk`` are as ``write_timing_model`` gives them, without derates.
+* Setup and hold are single values, at an ideal input transition. A model holds
+  one clock-to-output, the late one, so hold at the chip top is judged with the
+  fast model.
+* Inputs held by case analysis have no arcs: ``scan_en`` and ``test_mode`` in
+  ``func``, and also ``rst_n`` and ``ring_rst_n`` in ``shift``. The resets have
+  setup (recovery) arcs and no hold arcs in ``func``, as their hold is cut.
+
+``make check-models`` times the routed block flat once more at each mode and
+corner, with the outputs at the budgets' 20 fF, and compares every arc of each
+model within 10 ps, a fifth of the hold uncertainty. It fails on a port or arc
+that only one side has. Because the figures come from the same flat timing, the
+check holds the build of the models (corner, SPEF, driver, interpolation of the
+load tables) rather than the timer.
 
 Not signed off
 --------------

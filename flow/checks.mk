@@ -113,12 +113,50 @@ check-setup:
 		python3 flow/scripts/check_setup.py >$(SETUP_OUT)/check_setup.log 2>&1; \
 	$(call checks_verdict,$(SETUP_OUT)/check_setup.log)
 
+# TIMING MODELS
+# Each Liberty model of the views against flat timing of the routed block at its ports,
+# from the same SPEF and libraries, with the mode's derates and outputs at the budgets'
+# 20 fF. MODELS_SCALE (port:timing type:factor) compares a copy with that arc scaled.
+MODELS_DB ?= $(CHECKS_RESULTS)/6_final.odb
+MODELS_DIR ?= build/views/$(FLOW_VARIANT)
+MODELS_MODES ?= func shift
+MODELS_CORNERS ?= slow typ fast
+MODELS_TOLERANCE ?= 0.010
+MODELS_LOAD ?= 0.020
+MODELS_SCALE ?=
+MODELS_OUT ?= $(CHECKS_OUT)/models
+MODELS_LIBS_slow = $(wildcard build/platform/ihp-sg13g2/lib/*slow_1p08V_125C.lib)
+MODELS_LIBS_typ = $(wildcard build/platform/ihp-sg13g2/lib/*typ_1p20V_25C.lib)
+MODELS_LIBS_fast = $(wildcard build/platform/ihp-sg13g2/lib/*fast_1p32V_m40C.lib build/platform/ihp-sg13g2/lib/*fast_1p32V_m55C.lib)
+
+.PHONY: check-models
+check-models:
+	@mkdir -p $(MODELS_OUT)
+	@failed=0; for mode in $(MODELS_MODES); do for corner in $(MODELS_CORNERS); do \
+		name=cmd_$$corner; [ $$mode = func ] || name=cmd_$${mode}_$$corner; \
+		libs="$(MODELS_LIBS_slow)"; [ $$corner = typ ] && libs="$(MODELS_LIBS_typ)"; \
+		[ $$corner = fast ] && libs="$(MODELS_LIBS_fast)"; \
+		model=$(MODELS_DIR)/$$name.lib; log=$(MODELS_OUT)/$$name.log; \
+		if [ -n "$(MODELS_SCALE)" ]; then \
+			python3 flow/scripts/scale_arc.py $$model $(subst :, ,$(MODELS_SCALE)) $(MODELS_OUT)/$$name.lib || { failed=1; continue; }; \
+			model=$(MODELS_OUT)/$$name.lib; \
+		fi; \
+		MODEL_DB=$(MODELS_DB) MODEL_SPEF=$(MODELS_DIR)/cmd_$$corner.spef MODEL_LIBS="$$libs" \
+			MODEL_SDC=flow/constraints/cmd_$$mode.sdc MODEL_LOADS=$(MODELS_LOAD) MODEL_OUT=$(MODELS_OUT)/$$name.flat.tsv \
+			$(CHECKS_OPENROAD) flow/scripts/model_timing.tcl >$$log 2>&1 \
+			&& python3 flow/scripts/compare_models.py $$model $(MODELS_OUT)/$$name.flat.tsv $(MODELS_LOAD) \
+				$(MODELS_TOLERANCE) "$$mode $$corner" >>$$log 2>&1; \
+		( $(call checks_verdict,$$log) ) || failed=1; \
+	done; done; exit $$failed
+
 # OWN CASES
 # Every case must make its check fail with the FAIL line that its expect comment names.
 # A margin or current case holds settings (NAME=value lines). An RC case is an RC file,
 # or settings (.env) for a whole check-rc run in a folder of its own. A set-up case holds
-# rules read after flow/platform.rules.
-OWN_CASES ?= $(sort $(wildcard tests/cases/margin_* tests/cases/rc_* tests/cases/current_* tests/cases/setup_*))
+# rules read after flow/platform.rules, a models case settings for check-models, and a
+# views case an abstract LEF for the hand-off's LEF check.
+OWN_CASES ?= $(sort $(wildcard tests/cases/margin_* tests/cases/rc_* tests/cases/current_* tests/cases/setup_* \
+	tests/cases/models_* tests/cases/views_*))
 CASE_MARGIN_STAGE ?= $(firstword $(STAGE_DBS))
 CASES_OUT = $(CHECKS_OUT)/cases
 
@@ -141,6 +179,8 @@ check-own-cases:
 				$(CHECKS_OPENROAD) flow/scripts/rc_correlation.tcl >$$log 2>&1; fi ;; \
 		setup_*) $(MAKE) --no-print-directory check-setup SETUP_RULES="flow/platform.rules $$case" \
 				SETUP_OUT=$(CASES_OUT)/$$name >$$log 2>&1 ;; \
+		models_*) env $$settings $(MAKE) --no-print-directory check-models MODELS_OUT=$(CASES_OUT)/$$name >$$log 2>&1 ;; \
+		views_*) python3 flow/scripts/abstract_lef.py $$case $(CASES_OUT)/$$name.lef >$$log 2>&1 ;; \
 		current_*) env CURRENT_DB=$(CURRENT_DB) CURRENT_SPEF=$(CURRENT_SPEF) CURRENT_OUT=$(CASES_OUT)/$$name \
 				RC_FILE=$(RC_FILE) $$settings $(CHECKS_PYTHON) flow/scripts/current_density.py >$$log 2>&1 ;; \
 		esac; \

@@ -182,31 +182,50 @@ flow-ci: flow-global-place
 		CHECK_DB=$(FLOW_RESULTS)/3_3_place_gp.odb DESIGN_JSON=$(DESIGN_JSON) FLOW_VARIANT=$(FLOW_VARIANT)
 
 # HAND-OFF VIEWS
-# GDS, abstract LEF, netlists, extracted SPEF, constraints and one timing model a corner
-VIEWS_DIR = build/views/$(FLOW_VARIANT)
+# GDS, abstract LEF, netlists, SPEF and one timing model a mode and corner, from the
+# routed database. write-views alone runs on any routed VIEW_DB.
+VIEWS_DIR ?= build/views/$(FLOW_VARIANT)
+VIEW_DB ?= $(FLOW_RESULTS)/6_final.odb
+VIEW_GDS ?= $(FLOW_RESULTS)/6_final.gds
+VIEW_CORNERS = slow typ fast
+VIEW_MODES = func shift
+VIEWS_WORK = $(VIEWS_DIR)/work
+VIEW_RUN = VIEW_DB=$(VIEW_DB) VIEW_DIR=$(VIEWS_DIR) $(OPENROAD) flow/scripts/write_views.tcl
 VIEW_LIBS_slow = $(wildcard $(FLOW_PLATFORM)/lib/*slow_1p08V_125C.lib)
 VIEW_LIBS_typ = $(wildcard $(FLOW_PLATFORM)/lib/*typ_1p20V_25C.lib)
-VIEW_LIBS_fast = $(wildcard $(FLOW_PLATFORM)/lib/*fast_1p32V_m*C.lib)
+VIEW_LIBS_fast = $(wildcard $(FLOW_PLATFORM)/lib/*fast_1p32V_m40C.lib $(FLOW_PLATFORM)/lib/*fast_1p32V_m55C.lib)
 
-.PHONY: flow-views
+.PHONY: flow-views write-views
 flow-views: flow-final
-	@mkdir -p $(VIEWS_DIR)
-	VIEW_STEP=extract VIEW_DB=$(FLOW_RESULTS)/6_final.odb VIEW_DIR=$(VIEWS_DIR) \
-		$(OPENROAD) flow/scripts/write_views.tcl >$(VIEWS_DIR)/extract.log 2>&1 \
-		|| { tail -5 $(VIEWS_DIR)/extract.log; exit 1; }
-	@for corner in slow typ fast; do \
-		libs="$(VIEW_LIBS_slow)"; \
-		[ $$corner = typ ] && libs="$(VIEW_LIBS_typ)"; \
-		[ $$corner = fast ] && libs="$(VIEW_LIBS_fast)"; \
-		VIEW_STEP=model VIEW_CORNER=$$corner VIEW_LIBS="$$libs" VIEW_DB=$(FLOW_RESULTS)/6_final.odb \
-			VIEW_DIR=$(VIEWS_DIR) $(OPENROAD) flow/scripts/write_views.tcl >$(VIEWS_DIR)/model_$$corner.log 2>&1 \
-			|| { tail -5 $(VIEWS_DIR)/model_$$corner.log; exit 1; }; \
-		test -s $(VIEWS_DIR)/cmd_$$corner.lib || { echo "FAIL no timing model for $$corner"; exit 1; }; \
+	@$(MAKE) --no-print-directory -f flow/flow.mk write-views FLOW_VARIANT=$(FLOW_VARIANT) FLOW_THREADS=$(FLOW_THREADS)
+
+write-views:
+	@mkdir -p $(VIEWS_WORK)
+	@test -f $(VIEW_DB) || { echo "FAIL no database $(VIEW_DB)"; exit 1; }
+	@test -f $(VIEW_GDS) || { echo "FAIL no GDS $(VIEW_GDS)"; exit 1; }
+	@VIEW_STEP=layout $(VIEW_RUN) >$(VIEWS_WORK)/layout.log 2>&1 || { tail -5 $(VIEWS_WORK)/layout.log; exit 1; }
+	@python3 flow/scripts/abstract_lef.py $(VIEWS_WORK)/cmd.openroad.lef $(VIEWS_DIR)/cmd.lef
+	@for mode in $(VIEW_MODES); do \
+		VIEW_STEP=constraints VIEW_MODE=$$mode $(VIEW_RUN) >$(VIEWS_WORK)/constraints_$$mode.log 2>&1 \
+			|| { tail -5 $(VIEWS_WORK)/constraints_$$mode.log; exit 1; }; \
+		test -s $(VIEWS_DIR)/cmd_$$mode.sdc || { echo "FAIL no constraints for $$mode"; exit 1; }; \
+		for corner in $(VIEW_CORNERS); do \
+			name=cmd_$$corner; [ $$mode = func ] || name=cmd_$${mode}_$$corner; \
+			VIEW_STEP=model VIEW_MODE=$$mode VIEW_CORNER=$$corner $(VIEW_RUN) >$(VIEWS_WORK)/$$name.log 2>&1 \
+				|| { tail -5 $(VIEWS_WORK)/$$name.log; exit 1; }; \
+			test -s $(VIEWS_WORK)/$$name.openroad.lib || { echo "FAIL no timing model $$name"; exit 1; }; \
+			libs="$(VIEW_LIBS_slow)"; [ $$corner = typ ] && libs="$(VIEW_LIBS_typ)"; \
+			[ $$corner = fast ] && libs="$(VIEW_LIBS_fast)"; \
+			loads=$$(python3 flow/scripts/fit_model.py loads $(VIEWS_WORK)/$$name.openroad.lib) || { echo "$$loads"; exit 1; }; \
+			MODEL_DB=$(VIEW_DB) MODEL_SPEF=$(VIEWS_DIR)/cmd_$$corner.spef MODEL_LIBS="$$libs" \
+				MODEL_SDC=flow/constraints/cmd_$$mode.sdc MODEL_LOADS="$$loads" MODEL_OUT=$(VIEWS_WORK)/$$name.flat.tsv \
+				$(OPENROAD) flow/scripts/model_timing.tcl >$(VIEWS_WORK)/$$name.flat.log 2>&1 \
+				|| { tail -5 $(VIEWS_WORK)/$$name.flat.log; exit 1; }; \
+			python3 flow/scripts/fit_model.py fit $(VIEWS_WORK)/$$name.openroad.lib $(VIEWS_WORK)/$$name.flat.tsv \
+				$(VIEWS_DIR)/$$name.lib || exit 1; \
+		done; \
 	done
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/cmd.gds
-	VIEW_STEP=shift VIEW_DB=$(FLOW_RESULTS)/6_final.odb VIEW_DIR=$(VIEWS_DIR) \
-		$(OPENROAD) flow/scripts/write_views.tcl >$(VIEWS_DIR)/shift.log 2>&1 \
-		|| { tail -5 $(VIEWS_DIR)/shift.log; exit 1; }
+	@cp $(VIEW_GDS) $(VIEWS_DIR)/cmd.gds
 	@ls $(VIEWS_DIR)
 
 # Pictures of a routed database, for review
