@@ -431,10 +431,10 @@ are propagated with zero source latency, so the arcs hold the insertion delay.
 ``write_timing_model`` gives the pins and arcs, but its figures leave out the
 mode's derates (0.95 early, 1.05 late) and, for an output, the wire between the
 driving buffer and the pin. On the tree database of the present outline (run
-``views-1``, with the placement estimate for the wires) its
-setup and hold figures were 0.2 to 0.35 ns better than flat timing at the slow
-corner, and its clock-to-output up to 0.88 ns shorter on the outputs with long
-port wires (``scan_out``). Every figure of the model is therefore replaced by
+``views-1``, with the placement estimate for the wires) its setup and hold
+figures were up to 0.35 ns better than flat timing at the slow corner, and its
+clock-to-output up to 0.88 ns shorter on the outputs with long port wires
+(``scan_out``). Every figure of the model is therefore replaced by
 the flat one, timed on the routed block with the derates and without
 uncertainty (``flow/scripts/fit_model.py``):
 
@@ -453,8 +453,10 @@ For the chip top this means:
 * The ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk`` and
   ``ring_clk`` are as ``write_timing_model`` gives them, without derates.
 * Setup and hold are single values, at an ideal input transition. A model holds
-  one clock-to-output, the late one, so hold at the chip top is judged with the
-  fast model.
+  one clock-to-output, the late one with the late derate, which a chip top also
+  reads for hold. The early figure is about 10% shorter, so a hold check across
+  the boundary against the fast model is optimistic by that much and needs the
+  margin or flat timing.
 * Inputs held by case analysis have no arcs: ``scan_en`` and ``test_mode`` in
   ``func``, and also ``rst_n`` and ``ring_rst_n`` in ``shift``. The resets have
   setup (recovery) arcs and no hold arcs in ``func``, as their hold is cut.

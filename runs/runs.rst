@@ -267,6 +267,7 @@ Records
 * ``route-5``: ``route-5.rst``
 * ``route-6``: ``route-6.rst``
 * ``corr-1``: ``corr-1.rst``
+* ``views-1``: ``views-1.rst``
 
 ``signoff.csv`` holds ``route-5``'s main figures as ``signoff run --record``
 wrote them (``make signoff RECORD=1``). The command's record check holds later

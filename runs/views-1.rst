@@ -1,0 +1,82 @@
+views-1: timing models against flat port timing
+================================================
+
+The hand-off views and their checks were tried on the tree database of the
+present outline, because no routed database of it exists yet. The database is
+``4_cts.odb`` of a flow run of commit 5d17950, whose global route then stopped
+on congestion (GRT-0116). Every session ran OpenROAD 26Q2 on 2 threads. The
+wires came from the placement estimate with ``flow/layer_rc.tcl``
+(``VIEW_ESTIMATE=1``), the same SPEF for all three corners, so the extraction
+step of ``write-views`` did not run.
+
+Cause
+-----
+
+The models as ``write_timing_model`` writes them were compared with flat timing
+of the block at its ports, ``func`` at the slow corner, inputs driven from 0 ns
+against each clock and outputs loaded with 20 fF:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Flat timing
+     - Setup, model less flat (ps)
+     - Hold (ps)
+     - Clock to output (ps)
+   * - without derates
+     - 0
+     - 0
+     - -615 to +94
+   * - with the mode's derates
+     - -353 to -36
+     - -253 to -34
+     - -883 to -178
+
+Without derates every input arc agreed to the printed digit, so the tool leaves
+out ``set_timing_derate``. The outputs differ either way, the most on those with
+long wires from the port buffer to the pin (``scan_out[7]``, ``ring_out``),
+because the model times the buffer against the table's load alone. In the flat
+timing the clock-to-output of ``plot_data[0]`` was the same at 1 fF and at
+23.4 fF (4.625 ns) and grew only above that, which was not explained.
+
+Fix
+---
+
+``write-views`` now times the ports flat with the derates after each model and
+writes those figures into it, at each of the table's seven loads for the
+outputs (``fit_model.py``). Every arc of both sides matched, 7,468 figures for
+``func`` and 7,464 for ``shift`` at each corner. ``make check-models`` then
+timed the block once more at 20 fF:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Mode
+     - Arcs
+     - Slow (ps)
+     - Typical (ps)
+     - Fast (ps)
+   * - ``func``
+     - 1,176
+     - 7.3
+     - 4.6
+     - 2.9
+   * - ``shift``
+     - 1,172
+     - 7.3
+     - 4.6
+     - 2.8
+
+The worst difference is on outputs, from reading the load table linearly
+between 1 and 23.4 fF. The scaled-arc case failed as it must::
+
+   models_arc_scaled: FAIL hold: func slow smp_valid clk fall model 3.331 ns, flat 3.028 ns, off by +303 ps
+
+Not run
+-------
+
+The extraction, the routed database and the GDS copy were not exercised, and no
+view of a routed block exists. The clock tree path arcs keep the tool's figures
+without derates.
