@@ -1,10 +1,10 @@
 # Usage: python3 flow/scripts/scale_arc.py LIBERTY PORT TIMING_TYPE FACTOR OUTPUT
-# Writes a copy of a timing model with every value of one arc of one port scaled
+# Writes a copy of a timing model with every value of one arc of one port scaled,
+# or with the arc left out when FACTOR is drop
 import re
 import sys
 
 source, port, timing_type, factor, target = sys.argv[1:6]
-factor = float(factor)
 text = open(source).read()
 
 match = re.search(r'^\s*pin\s*\(\s*"?' + re.escape(port) + r'"?\s*\)\s*\{', text, re.M)
@@ -26,11 +26,11 @@ while depth:
 
 def scaled(values):
     numbers = values.group(1).split(",")
-    return 'values("' + ",".join(f"{float(number) * factor:.5f}" for number in numbers) + '")'
+    return 'values("' + ",".join(f"{float(number) * float(factor):.5f}" for number in numbers) + '")'
 
 
-group = re.sub(r'values\("([^"]*)"\)', scaled, body[arc.start():position])
+group = "" if factor == "drop" else re.sub(r'values\("([^"]*)"\)', scaled, body[arc.start():position])
 body = body[:arc.start()] + group + body[position:]
 with open(target, "w") as handle:
     handle.write(text[:match.end()] + body + text[end:])
-print(f"INFO {port} {timing_type} scaled by {factor:g} in {target}")
+print(f"INFO {port} {timing_type} {'left out' if factor == 'drop' else 'scaled by ' + factor} in {target}")
