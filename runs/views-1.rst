@@ -77,6 +77,8 @@ between 1 and 23.4 fF. The scaled-arc case failed as it must::
 Not run
 -------
 
-The extraction, the routed database and the GDS copy were not exercised, and no
-view of a routed block exists. The clock tree path arcs keep the tool's figures
+No view of a routed block exists, and the GDS copy was not exercised. The
+extraction step ran once on the tree database, where OpenRCX found no wires and
+``write_spef`` only noted it (RCX-0134). The step now fails when a SPEF is
+missing, and the extraction of a routed block is untried. The clock tree path arcs keep the tool's figures
 without derates.

@@ -48,6 +48,7 @@ if {$step eq "layout"} {
     # The kit's extraction rules are nominal. The slow and fast SPEF scale the
     # capacitance as sign-off does, and adjust_rc scales the extracted values, not
     # the last scaled ones.
+    foreach c {slow typ fast} { file delete $out/cmd_$c.spef }
     if {[info exists ::env(VIEW_ESTIMATE)]} {
         # Development on an unrouted database only, from the placement estimate
         source flow/layer_rc.tcl
@@ -59,6 +60,10 @@ if {$step eq "layout"} {
             adjust_rc -cc_factor $scale -gndc_factor $scale
             write_spef $out/cmd_$c.spef
         }
+    }
+    # write_spef only notes a database without extraction data (RCX-0134)
+    foreach c {slow typ fast} {
+        if {![file isfile $out/cmd_$c.spef] || [file size $out/cmd_$c.spef] == 0} { fail "no parasitics written for $c" }
     }
 
     write_abstract_lef -bloat_occupied_layers $work/cmd.openroad.lef
