@@ -442,6 +442,9 @@ uncertainty (``flow/scripts/fit_model.py``):
   0 ns against each clock in turn,
 * clock to output and output transition of each output, at each of the table's
   seven loads from 1 to 300 fF,
+* the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk`` and
+  ``ring_clk``, the earliest and latest arrival at the clock pins of the clock's
+  registers and SRAMs, for the rising and the falling edge,
 * only paths that one clock launches and captures, since the crossings are bounded
   inside the block.
 
@@ -450,8 +453,6 @@ For the chip top this means:
 * The models already carry the block's derates. The chip top must not derate the
   block's arcs again (``set_timing_derate`` of 1.0 on the ``cmd`` instance), and
   adds its own clock uncertainty.
-* The ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk`` and
-  ``ring_clk`` are as ``write_timing_model`` gives them, without derates.
 * Setup and hold are single values, at an ideal input transition. A model holds
   one clock-to-output, the late one with the late derate, which a chip top also
   reads for hold. The early figure is about 10% shorter, so a hold check across
@@ -463,7 +464,8 @@ For the chip top this means:
 
 ``make check-models`` times the routed block flat once more at each mode and
 corner, with the outputs at the budgets' 20 fF, and compares every arc of each
-model within 10 ps, a fifth of the hold uncertainty. It fails on a port or arc
+model, the clock tree paths included, within 10 ps, a fifth of the hold
+uncertainty. It fails on a port or arc
 that only one side has. Because the figures come from the same flat timing, the
 check holds the build of the models (corner, SPEF, driver, interpolation of the
 load tables) rather than the timer.

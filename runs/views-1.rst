@@ -33,8 +33,10 @@ against each clock and outputs loaded with 20 fF:
      - -253 to -34
      - -883 to -178
 
-Without derates every input arc agreed to the printed digit, so the tool leaves
-out ``set_timing_derate``. The outputs differ either way, the most on those with
+Without derates every input arc agreed to the printed digit, and so did the
+clock tree arcs (``clk`` 2.782 to 3.992 ns for the rising edge), so the tool
+leaves out ``set_timing_derate``. With the derates the ``clk`` tree spans 2.643
+to 4.192 ns. The outputs differ either way, the most on those with
 long wires from the port buffer to the pin (``scan_out[7]``, ``ring_out``),
 because the model times the buffer against the table's load alone. In the flat
 timing the clock-to-output of ``plot_data[0]`` was the same at 1 fF and at
@@ -45,8 +47,9 @@ Fix
 
 ``write-views`` now times the ports flat with the derates after each model and
 writes those figures into it, at each of the table's seven loads for the
-outputs (``fit_model.py``). Every arc of both sides matched, 7,468 figures for
-``func`` and 7,464 for ``shift`` at each corner. ``make check-models`` then
+outputs, and the clock tree arcs from the arrivals at the registers' and SRAMs'
+clock pins (``fit_model.py``). Every arc of both sides matched, 7,476 figures
+for ``func`` and 7,472 for ``shift`` at each corner. ``make check-models`` then
 timed the block once more at 20 fF:
 
 .. list-table::
@@ -59,20 +62,22 @@ timed the block once more at 20 fF:
      - Typical (ps)
      - Fast (ps)
    * - ``func``
-     - 1,176
+     - 1,184
      - 7.3
      - 4.6
      - 2.9
    * - ``shift``
-     - 1,172
+     - 1,180
      - 7.3
      - 4.6
      - 2.8
 
-The worst difference is on outputs, from reading the load table linearly
-between 1 and 23.4 fF. The scaled-arc case failed as it must::
+The clock tree arcs agreed to the printed digit. The worst difference is on
+outputs, from reading the load table linearly between 1 and 23.4 fF. The two
+cases failed as they must::
 
-   models_arc_scaled: FAIL hold: func slow smp_valid clk fall model 3.331 ns, flat 3.028 ns, off by +303 ps
+   models_arc_missing: FAIL missing: shift fast plot_valid clk output fall is timed flat (2.458 ns) and has no arc in the model
+   models_arc_scaled: FAIL hold: func slow smp_valid clk rise model 3.339 ns, flat 3.036 ns, off by +304 ps
 
 Not run
 -------
@@ -80,5 +85,5 @@ Not run
 No view of a routed block exists, and the GDS copy was not exercised. The
 extraction step ran once on the tree database, where OpenRCX found no wires and
 ``write_spef`` only noted it (RCX-0134). The step now fails when a SPEF is
-missing, and the extraction of a routed block is untried. The clock tree path arcs keep the tool's figures
-without derates.
+missing, and the extraction of a routed block is untried. The check's cases ran
+on these views, and the models of a routed block were never compared.

@@ -49,7 +49,8 @@ text = open(model_file).read()
 if not re.search(r"^\s*cell\s*\(", text, re.M):
     stop(f"{model_file} holds no cell")
 model = {}
-kinds = {"setup_rising": "setup", "hold_rising": "hold", "rising_edge": "output"}
+kinds = {"setup_rising": "setup", "hold_rising": "hold", "rising_edge": "output",
+         "min_clock_tree_path": "tree_min", "max_clock_tree_path": "tree_max"}
 for match in re.finditer(r'^\s*pin\s*\(\s*"?([^")]+)"?\s*\)\s*\{', text, re.M):
     start = match.end()
     following = re.search(r'^\s*(pin|bus)\s*\(', text[start:], re.M)
@@ -59,17 +60,22 @@ for match in re.finditer(r'^\s*pin\s*\(\s*"?([^")]+)"?\s*\)\s*\{', text, re.M):
         group = braced(body, timing.end())
         kind = re.search(r"timing_type\s*:\s*(\w+)", group)
         related = re.search(r'related_pin\s*:\s*"?(\w+)"?', group)
-        if not kind or kind.group(1) in ("min_clock_tree_path", "max_clock_tree_path"):
-            continue
-        if kind.group(1) not in kinds or not related:
-            print(f"FAIL arc: {port} has a {kind.group(1)} arc that the check does not read")
+        if not kind or kind.group(1) not in kinds:
+            print(f"FAIL arc: {port} has a {kind.group(1) if kind else 'untyped'} arc that the check does not read")
             sys.exit(1)
         check = kinds[kind.group(1)]
+        if check.startswith("tree"):
+            clock = port
+        elif related:
+            clock = related.group(1)
+        else:
+            print(f"FAIL arc: {port} has a {kind.group(1)} arc without a related pin")
+            sys.exit(1)
         for edge in ("rise", "fall"):
-            name = f"{edge}_constraint" if check != "output" else f"cell_{edge}"
+            name = f"{edge}_constraint" if check in ("setup", "hold") else f"cell_{edge}"
             value = table(group, name)
             if value is not None:
-                model[(port, related.group(1), check, edge)] = value
+                model[(port, clock, check, edge)] = value
 if not model:
     stop(f"no arc read from {model_file}")
 
@@ -86,7 +92,8 @@ with open(flat_file) as handle:
         port, clock, check, edge, at, value = fields
         if check == "transition" or (check == "output" and abs(float(at) - load) > 1e-9):
             continue
-        flat[(port, clock, check, edge)] = float(value)
+        # A clock tree arc sits on the clock's port and has no related pin
+        flat[(port, port if check.startswith("tree") else clock, check, edge)] = float(value)
 if not flat:
     stop(f"no figure read from {flat_file}")
 

@@ -2,7 +2,8 @@
 #        python3 flow/scripts/fit_model.py fit RAW_LIBERTY FLAT_TSV OUTPUT
 # write_timing_model leaves out the mode's derates and the wire between an output's
 # driver and its pin, so every arc of its model takes the flat figure instead: setup
-# and hold from the port, clock to output and transition at each load of the table.
+# and hold from the port, clock to output and transition at each load of the table,
+# and the shortest and longest clock tree path.
 import re
 import sys
 
@@ -43,7 +44,10 @@ with open(flat_file) as handle:
         port, clock, check, edge, load, value = line.rstrip("\n").split("\t")
         flat[(port, clock, check, edge, load if load == "-" else f"{float(load):g}")] = float(value)
 
-CHECKS = {"setup_rising": "setup", "hold_rising": "hold", "rising_edge": "output"}
+CHECKS = {"setup_rising": "setup", "hold_rising": "hold", "rising_edge": "output",
+          "min_clock_tree_path": "tree_min", "max_clock_tree_path": "tree_max"}
+# A clock tree arc has no related pin. It takes the clock defined on its port.
+tree_clock = {key[0]: key[1] for key in flat if key[2].startswith("tree")}
 used = set()
 missing = []
 
@@ -64,11 +68,15 @@ TABLE = re.compile(r"(?P<name>(rise|fall)_constraint|cell_(rise|fall)|(rise|fall
 def refit(port, group):
     kind = re.search(r"timing_type\s*:\s*(\w+)", group)
     related = re.search(r'related_pin\s*:\s*"?(\w+)"?', group)
-    if not kind or kind.group(1) in ("min_clock_tree_path", "max_clock_tree_path"):
-        return group
-    if kind.group(1) not in CHECKS or not related:
-        stop(f"{port} has a {kind.group(1)} arc that the fit does not read")
-    check, clock = CHECKS[kind.group(1)], related.group(1)
+    if not kind or kind.group(1) not in CHECKS:
+        stop(f"{port} has a {kind.group(1) if kind else 'untyped'} arc that the fit does not read")
+    check = CHECKS[kind.group(1)]
+    if check.startswith("tree"):
+        clock = tree_clock.get(port, port)
+    elif related:
+        clock = related.group(1)
+    else:
+        stop(f"{port} has a {kind.group(1)} arc without a related pin")
 
     def table(match):
         name, body = match.group("name"), match.group("body")
@@ -102,7 +110,7 @@ for match in re.finditer(r'^\s*pin\s*\(\s*"?([^")]+)"?\s*\)\s*\{', text, re.M):
     position = end
 pieces.append(text[position:])
 
-unused = sorted(" ".join(key) for key in set(flat) - used if key[2] in ("setup", "hold", "output"))
+unused = sorted(" ".join(key) for key in set(flat) - used if key[2] != "transition")
 for line in missing:
     print(f"FAIL missing: {line} has an arc in the model and no flat figure")
 for line in unused:

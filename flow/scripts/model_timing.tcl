@@ -100,6 +100,24 @@ foreach clock $clocks {
     }
     unset_input_delay $inputs
     unset_output_delay $outputs
+
+    # Shortest and longest arrival at the clock pins of the clock's registers, early
+    # and late. Both clocks have the default waveform, with the fall at half the period.
+    set clock_port [get_property [get_clocks $clock] sources]
+    set sinks [all_registers -clock $clock -clock_pins]
+    if {![llength $sinks]} { fail "input: no register on $clock" }
+    foreach edge {rise fall} offset [list 0 [expr {$period / 2}]] {
+        set shortest 1e9
+        set longest -1e9
+        foreach pin $sinks {
+            set early [get_property $pin arrival_min_$edge]
+            set late [get_property $pin arrival_max_$edge]
+            if {[finite $early]} { set shortest [expr {min($shortest, $early - $offset)}] }
+            if {[finite $late]} { set longest [expr {max($longest, $late - $offset)}] }
+        }
+        row $clock_port $clock tree_min $edge - $shortest
+        row $clock_port $clock tree_max $edge - $longest
+    }
 }
 close $handle
 puts "INFO [llength $inputs] inputs and [llength $outputs] outputs on [join $clocks { and }], $rows figures,\
