@@ -288,6 +288,7 @@ Records
 * ``corr-1``: ``corr-1.rst``
 * ``cts-2``: ``cts-2.rst``
 * ``route-7``: ``route-7.rst``
+* ``views-1``: ``views-1.rst``
 
 ``signoff.csv`` holds ``route-5``'s main figures as ``signoff run --record``
 wrote them (``make signoff RECORD=1``). The command's record check holds later
