@@ -261,6 +261,17 @@ placement parasitics unless the record says otherwise.
      - not run
      - 50.0% at the floorplan; build folder lost
 
+   * - ``route-8``
+     - fb997ea
+     - global route of a full run, stopped on congestion (GRT-0116); global
+       route trials on its tree database
+     - +0.405 placed, +0.054 after the tree (margin check)
+     - 0.00
+     - +0.047 after the tree (margin check)
+     - 48
+     - not run
+     - 50.0% at the floorplan
+
 .. [#] Synthesized from the working RTL while the plot extractor's last edits of
    that commit were still being made, so its netlist is close to, but not proved
    equal to, that commit.
@@ -288,6 +299,7 @@ Records
 * ``corr-1``: ``corr-1.rst``
 * ``cts-2``: ``cts-2.rst``
 * ``route-7``: ``route-7.rst``
+* ``route-8``: ``route-8.rst``
 * ``views-1``: ``views-1.rst``
 
 ``signoff.csv`` holds ``route-5``'s main figures as ``signoff run --record``
