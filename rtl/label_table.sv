@@ -240,6 +240,7 @@ module label_table (
   logic [12:0] arrive_stop;
   logic [28:0] arrive_amp;
   logic [8:0]  arrive_label;
+  logic [511:0] arrive_hot;       // arrive_label, one-hot
 
   logic [8:0]  run_index [4];
   logic [12:0] run_start [4];
@@ -285,10 +286,15 @@ module label_table (
   end
 
   // The word is registered once before the FIFO, so that the lookups of its
-  // label start from a register and not from the list read data.
+  // label start from a register and not from the list read data. The label is
+  // also decoded into a register of its own, since its bits as a select would
+  // each fan out to hundreds of entries of the two vectors. The decode loads in
+  // every cycle, because the lookups are only taken in the cycle after a word
+  // arrives.
   always_ff @(posedge clk) begin
     read_index_delay[0] <= read_pointer[8:0];
     read_index_delay[1] <= read_index_delay[0];
+    arrive_hot          <= decode(1'b1, eng_rd_data[63:55]);
     if (read_pending[1]) begin
       arrive_index <= read_index_delay[1];
       arrive_start <= eng_rd_data[12:0];
@@ -756,8 +762,8 @@ module label_table (
       run_merged_kept[e] = merged_next(run_merged[e], run_label[e]);
       run_fresh_kept[e]  = fresh_next(run_fresh[e], run_label[e]);
     end
-    arrive_merged = merged_next(merged[arrive_label], arrive_label);
-    arrive_fresh  = fresh_next(fresh[arrive_label], arrive_label);
+    arrive_merged = merged_next(|(merged & arrive_hot), arrive_label);
+    arrive_fresh  = fresh_next(|(fresh & arrive_hot), arrive_label);
     update_fresh  = fresh_next(fresh[find_parent], find_parent);
   end
 
