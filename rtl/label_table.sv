@@ -100,6 +100,7 @@ module label_table (
   logic        pick_valid;        // label reserved for the offer queue
   logic [8:0]  pick_label;
   logic [31:0] pick_group;        // its group, one-hot
+  logic [15:0] pick_low;          // its place in the group, one-hot
   logic        free_valid;        // label released in the cycle before
   logic [8:0]  free_label;
 
@@ -986,6 +987,8 @@ module label_table (
 
   logic         release_valid;
   logic [8:0]   release_label;
+  logic [31:0]  free_group;       // group of free_label when free_valid, one-hot
+  logic [15:0]  free_low;
   logic [511:0] pick_hot;
   logic [511:0] wb_hot;
   logic [511:0] loser_hot;
@@ -1005,25 +1008,34 @@ module label_table (
   assign release_label = close_valid ? close_root : scan_label;
   assign wb_hot        = decode(wb_valid, wb_addr);
   assign loser_hot     = decode(link_valid, link_loser);
-  assign free_hot      = decode(free_valid, free_label);
 
-  // The pick's group is already one-hot, so its valid bit has a small fanout.
+  // The pick and the free label reach the search in their first cycle, so
+  // both are kept as a one-hot group and a one-hot place, decoded a cycle
+  // ahead. Each bit then drives 16 or 32 entries and no decode gates.
   always_comb begin
     for (int i = 0; i < 512; i++) begin
-      pick_hot[i] = pick_group[i / 16] & (pick_label[3:0] == 4'(i % 16));
+      pick_hot[i] = pick_group[i / 16] & pick_low[i % 16];
+      free_hot[i] = free_group[i / 16] & free_low[i % 16];
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       free_valid <= 1'b0;
+      free_group <= '0;
     end else begin
       free_valid <= release_valid;
+      for (int g = 0; g < 32; g++) begin
+        free_group[g] <= release_valid & (release_label[8:4] == 5'(g));
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     free_label <= release_label;
+    for (int k = 0; k < 16; k++) begin
+      free_low[k] <= release_label[3:0] == 4'(k);
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1385,6 +1397,9 @@ module label_table (
 
   always_ff @(posedge clk) begin
     pick_label <= pick_next;
+    for (int k = 0; k < 16; k++) begin
+      pick_low[k] <= pick_next[3:0] == 4'(k);
+    end
     // The first empty entry always loads the pick, so that the load does not
     // wait for the search result. It is counted only when a label was found.
     for (int e = 0; e < 4; e++) begin
