@@ -241,7 +241,8 @@ module label_table (
   logic [12:0] arrive_stop;
   logic [28:0] arrive_amp;
   logic [8:0]  arrive_label;
-  logic [511:0] arrive_hot;       // arrive_label, one-hot
+  logic [31:0] arrive_group;      // arrive_label[8:4], one-hot
+  logic [15:0] arrive_low;        // arrive_label[3:0], one-hot
 
   logic [8:0]  run_index [4];
   logic [12:0] run_start [4];
@@ -288,14 +289,19 @@ module label_table (
 
   // The word is registered once before the FIFO, so that the lookups of its
   // label start from a register and not from the list read data. The label is
-  // also decoded into a register of its own, since its bits as a select would
-  // each fan out to hundreds of entries of the two vectors. The decode loads in
-  // every cycle, because the lookups are only taken in the cycle after a word
-  // arrives.
+  // also kept decoded, as a group and a place in the group, since its bits as
+  // a select would each fan out to hundreds of entries of the two vectors. The
+  // decode loads in every cycle, because the lookups are only taken in the
+  // cycle after a word arrives.
   always_ff @(posedge clk) begin
     read_index_delay[0] <= read_pointer[8:0];
     read_index_delay[1] <= read_index_delay[0];
-    arrive_hot          <= decode(1'b1, eng_rd_data[63:55]);
+    for (int g = 0; g < 32; g++) begin
+      arrive_group[g] <= eng_rd_data[63:59] == 5'(g);
+    end
+    for (int k = 0; k < 16; k++) begin
+      arrive_low[k] <= eng_rd_data[58:55] == 4'(k);
+    end
     if (read_pending[1]) begin
       arrive_index <= read_index_delay[1];
       arrive_start <= eng_rd_data[12:0];
@@ -752,6 +758,15 @@ module label_table (
   assign run_update_label = find_parent;
 
   // RUN LOOKUPS
+  function automatic logic decoded_bit(input logic [511:0] vector, input logic [31:0] group,
+                                       input logic [15:0] low);
+    logic [31:0] in_group;
+    for (int g = 0; g < 32; g++) begin
+      in_group[g] = |(vector[g * 16 +: 16] & low);
+    end
+    return |(in_group & group);
+  endfunction
+
   logic [3:0] run_merged_kept;
   logic [3:0] run_fresh_kept;
   logic       arrive_merged;
@@ -763,8 +778,8 @@ module label_table (
       run_merged_kept[e] = merged_next(run_merged[e], run_label[e]);
       run_fresh_kept[e]  = fresh_next(run_fresh[e], run_label[e]);
     end
-    arrive_merged = merged_next(|(merged & arrive_hot), arrive_label);
-    arrive_fresh  = fresh_next(|(fresh & arrive_hot), arrive_label);
+    arrive_merged = merged_next(decoded_bit(merged, arrive_group, arrive_low), arrive_label);
+    arrive_fresh  = fresh_next(decoded_bit(fresh, arrive_group, arrive_low), arrive_label);
     update_fresh  = fresh_next(fresh[find_parent], find_parent);
   end
 
