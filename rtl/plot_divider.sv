@@ -21,6 +21,20 @@ module plot_divider (
   // STEP
   // The digit comes from three compares, which resolve faster than the
   // borrows of full subtractions. The differences need only their low 32 bits.
+  // Compares and differences are split into halves formed side by side, and
+  // the low half picks the result of the high one, because the kit's adders
+  // map to carry chains as long as the operands.
+  function automatic logic at_least(input logic [33:0] a, input logic [33:0] b);
+    return (a[33:17] > b[33:17]) | ((a[33:17] == b[33:17]) & (a[16:0] >= b[16:0]));
+  endfunction
+
+  function automatic logic [31:0] difference(input logic [31:0] a, input logic [31:0] b);
+    logic [16:0] low;
+    low = {1'b0, a[15:0]} - {1'b0, b[15:0]};
+    // a + ~b is a - b - 1, for a borrow out of the low half
+    return {low[16] ? a[31:16] + ~b[31:16] : a[31:16] - b[31:16], low[15:0]};
+  endfunction
+
   logic [33:0] trial;
   logic [33:0] divisor_double;
   logic        at_least_one;
@@ -34,12 +48,12 @@ module plot_divider (
 
   assign trial          = {remainder, bits[47:46]};
   assign divisor_double = {1'b0, divisor, 1'b0};
-  assign at_least_one   = trial >= {2'd0, divisor};
-  assign at_least_two   = trial >= divisor_double;
-  assign at_least_three = trial >= divisor_triple;
-  assign minus_one      = trial[31:0] - divisor;
-  assign minus_two      = trial[31:0] - divisor_double[31:0];
-  assign minus_three    = trial[31:0] - divisor_triple[31:0];
+  assign at_least_one   = at_least(trial, {2'd0, divisor});
+  assign at_least_two   = at_least(trial, divisor_double);
+  assign at_least_three = at_least(trial, divisor_triple);
+  assign minus_one      = difference(trial[31:0], divisor);
+  assign minus_two      = difference(trial[31:0], divisor_double[31:0]);
+  assign minus_three    = difference(trial[31:0], divisor_triple[31:0]);
 
   always_comb begin
     digit          = 2'd0;
