@@ -242,6 +242,16 @@ placement parasitics unless the record says otherwise.
      - not run
      - as ``route-6``; slack correlation 0.802 ns worst, 0.193 ns median
 
+   * - ``label-1c``
+     - 6f147d3
+     - detailed placement, 3 threads
+     - -0.092 (-0.180 for 5d17950 placed the same way)
+     - -0.09
+     - -0.24, not judged
+     - not run
+     - not run
+     - 124,423 instances, 13,894 flip-flops
+
 .. [#] Synthesized from the working RTL while the plot extractor's last edits of
    that commit were still being made, so its netlist is close to, but not proved
    equal to, that commit.
@@ -267,6 +277,7 @@ Records
 * ``route-5``: ``route-5.rst``
 * ``route-6``: ``route-6.rst``
 * ``corr-1``: ``corr-1.rst``
+* ``label-1a`` to ``label-1c``, ``label-1m``: ``label-1.rst``
 
 ``signoff.csv`` holds ``route-5``'s main figures as ``signoff run --record``
 wrote them (``make signoff RECORD=1``). The command's record check holds later
