@@ -100,6 +100,7 @@ module label_table (
   logic        pick_valid;        // label reserved for the offer queue
   logic [8:0]  pick_label;
   logic [31:0] pick_group;        // its group, one-hot
+  logic [15:0] pick_low;          // its place in the group, one-hot
   logic        free_valid;        // label released in the cycle before
   logic [8:0]  free_label;
 
@@ -240,6 +241,8 @@ module label_table (
   logic [12:0] arrive_stop;
   logic [28:0] arrive_amp;
   logic [8:0]  arrive_label;
+  logic [31:0] arrive_group;      // arrive_label[8:4], one-hot
+  logic [15:0] arrive_low;        // arrive_label[3:0], one-hot
 
   logic [8:0]  run_index [4];
   logic [12:0] run_start [4];
@@ -285,10 +288,20 @@ module label_table (
   end
 
   // The word is registered once before the FIFO, so that the lookups of its
-  // label start from a register and not from the list read data.
+  // label start from a register and not from the list read data. The label is
+  // also kept decoded, as a group and a place in the group, since its bits as
+  // a select would each fan out to hundreds of entries of the two vectors. The
+  // decode loads in every cycle, because the lookups are only taken in the
+  // cycle after a word arrives.
   always_ff @(posedge clk) begin
     read_index_delay[0] <= read_pointer[8:0];
     read_index_delay[1] <= read_index_delay[0];
+    for (int g = 0; g < 32; g++) begin
+      arrive_group[g] <= eng_rd_data[63:59] == 5'(g);
+    end
+    for (int k = 0; k < 16; k++) begin
+      arrive_low[k] <= eng_rd_data[58:55] == 4'(k);
+    end
     if (read_pending[1]) begin
       arrive_index <= read_index_delay[1];
       arrive_start <= eng_rd_data[12:0];
@@ -745,6 +758,15 @@ module label_table (
   assign run_update_label = find_parent;
 
   // RUN LOOKUPS
+  function automatic logic decoded_bit(input logic [511:0] vector, input logic [31:0] group,
+                                       input logic [15:0] low);
+    logic [31:0] in_group;
+    for (int g = 0; g < 32; g++) begin
+      in_group[g] = |(vector[g * 16 +: 16] & low);
+    end
+    return |(in_group & group);
+  endfunction
+
   logic [3:0] run_merged_kept;
   logic [3:0] run_fresh_kept;
   logic       arrive_merged;
@@ -756,8 +778,8 @@ module label_table (
       run_merged_kept[e] = merged_next(run_merged[e], run_label[e]);
       run_fresh_kept[e]  = fresh_next(run_fresh[e], run_label[e]);
     end
-    arrive_merged = merged_next(merged[arrive_label], arrive_label);
-    arrive_fresh  = fresh_next(fresh[arrive_label], arrive_label);
+    arrive_merged = merged_next(decoded_bit(merged, arrive_group, arrive_low), arrive_label);
+    arrive_fresh  = fresh_next(decoded_bit(fresh, arrive_group, arrive_low), arrive_label);
     update_fresh  = fresh_next(fresh[find_parent], find_parent);
   end
 
@@ -980,6 +1002,8 @@ module label_table (
 
   logic         release_valid;
   logic [8:0]   release_label;
+  logic [31:0]  free_group;       // group of free_label when free_valid, one-hot
+  logic [15:0]  free_low;
   logic [511:0] pick_hot;
   logic [511:0] wb_hot;
   logic [511:0] loser_hot;
@@ -999,25 +1023,34 @@ module label_table (
   assign release_label = close_valid ? close_root : scan_label;
   assign wb_hot        = decode(wb_valid, wb_addr);
   assign loser_hot     = decode(link_valid, link_loser);
-  assign free_hot      = decode(free_valid, free_label);
 
-  // The pick's group is already one-hot, so its valid bit has a small fanout.
+  // The pick and the free label reach the search in their first cycle, so
+  // both are kept as a one-hot group and a one-hot place, decoded a cycle
+  // ahead. Each bit then drives 16 or 32 entries and no decode gates.
   always_comb begin
     for (int i = 0; i < 512; i++) begin
-      pick_hot[i] = pick_group[i / 16] & (pick_label[3:0] == 4'(i % 16));
+      pick_hot[i] = pick_group[i / 16] & pick_low[i % 16];
+      free_hot[i] = free_group[i / 16] & free_low[i % 16];
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       free_valid <= 1'b0;
+      free_group <= '0;
     end else begin
       free_valid <= release_valid;
+      for (int g = 0; g < 32; g++) begin
+        free_group[g] <= release_valid & (release_label[8:4] == 5'(g));
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     free_label <= release_label;
+    for (int k = 0; k < 16; k++) begin
+      free_low[k] <= release_label[3:0] == 4'(k);
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1379,6 +1412,9 @@ module label_table (
 
   always_ff @(posedge clk) begin
     pick_label <= pick_next;
+    for (int k = 0; k < 16; k++) begin
+      pick_low[k] <= pick_next[3:0] == 4'(k);
+    end
     // The first empty entry always loads the pick, so that the load does not
     // wait for the search result. It is counted only when a label was found.
     for (int e = 0; e < 4; e++) begin

@@ -270,7 +270,16 @@ placement parasitics unless the record says otherwise.
      - +0.047 after the tree (margin check)
      - 48
      - not run
-     - 50.0% at the floorplan
+     - 50.2% after placement (floorplan check)
+   * - ``label-1c``
+     - 6f147d3
+     - detailed placement, 3 threads
+     - -0.092 (-0.180 for 5d17950 placed the same way)
+     - -0.09
+     - -0.24, not judged
+     - not run
+     - not run
+     - 124,423 instances, 13,894 flip-flops
 
 .. [#] Synthesized from the working RTL while the plot extractor's last edits of
    that commit were still being made, so its netlist is close to, but not proved
@@ -301,6 +310,7 @@ Records
 * ``route-7``: ``route-7.rst``
 * ``route-8``: ``route-8.rst``
 * ``views-1``: ``views-1.rst``
+* ``label-1a`` to ``label-1c``, ``label-1m``: ``label-1.rst``
 
 ``signoff.csv`` holds ``route-5``'s main figures as ``signoff run --record``
 wrote them (``make signoff RECORD=1``). The command's record check holds later
