@@ -84,8 +84,6 @@ module run_builder (
   logic [12:0] low_bin;
   logic [12:0] start_bin;
   logic [12:0] end_bin;
-  logic [17:0] amp_low;         // low bits of the continued sum, with their carry
-  logic [11:0] amp_high_up;
   logic [28:0] amp_continued;
   logic [28:0] amp_sum;
   logic [9:0]  count_base;
@@ -98,12 +96,7 @@ module run_builder (
   assign end_bin       = held_hit[1] ? low_bin + 13'd1 : low_bin;
   assign count_base    = held_first ? 10'd0 : run_count;
   assign kept          = starts ? (count_base < MaxRuns) : open_kept;
-  // Only the low 17 bits are added. Their carry selects the upper bits or their
-  // increment, which is formed from the register in parallel, to avoid a
-  // 29-bit carry chain on the beat's path.
-  assign amp_low       = {1'b0, open_amp[16:0]} + {1'b0, held_pair};
-  assign amp_high_up   = open_amp[28:17] + 12'd1;
-  assign amp_continued = {amp_low[17] ? amp_high_up : open_amp[28:17], amp_low[16:0]};
+  assign amp_continued = open_amp + {12'd0, held_pair};
   assign amp_sum       = starts ? {12'd0, held_pair} : amp_continued;
 
   always_ff @(posedge clk or negedge rst_n) begin
