@@ -187,8 +187,8 @@ divider's remainders gained no more than the spread between runs.
 Misses and what was not checked
 -------------------------------
 
-* ``6e47dcb`` leaves the run amplitude's chain as it was in the netlist. It
-  stays in, since it is equal in function, and its group needs another form.
+* ``6e47dcb`` leaves the run amplitude's chain as it was in the netlist, so it
+  was reverted after these trials, and its group needs another form.
 * The +0.60 ns margin is not reached. ``make check-margins`` fails on every
   trial (``label-1c``: WNS -0.092 ns).
 * Each trial ran once. The spread between runs of one RTL was not measured at 3
