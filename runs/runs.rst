@@ -309,6 +309,7 @@ Records
 * ``cts-2``: ``cts-2.rst``
 * ``route-7``: ``route-7.rst``
 * ``route-8``: ``route-8.rst``
+* ``units-1``: ``units-1.rst``, on ``route-8``'s placement
 * ``views-1``: ``views-1.rst``
 * ``label-1a`` to ``label-1c``, ``label-1m``: ``label-1.rst``
 
