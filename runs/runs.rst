@@ -271,6 +271,16 @@ placement parasitics unless the record says otherwise.
      - 48
      - not run
      - 50.2% after placement (floorplan check)
+   * - ``route-9``
+     - fb997ea
+     - ``route-8`` continued from its tree database with commit 4b0aa28;
+       complete ``signoff`` slack and electrical groups
+     - -0.069 routed (sign-off); -0.446 at global route, -0.38 before the ECO
+     - -0.07
+     - met at every corner (sign-off); -0.12 before the ECO
+     - 0
+     - not read when recorded
+     - 50.2% after placement; 13 slew, 3 capacitance and 3 fanout misses
    * - ``label-1c``
      - 6f147d3
      - detailed placement, 3 threads
@@ -309,6 +319,7 @@ Records
 * ``cts-2``: ``cts-2.rst``
 * ``route-7``: ``route-7.rst``
 * ``route-8``: ``route-8.rst``
+* ``route-9``: ``route-9.rst``
 * ``units-1``: ``units-1.rst``, on ``route-8``'s placement
 * ``views-1``: ``views-1.rst``
 * ``label-1a`` to ``label-1c``, ``label-1m``: ``label-1.rst``
