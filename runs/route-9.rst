@@ -7,8 +7,8 @@ global-route layer adjustments (0.25 on Metal3, 0.15 on Metal4 and Metal5), and
 the tree had the same input hashes and were kept, so the run equals one from a
 clean checkout of 4b0aa28 at 10 threads. Route took 3,204 s, the ECO 3,041 s and
 the final step 630 s. This record was written while the ``signoff`` run still
-had its DRC, LVS and routing groups to go, before the project's own checks, so
-those are not in it.
+had its DRC and record groups to go, before the project's own checks, so those
+are not in it.
 
 Stages
 ------
@@ -40,7 +40,7 @@ Sign-off
 
 Design, bench, size, structure, placement, crossings, antenna, equivalence,
 coverage, gate-level simulation, grid, parasitics, mutants, corners, power,
-exceptions, constraints, SDC and macros passed. Hold is met in both modes at
+exceptions, constraints, SDC, macros, RTL, LVS, IR drop and routing passed. Hold is met in both modes at
 every corner.
 
 .. list-table::
