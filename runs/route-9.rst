@@ -6,9 +6,9 @@ global-route layer adjustments (0.25 on Metal3, 0.15 on Metal4 and Metal5), and
 ``make signoff THREADS=10 FLOW_THREADS=10`` run again in it. The stages up to
 the tree had the same input hashes and were kept, so the run equals one from a
 clean checkout of 4b0aa28 at 10 threads. Route took 3,204 s, the ECO 3,041 s and
-the final step 630 s. This record was written while the ``signoff`` run still
-had its DRC and record groups to go, before the project's own checks, so those
-are not in it.
+the final step 630 s. The ``signoff`` run ended ``SIGNOFF FAIL`` (failed: clocks, record; open:
+slack, electrical). This record was written before the project's own checks
+had finished, so they are not in it.
 
 Stages
 ------
@@ -40,7 +40,11 @@ Sign-off
 
 Design, bench, size, structure, placement, crossings, antenna, equivalence,
 coverage, gate-level simulation, grid, parasitics, mutants, corners, power,
-exceptions, constraints, SDC, macros, RTL, LVS, IR drop and routing passed. Hold is met in both modes at
+exceptions, constraints, SDC, macros, RTL, LVS, IR drop, routing, DRC (main,
+back-end and well decks) and goals (die area and aspect) passed. ``record``
+failed because ``runs/signoff.csv`` still holds ``route-5``'s figures from the
+outline derived from synthesis (die area 6.242 against 6.015 mm2 recorded) and
+has no ``die_aspect``. Hold is met in both modes at
 every corner.
 
 .. list-table::
