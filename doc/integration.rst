@@ -5,9 +5,9 @@ The ``cmd`` block goes into the chip as one hard macro. It is built flat on IHP
 SG13G2 with ten single-port SRAMs, routes its signals on Metal1 to Metal5, takes
 its supply on TopMetal1 and leaves TopMetal2 to the chip. Its die is frozen at
 3,250.56 x 1,920.24 um (6.242 mm2, core 3,236.16 x 1,905.12 um), as derived in
-*Clutter-map detector and plot extractor*, section *Floorplan and sizes*. The runs
-made so far, ``route-5`` and ``route-6``, used the earlier die of 3,189.12 x
-1,886.22 um, so positions and figures quoted below from them are indicative.
+*Clutter-map detector and plot extractor*, section *Floorplan and sizes*. Runs
+from ``route-8`` on use this outline. ``route-5`` and ``route-6`` used the earlier
+die of 3,189.12 x 1,886.22 um, so figures quoted below from them are indicative.
 The ports, protocols and resets are specified in *Interface of the cmd block*.
 These notes cover what the chip top has to provide around them.
 
@@ -15,8 +15,9 @@ Pins and edges
 --------------
 
 All 423 signal pins sit on the south and west edges, and none on the north or
-east edge. ``PINS_SOUTH`` and ``PINS_WEST`` in ``flow/config.mk`` hold the order,
-which ``flow/scripts/pins.tcl`` applies and the floorplan check holds.
+east edge. The south pins are on Metal2 and the west pins on Metal3.
+``PINS_SOUTH`` and ``PINS_WEST`` in ``flow/config.mk`` hold the order, which the
+pin script applies and the floorplan check holds.
 
 The south edge carries 382 pins in four groups, in this order from west to east,
 each bus LSB first. Each group sits in the channel that leads north past the
@@ -55,14 +56,10 @@ The west edge carries the other 41 pins in this order: ``ring_in``,
 ``scan_out``. The floorplan check holds only the set of west pins, not their
 order.
 
-In ``route-6`` the south pins are on Metal2 at a pitch of 0.96 um, each group
-packed from the west end of its channel, starting at x = 7.1, 523.6, 1,040.1 and
-1,925.2 um from the die's south-west corner. The west pins are
-on Metal3 at a pitch of 0.84 um, from y = 471.6 um (``ring_in[0]``) north to
-505.2 um (``scan_out[8]``). The south offsets depend only on the west margin and
-the macro widths, which the frozen outline keeps. The west positions depend on the
-die height and may move. The chip top must take every position from the LEF of
-the run it integrates.
+The pin placer puts each south group, in order, anywhere inside its channel,
+and the west pins anywhere along the west edge. Positions can therefore move from
+run to run, and the chip top must take every position from the LEF of the run it
+integrates.
 
 Clocks and resets
 -----------------
@@ -82,11 +79,11 @@ Clocks and resets
    * - ``ring_clk``
      - 50 ns (20 MHz)
      - 40 ns
-     - West pin. Asynchronous to ``clk``.
+     - West pin. Asynchronous to ``clk``. Same uncertainties.
 
 The two clocks are asynchronous and need no phase relation, but the register
 bridge relies on ``ring_clk`` being the slower one. After a ``clk`` reset the
-``clk`` side accepts requests about four ``clk`` cycles after ``rst_n`` rises,
+``clk`` side accepts requests about five ``clk`` cycles after ``rst_n`` rises,
 and the ring node may raise a request from about three ``ring_clk`` cycles after
 it. A request that is already up when the ``clk`` side gets ready is never
 acknowledged, and the node then waits until the next reset.
@@ -126,13 +123,14 @@ Port budgets
 ------------
 
 The budgets below are external delays from ``flow/constraints/cmd_interfaces.sdc``,
-and ``signoff/cmd.limits.toml`` holds the same figures for sign-off. Every
-minimum delay is 0. They count from the mean arrival of each clock at the block's
-registers after the clock tree, because the flow reads the constraints again once
-the tree is built (plan, section *Clocks, resets and modes*). An input budget is
-therefore the time the chip top has, from a register clocked with the block's
-registers, to bring the signal to the pin. An output budget is the time left to
-the chip top after the pin.
+which both modes read, and ``signoff/cmd.limits.toml`` holds the same figures for
+``func`` sign-off. Every minimum delay is 0. They count from the mean arrival of
+each clock at the block's registers after the clock tree, because the flow reads
+the constraints again once the tree is built (*Clutter-map detector and plot
+extractor*, section *Clocks, resets and modes*). An input budget is therefore the
+time the chip top has, from a register clocked with the block's registers, to
+bring the signal to the pin. An output budget is the time left to the chip top
+after the pin.
 
 .. list-table::
    :header-rows: 1
@@ -181,67 +179,31 @@ the chip top after the pin.
 
 Every input is assumed driven by an ``sg13g2_buf_4`` and every output loaded with
 20 fF. The chip top must drive each input at least that strongly and keep the load
-on each output at or below 20 fF, which means a buffer near the pin. Some output
-buffers of the block stand up to 1.3 mm from their ports and already miss the
-Liberty capacitance limit (run ``route-5``, 348 fF against 300 fF). ``scan_en``
-and ``test_mode`` are held constant in both sign-off modes, so no block constraint
-times their changes.
+on each output at or below 20 fF, which means a buffer near the pin. On the
+block's side the port buffers stand within 59 um of their pins (run ``units-1``
+on ``route-8``'s placement). ``scan_en`` and ``test_mode`` are held constant in
+both sign-off modes, so no block constraint times their changes, and the chip top
+must keep them static in each mode.
 
-The Liberty models of ``route-6`` give the block's side of each port referred to the
-``clk`` and ``ring_clk`` pins, with the clock tree inside the arcs (at 23.4 fF for
-the outputs, the table point nearest 20 fF). They were written by
-``write_timing_model`` alone and so carry no derate, which puts them on the
-optimistic side of flat timing (see *Hand-off views*):
-
-.. list-table::
-   :header-rows: 1
-   :widths: 46 18 18 18
-
-   * - Figure (ns)
-     - Slow
-     - Typical
-     - Fast
-   * - ``clk`` insertion delay, shortest to longest tree path
-     - 2.15 to 3.61
-     - 1.45 to 2.34
-     - 1.07 to 1.60
-   * - ``ring_clk`` insertion delay
-     - 0.51 to 0.64
-     - 0.34 to 0.43
-     - 0.24 to 0.31
-   * - Worst setup of a ``clk`` input (``plot_ready``)
-     - 0.55
-     - 0.35
-     - 0.23
-   * - Worst hold of a ``clk`` input (``smp_azimuth``)
-     - 2.57
-     - 1.63
-     - 1.12
-   * - Worst ``clk`` to output (``plot_data``)
-     - 5.76
-     - 3.69
-     - 2.51
-   * - Worst setup of a ``ring_clk`` input, worst ``ring_clk`` to output
-     - 5.73, 1.39
-     - 3.61, 0.92
-     - 2.42, 0.64
-
-The hold figures follow from the insertion delay, because the block's port
-registers sit at the leaves of a tree of 2 to 3.6 ns. The chip's clock tree must
-therefore treat the ``clk`` pin as a sink with that delay, as the models'
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs give it, so that the
-registers on both sides of each port see the clock together. A tree balanced to
-the pin itself leaves the inputs about 2 ns short of hold at the slow corner.
+Because the budgets count from the mean arrival at the registers, the block's
+side of every port sits behind its clock tree. The timing models give that tree
+as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk`` and
+``ring_clk``. On the tree database of the frozen outline the ``clk`` tree spanned
+2.643 to 4.192 ns at the slow corner with the derates (run ``views-1``). The
+chip's clock tree must therefore treat the ``clk`` pin as a sink with that
+insertion delay, so that the registers on both sides of each port see the clock
+together. A chip tree balanced to the pin itself puts the block's registers that
+much later than the chip's, and the inputs can then miss hold.
 
 Map DMA timing
 --------------
 
 An updated map word must leave at most 15 cycles after the beat that closes its
-cell, both counted at the pins (plan, section *Latency*). With one update engine
-(``UPDATE_ENGINES`` = 1) and an empty write queue the RTL puts ``mwr_valid`` up in
-cycle 14, and the bench measured 14 cycles on the sustained workload (runs
-``route-5`` and ``route-6``). A word that finds others queued leaves one cycle later
-for each.
+cell, both counted at the pins (*Clutter-map detector and plot extractor*, section
+*Latency*). With one update engine (``UPDATE_ENGINES`` = 1) and an empty write
+queue the RTL puts ``mwr_valid`` up in cycle 14, and the testbench measures 14
+cycles on the sustained workload. A word that finds others queued leaves one cycle
+later for each.
 
 * Write side: during the last sweep of a row a cell closes at most every eight
   cycles, so the four-deep queue rides out about 32 cycles of ``mwr_ready`` low
@@ -257,7 +219,7 @@ Power grid
 ----------
 
 The block has one supply pair, VDD and VSS. The SRAMs' ``VDD!``, ``VDDARRAY!``
-and ``VSS!`` join them inside the block. ``flow/scripts/pdn.tcl`` builds the grid:
+and ``VSS!`` join them inside the block, whose grid is:
 
 .. list-table::
    :header-rows: 1
@@ -290,23 +252,23 @@ and ``VSS!`` join them inside the block. ``flow/scripts/pdn.tcl`` builds the gri
      - Straps across the whole die height, which are the supply pins
 
 Each TopMetal1 strap is a pin of its net, VDD and VSS alternating 20 um apart
-(``route-6``: 79 VDD and 80 VSS straps). The chip top connects by horizontal
-TopMetal2 straps laid across the block with vias onto every TopMetal1 strap they
-cross. TopMetal2 is empty inside the block. ``route-5`` drew 93.3 mW on the
-workload, 37.3 mW of it in the clock network, which is about 78 mA at 1.20 V.
+across the whole die width. The chip top connects by horizontal TopMetal2 straps
+laid across the block with vias onto every TopMetal1 strap they cross. TopMetal2
+is empty inside the block. ``route-5`` drew 93.3 mW on the workload, 37.3 mW of it
+in the clock network, which is about 78 mA at 1.20 V.
 
-The IR-drop limit of 2% per rail (``signoff/cmd.limits.toml``) is set for this
-level. It is measured from the block's TopMetal1 pins to its cells with an ideal
-supply at every TopMetal1 pin shape, and ``route-5`` measured 0.53 mV (0.04%) of
-static drop. Drops add along the path from the pad to a cell, and a rise on VSS
-takes from the cell's supply as much as a drop on VDD. The chip's limit per rail
-therefore has to be shared. The chip grid's drop at the block's TopMetal1 straps
-plus the block's own drop must stay within it on each rail, so a chip that holds
-its cells to 2% per rail can give its own grid at most 2% less the block's drop.
-The sum must be confirmed in one analysis with the block's grid included. That
-analysis also covers the straps themselves, which the block's current-density
-check understates because it fed the grid at every TopMetal1 node (*Physical flow
-of the cmd block*, section *Own checks*).
+Static drops add along the path from a pad to a cell, so the chip's IR-drop limit
+has to be shared out between the levels of the hierarchy rather than given whole
+to each. The block's share is 2% static drop per rail, set in
+``signoff/cmd.limits.toml`` and measured from its TopMetal1 pins to its cells with
+an ideal supply at every TopMetal1 pin shape. ``route-9`` passed it in sign-off,
+and ``route-5`` measured 0.53 mV (0.04%). The chip grid, from the pads to the
+block's TopMetal1 straps, must then stay within the chip's limit less 2% on VDD
+and on VSS separately, because a rise on VSS takes from the cells' supply as much
+as a drop on VDD. The sum must be confirmed in one chip-level analysis with the
+block's grid included. That analysis also covers the straps themselves, which the
+block's current-density check understates because it feeds the grid at every
+TopMetal1 node (*Physical flow of the cmd block*, section *Own checks*).
 
 Keep-outs and blockages
 -----------------------
@@ -322,35 +284,43 @@ Keep-outs and blockages
 * The block has no seal ring, pads or metal fill. Only filler cells were inserted,
   and the density rules were not run, so the chip top fills and checks density
   with the block in place.
-* The LEF carries no antenna figures for the pins, so a chip-level antenna check
-  must run on the merged GDS or place its own diodes at the pins.
+* The abstract step adds no antenna figures for the pins and does not check
+  them, so a chip-level antenna check must run on the merged GDS, or the chip top
+  places its own diodes at the pins.
 
 Scan
 ----
 
+Every flop is a scan flop, stitched after the first global placement into nine
+chains (*Physical flow of the cmd block*, section *Scan*).
+
 .. list-table::
    :header-rows: 1
-   :widths: 14 14 18 54
+   :widths: 14 14 72
 
    * - Chain
      - Clock
-     - Flops (``route-5``)
      - Ports
    * - 0 to 7
      - ``clk``
-     - 1,713 or 1,714
      - ``scan_in[k]`` to ``scan_out[k]``
    * - 8
      - ``ring_clk``
-     - 74
      - ``scan_in[8]`` to ``scan_out[8]``
 
-The chains are stitched by location after the first global placement. Each
-clock's flops are cut into horizontal bands of equal count, chain 0 the
-southernmost, and each chain runs east along the lower half of its band and back
-west, so both ends lie towards the west edge. No chain changes clock, so there is
-no lockup latch. A chip top that joins chains of the two clocks must add one. The
-shift simulation of ``route-5`` passed on all nine chains.
+Each clock's scan flops are cut into horizontal bands of equal count, chain 0 the
+southernmost, so the eight ``clk`` chains differ in length by at most one flop
+and chain 8 holds every ``ring_clk`` flop. The lengths therefore follow from the
+netlist of each run. The flow prints them under ``Scan chains`` in the global
+placement log and writes them to ``scan_chains.rpt`` in the run's reports folder
+(``build/flow/reports/ihp-sg13g2/cmd/VARIANT``), against which the scan shift
+check holds each traced chain. In ``route-5`` they were 1,713 or 1,714 flops on
+``clk`` and 74 on ``ring_clk``.
+
+Each chain runs east along the lower half of its band and back west, so both ends
+lie towards the west edge. No chain changes clock, so there is no lockup latch,
+and a chip top that joins chains of the two clocks must add one. The shift
+simulation of ``route-6`` passed on all nine chains.
 
 ``scan_en`` drives the scan enable of every flop and the test enable of every
 clock gate. ``test_mode`` hands every reset to its pin. In ``shift`` both clocks
@@ -434,9 +404,9 @@ driving buffer and the pin. On the tree database of the present outline (run
 ``views-1``, with the placement estimate for the wires) its setup and hold
 figures were up to 0.35 ns better than flat timing at the slow corner, and its
 clock-to-output up to 0.88 ns shorter on the outputs with long port wires
-(``scan_out``). Every figure of the model is therefore replaced by
-the flat one, timed on the routed block with the derates and without
-uncertainty (``flow/scripts/fit_model.py``):
+(``scan_out``). Every figure of the model is therefore replaced by the flat one,
+timed on the routed block with the derates and without uncertainty
+(``flow/scripts/fit_model.py``):
 
 * setup and hold of each input, for data rising and falling, from the input at
   0 ns against each clock in turn,
@@ -465,29 +435,27 @@ For the chip top this means:
 ``make check-models`` times the routed block flat once more at each mode and
 corner, with the outputs at the budgets' 20 fF, and compares every arc of each
 model, the clock tree paths included, within 10 ps, a fifth of the hold
-uncertainty. It fails on a port or arc
-that only one side has. Because the figures come from the same flat timing, the
-check holds the build of the models (corner, SPEF, driver, interpolation of the
-load tables) rather than the timer.
+uncertainty. It fails on a port or arc that only one side has. Because the
+figures come from the same flat timing, the check holds the build of the models
+(corner, SPEF, driver, interpolation of the load tables) rather than the timer.
 
 Not signed off
 --------------
 
-No run has passed sign-off, and none has yet been made on the frozen outline. The
-open items stand in ``signoff/pending`` and in *Jaspilite-CMD*, section *Closed
-and open*. For ``route-5`` they are:
+The block is not signed off. Only ``SIGNOFF PASS`` from the ``signoff`` command
+counts, and no run has reached it. The latest full run, ``route-9``, ended
+``SIGNOFF FAIL`` with ``func`` setup missed by 0.069 ns on one endpoint at the
+slow corner, with slew, capacitance and fanout misses, and with clock slew over
+its limit on two pins at the typical corner. The figures of the latest runs stand
+in *Jaspilite-CMD*, section *Targets and results*, and every open item, with the
+run that measured it, in ``signoff/pending``.
 
-* Timing: ``func`` setup misses by 0.241 ns at the slow corner on 9 endpoints of
-  the label table. Hold and ``shift`` setup are met.
-* Electrical: 27 slew and 28 capacitance misses at the slow corner, among them
-  the SRAM address inputs shared by two macros, ``u_feature1``'s clock pin and
-  the far output buffers named above.
-* Stage margins: setup after placement, the clock tree, global route and
-  routing, and hold after the tree and global route.
-* RC correlation: global-route slack lies within 0.809 ns of routed on the 100
-  worst endpoints, against 0.25 ns.
-* Not run: the kit's extra DRC decks and the density rules.
-* The bench's ten runs took 45.9 s in ``route-4`` against a guideline of 40 s.
+Until sign-off passes, the chip top should treat the views as provisional:
 
-Until these close, the Liberty models and the budgets above describe a block that
-misses its own period at the slow corner.
+* The models and budgets may describe a block that misses its own period or its
+  electrical limits, so chip timing against them is not final.
+* The GDS, the LEF and the models must come from one run, and the chip is timed
+  again whenever the block is replaced.
+* Sign-off runs neither the kit's extra DRC decks nor the density rules, and no
+  view carries checked antenna figures for the pins, so these checks fall to the
+  chip level in any case.

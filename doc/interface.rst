@@ -117,17 +117,26 @@ Ports
      - Reset of the ring node, active low. Asserted asynchronously and released
        through a two-stage synchronizer on ``ring_clk``. A second synchronizer
        passes it to the ``clk`` domain.
-   * - ``ring_in``, ``ring_in_frame``
+   * - ``ring_in``
      - in
-     - 8, 1
+     - 8
      - ``ring_clk``
-     - Byte from the previous node and its frame marker.
-   * - ``ring_out``, ``ring_out_frame``
+     - Byte from the previous node.
+   * - ``ring_in_frame``
+     - in
+     - 1
+     - ``ring_clk``
+     - Frame marker of ``ring_in``.
+   * - ``ring_out``
      - out
-     - 8, 1
+     - 8
      - ``ring_clk``
-     - Byte to the next node and its frame marker. ``ring_out`` is zero
-       outside a frame.
+     - Byte to the next node, zero outside a frame.
+   * - ``ring_out_frame``
+     - out
+     - 1
+     - ``ring_clk``
+     - Frame marker of ``ring_out``.
    * - ``scan_en``
      - in
      - 1
@@ -363,7 +372,7 @@ scans*).
      - ``ROWS``
      - RW
      - ``0x0100``
-     - R, rows per scan, bits 11:0. A write of 0 stores 1.
+     - R, rows per scan, bits 11:0. A write whose bits 11:0 are 0 stores 1.
    * - ``0x04``
      - ``ALPHA_SLOW``
      - RW
@@ -630,7 +639,8 @@ and access schedules*.
    * - Meeting
      - Outcome
    * - Two words for one column of one row
-     - The second is discarded with ``mrd_discarded``.
+     - The second is discarded with ``mrd_discarded``, or with ``mrd_late`` once
+       the cell has closed.
    * - Late word of the open row and the close of its cell
      - A word placed before the cell's close read is used by the close. A word
        still held when its cell closes is dropped with ``mrd_late``.
@@ -642,6 +652,10 @@ and access schedules*.
    * - Map word closing and a full write queue
      - The queue is full when it held four words at the start of the cycle,
        even if one leaves in that cycle. The word is replaced.
+   * - Read stream and write stream
+     - They share no port, queue or memory, and a stall of one never stops the
+       other. A read word reaches the write stream only through its column's
+       slot, as in the rows above.
 
 .. list-table:: Memories
    :header-rows: 1
@@ -678,6 +692,26 @@ and access schedules*.
        before a write-back, and holds a read of the root being written back until
        the write is done.
 
+.. list-table:: Merges and closures
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Meeting
+     - Outcome
+   * - Merge or add and a closure
+     - Merges issue first, then adds. A closure takes a cycle that they leave
+       free, once the closer can take its record. A closing root had no run in
+       the sweep just processed, so no merge of the next processing names it.
+   * - Merges of the next sweep and the running processing
+     - They wait in the merge queue. A processing ends only when no merge of its
+       own sweep is left in the queue.
+   * - Release at closure and release by the closure scan
+     - The closure's release goes first, and the scan's waits.
+   * - Load checked for the span limit and closures
+     - The load issues only once every closure of the last processing has
+       issued and the closer can take a record, and nothing else issues while it
+       is in flight. A split plot thus follows those closures.
+
 .. list-table:: Queues and overflow
    :header-rows: 1
    :widths: 30 70
@@ -686,6 +720,9 @@ and access schedules*.
      - Outcome
    * - Holding buffer full
      - The stream stops at the word that needs an entry until one frees.
+   * - Owed words at their limit
+     - A closing word that would be the 1,024th owed word, or would need a fifth
+       run of owed cells, is lost with ``mwr_lost``.
    * - More than 512 runs in a sweep
      - The later runs are dropped with ``runs_dropped``.
    * - No free label for a new run
