@@ -66,7 +66,9 @@ place *u_feature0* [expr {($core_x0 + $core_x1) / 2 - $wide_width / 2}] $north_y
 # across the walker, and parent faces the label logic below it
 set datapath_channel 120.0
 set label_channel 120.0
-set walker_channel 100.0
+# The two run lists' read data and the label fields leave this channel westward,
+# and at 100 um its west mouth overflowed at global route (route-8, route-10)
+set walker_channel 160.0
 lassign [place *u_parent* [expr {$core_x1 - $parent_width}] [expr {$north_y - $datapath_channel - $height}]] x y
 place *u_feature2* [expr {$x - $channel - $wide_width}] $y
 lassign [place *u_run_list1* [expr {$core_x1 - $wide_width}] [expr {$y - $label_channel - $height}]] x y

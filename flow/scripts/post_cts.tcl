@@ -4,6 +4,10 @@ read_sdc $::env(CMD_SDC_FILE)
 estimate_parasitics -placement
 source flow/scripts/clock_balance.tcl
 
+# CLOCK FANOUT
+source flow/scripts/clock_fanout.tcl
+split_clock_fanout 8 cts
+
 # SETUP
 # Repair stops after 400 iterations. On the block after the tree (place-3, 845 failing
 # endpoints) it took WNS from -3.45 to -0.84 ns and TNS from -264 to -39 ns in the first

@@ -7,6 +7,7 @@
 # wire of its nets, but a net that a new buffer creates has no wire at all until it
 # is routed. Buffers are therefore resized in the round after the one that added them.
 source flow/scripts/hold_cells.tcl
+source flow/scripts/clock_fanout.tcl
 set ::block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(CMD_SDC_FILE)
@@ -65,10 +66,10 @@ proc mend_hold {round} {
         }
         if {$pins eq {}} { break }
         foreach pin $pins {
-            set location [[[sta::sta_to_db_pin $pin] getInst] getLocation]
+            # At the pin itself, since an SRAM's origin can lie hundreds of microns from its pin
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
             insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name eco${round}_hold_$mended \
-                -net_name eco${round}_hold_net_$mended \
-                -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]]
+                -net_name eco${round}_hold_net_$mended -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
             incr mended
         }
     }
@@ -158,10 +159,11 @@ proc repair_design_without_diodes {args} {
 }
 
 # ROUND 1
-# Slew, capacitance and fanout, then setup and hold
+# Clock fanout, slew, capacitance and fanout, then setup and hold
 extract_and_read 5_3_eco1
 set before [snapshot]
 global_route -start_incremental
+split_clock_fanout 8 eco1
 repair_design_without_diodes -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 10 -max_iterations 200
 with_hold_cells_only repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_iterations 200
