@@ -17,7 +17,8 @@ split_clock_fanout 8 cts
 # stage margin of +0.35 ns.
 set ::env(TNS_END_PERCENT) 10
 set ::env(MATCH_CELL_FOOTPRINT) 0
-repair_timing_helper -setup -setup_margin 0.35 -max_iterations 400
+# Without buffering, as after placement (post_detail_place.tcl)
+repair_timing_helper -setup -setup_margin 0.35 -max_iterations 400 -skip_buffering
 
 # HOLD
 source flow/scripts/hold_cells.tcl

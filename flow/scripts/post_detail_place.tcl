@@ -11,9 +11,14 @@ estimate_parasitics -placement
 # took the worst slack from -0.76 to +0.19 ns without a margin.
 # The platform holds sizing to cells of the same footprint, which leaves most cells
 # no stronger twin, and detailed placement below legalizes the larger ones.
+# Buffering is left out. The buffers that repair inserts are not timed as they are
+# until the cells move: on route-10's placement repair ended at -0.19 ns, and the
+# same netlist read -1.34 ns once legalized, with a chain of 50 one-fanout buffers
+# on the divider's remainder. Sizing, pin swaps and cloning alone ended at -0.11 ns
+# after legalizing.
 set ::env(TNS_END_PERCENT) 10
 set ::env(MATCH_CELL_FOOTPRINT) 0
-repair_timing_helper -setup -setup_margin 0.60 -max_iterations 400
+repair_timing_helper -setup -setup_margin 0.60 -max_iterations 400 -skip_buffering
 
 detailed_placement
 check_placement -verbose

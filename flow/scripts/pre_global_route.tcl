@@ -6,14 +6,17 @@
 # The two run lists face each other across a 104 um channel, and every pin of both
 # leaves it through its west mouth. With 0.35 on Metal3 and 0.2 above, route-8
 # overflowed by 48 there, mostly horizontally, and 100 rip-up iterations did not
-# clear it. 0.25 on Metal3 and 0.15 above routed its tree database without overflow.
+# clear it. 0.25 on Metal3 and 0.15 above routed its tree database without overflow,
+# but overflowed by 41 at the same mouth in route-10, so the channel is now 160 um
+# (macro_place.tcl).
 set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
 # Repair after global route works on the worst tenth of the failing endpoints, aims at
 # the stage margin of +0.20 ns and stops after 400 iterations, as after the tree
-# (post_cts.tcl). The stock step passes no limit, so its helper is wrapped here.
+# (post_cts.tcl), and without buffering, as after placement (post_detail_place.tcl).
+# The stock step passes no limit, so its helper is wrapped here.
 # Hold is left to the tree's repair, which keeps extra margin at the SRAM inputs:
 # with global-route parasitics each hold iteration legalizes the block again, and
 # route-2 took 15 minutes for 10 of them with 223 endpoints to go.
@@ -23,6 +26,6 @@ set ::env(SETUP_SLACK_MARGIN) 0.20
 if {[info commands ::repair_timing_stock] eq ""} {
     rename ::repair_timing_helper ::repair_timing_stock
     proc ::repair_timing_helper {args} {
-        ::repair_timing_stock {*}$args -setup -max_iterations 400
+        ::repair_timing_stock {*}$args -setup -max_iterations 400 -skip_buffering
     }
 }
