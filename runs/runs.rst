@@ -281,6 +281,16 @@ placement parasitics unless the record says otherwise.
      - 0
      - not read when recorded
      - 50.2% after placement; 13 slew, 3 capacitance and 3 fanout misses
+   * - ``route-10``
+     - ab18a6a
+     - global route of a full run at 21f4707, stopped on congestion
+       (GRT-0116); placement repair trials on its database
+     - -1.196 placed, -1.294 after the tree (margin check)
+     - -15.34 placed
+     - +0.047 after the tree (margin check)
+     - 41
+     - not run
+     - see record
    * - ``label-1c``
      - 6f147d3
      - detailed placement, 3 threads
@@ -320,6 +330,7 @@ Records
 * ``route-7``: ``route-7.rst``
 * ``route-8``: ``route-8.rst``
 * ``route-9``: ``route-9.rst``
+* ``route-10``: ``route-10.rst``
 * ``units-1``: ``units-1.rst``, on ``route-8``'s placement
 * ``views-1``: ``views-1.rst``
 * ``label-1a`` to ``label-1c``, ``label-1m``: ``label-1.rst``
