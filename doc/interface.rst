@@ -516,6 +516,12 @@ none are left, so that the order of the stream stays that of the cells. The owed
 words are kept as at most four runs of consecutive cells and count at most 1,023
 replacement words. A cell that would exceed either is lost with ``mwr_lost``.
 
+Two exceptions are known in the RTL and are not yet fixed. The rows of a short
+scan are owed as one more run, and only when one of the four runs is free. When
+all four hold owed words, which takes earlier ``mwr_lost`` losses in the same
+scan, those rows are not written and no flag is raised. Their words also do not
+count towards the 1,023, so more than 1,023 words can be owed in all.
+
 The latency from the beat that closes a cell to ``mwr_valid`` of its word, both at
 the pins, is given in the plan, section *Latency*, for an empty write queue. A
 word queued behind others leaves later, one per cycle.
