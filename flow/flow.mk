@@ -32,8 +32,7 @@ PLACE_INPUTS = flow/scripts/post_detail_place.tcl
 CTS_INPUTS = flow/scripts/sram_inputs.tcl flow/scripts/post_cts.tcl flow/scripts/clock_balance.tcl \
 	flow/scripts/hold_cells.tcl flow/scripts/clock_fanout.tcl
 ROUTE_INPUTS = flow/scripts/pre_global_route.tcl flow/scripts/post_global_route.tcl flow/scripts/hold_cells.tcl
-ECO_INPUTS = flow/scripts/route_eco.tcl flow/scripts/extract_spef.tcl flow/scripts/hold_cells.tcl \
-	flow/scripts/clock_fanout.tcl
+ECO_INPUTS = flow/scripts/route_eco.tcl flow/scripts/extract_spef.tcl flow/scripts/hold_cells.tcl
 FINAL_INPUTS =
 
 config_lines = awk -v wanted='$(1)' '/^\# [A-Z ]+$$/ { section = substr($$0, 3) } \

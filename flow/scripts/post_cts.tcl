@@ -7,6 +7,8 @@ source flow/scripts/clock_balance.tcl
 # CLOCK FANOUT
 source flow/scripts/clock_fanout.tcl
 split_clock_fanout 8 cts
+# The twins' nets are made in the database, which the estimate does not follow
+estimate_parasitics -placement
 
 # SETUP
 # Repair stops after 400 iterations. On the block after the tree (place-3, 845 failing

@@ -7,7 +7,6 @@
 # wire of its nets, but a net that a new buffer creates has no wire at all until it
 # is routed. Buffers are therefore resized in the round after the one that added them.
 source flow/scripts/hold_cells.tcl
-source flow/scripts/clock_fanout.tcl
 set ::block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(CMD_SDC_FILE)
@@ -159,11 +158,10 @@ proc repair_design_without_diodes {args} {
 }
 
 # ROUND 1
-# Clock fanout, slew, capacitance and fanout, then setup and hold
+# Slew, capacitance and fanout, then setup and hold
 extract_and_read 5_3_eco1
 set before [snapshot]
 global_route -start_incremental
-split_clock_fanout 8 eco1
 repair_design_without_diodes -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 10 -max_iterations 200
 with_hold_cells_only repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_iterations 200
