@@ -291,6 +291,17 @@ placement parasitics unless the record says otherwise.
      - 41
      - not run
      - see record
+   * - ``route-11``
+     - ab18a6a
+     - ``signoff`` of a full run at 79a185d (release 1.0)
+     - +0.229 placed, +0.130 after the tree, -0.485 at global route, -0.52
+       before the ECO, -0.285 routed (sign-off)
+     - -0.31 routed (sign-off)
+     - met at every corner (sign-off); +0.042 after the tree
+     - 0
+     - DRC passed
+     - 1.914 mm2 of cells (sign-off), utilization within the floorplan check's
+       44% to 55%; 13 slew, 4 capacitance, no fanout misses
    * - ``label-1c``
      - 6f147d3
      - detailed placement, 3 threads
@@ -331,10 +342,11 @@ Records
 * ``route-8``: ``route-8.rst``
 * ``route-9``: ``route-9.rst``
 * ``route-10``: ``route-10.rst``
+* ``route-11``: ``route-11.rst``, with ``route-11_layout.png``
 * ``units-1``: ``units-1.rst``, on ``route-8``'s placement
 * ``views-1``: ``views-1.rst``
 * ``label-1a`` to ``label-1c``, ``label-1m``: ``label-1.rst``
 
-``signoff.csv`` holds ``route-5``'s main figures as ``signoff run --record``
+``signoff.csv`` holds ``route-11``'s main figures as ``signoff run --record``
 wrote them (``make signoff RECORD=1``). The command's record check holds later
 runs to them.
