@@ -165,9 +165,11 @@ DRC, LVS, routing, antennas, IR drop, power, equivalence with the synthesized
 netlist, the gate-level bench, crossings, structure and the goals passed.
 
 ``rtl`` compares the final netlist with the RTL register by register. It passed
-in ``route-9``, whose RTL came before the label table changes of ``label-1``,
-and here it finds 257 registers that differ and 4,086 that it cannot match,
-first among the label table's one-hot registers. Equivalence with the
+in ``route-9``, whose RTL came before the label table changes of ``label-1``.
+Here it leaves 4,086 registers unmatched, in every unit (label table 1,639, map
+prefetch 1,575, feature store 404, plot closer 137), lists 1,412 as only in the
+final netlist (``u_accumulator.s3_row`` among them, which the RTL has) and finds
+257 that differ, most of them fed by unmatched ones. Equivalence with the
 synthesized netlist and the gate-level bench passed in this run, so the
 difference lies between the RTL and synthesis, or in the comparison's register
 matching. It was not traced before this record.
