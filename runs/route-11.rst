@@ -175,7 +175,8 @@ difference lies between the RTL and synthesis, or in the comparison's register
 matching. It was not traced before this record.
 
 The project's own checks after sign-off: scan shift on all nine chains,
-four-state reset and the floorplan check passed; the margin check failed after
+four-state reset, the floorplan check and current density (at most 52.9% of
+the LEF's limit, on Metal1 rails, judged before the ECO) passed; the margin check failed after
 placement and the tree as above; the correlation figures above come from a
 separate ``make check-rc`` on the same databases.
 
@@ -185,5 +186,5 @@ Not run or not traced
 * The causes of the SRAM input slews, the 2.6 ns slew at ``_316870_/A1`` and
   the typical clock slew on the square product's registers.
 * The refitted RC table in a run.
-* The remaining own checks of ``make signoff`` (routed margins, current density,
-  timing models) had not finished when this record was written.
+* The timing model check of ``make signoff`` had not finished when this record
+  was written. The routed margin check read -0.285 ns setup and +0.050 ns hold.
