@@ -183,8 +183,15 @@ separate ``make check-rc`` on the same databases.
 Not run or not traced
 ---------------------
 
-* The causes of the SRAM input slews, the 2.6 ns slew at ``_316870_/A1`` and
-  the typical clock slew on the square product's registers.
+* The causes of the SRAM input slews and the 2.6 ns slew at ``_316870_/A1``.
+
+The typical clock slew was traced after sign-off, at the typical corner with the
+views' SPEF: ``product[26]``'s clock pin hangs directly on a branch net of the
+map update's gated tree, ``clknet_4_9_0_u_map_update.common_clk``, which also
+feeds four leaf buffers and a load buffer spread from y = 561 to 1,294 um
+(0.171 pF of wire), so the register sees that net's slew (0.15 ns). A register
+on a branch net rather than on a leaf is the cause; the fix (moving such sinks to
+a leaf of their own after the tree) was not made.
 * The refitted RC table in a run.
 * The timing model check of ``make signoff`` had not finished when this record
   was written. The routed margin check read -0.285 ns setup and +0.050 ns hold.
