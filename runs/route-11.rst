@@ -183,7 +183,11 @@ separate ``make check-rc`` on the same databases.
 Not run or not traced
 ---------------------
 
-* The causes of the SRAM input slews and the 2.6 ns slew at ``_316870_/A1``.
+* The cause of the 2.6 ns slew at ``_316870_/A1``. The worst SRAM input,
+  ``u_run_list0`` ``A_DIN[5]``, is driven straight by a ``nor2_1``
+  (``_210879_``) over 90 um (30 fF), which reaches 0.76 ns at the slow corner
+  with the views' SPEF. Why the ECO's slew repair left it, sizing it neither up
+  nor buffering it, was not found.
 
 The typical clock slew was traced after sign-off, at the typical corner with the
 views' SPEF: ``product[26]``'s clock pin hangs directly on a branch net of the
