@@ -197,5 +197,12 @@ feeds four leaf buffers and a load buffer spread from y = 561 to 1,294 um
 on a branch net rather than on a leaf is the cause; the fix (moving such sinks to
 a leaf of their own after the tree) was not made.
 * The refitted RC table in a run.
-* The timing model check of ``make signoff`` had not finished when this record
-  was written. The routed margin check read -0.285 ns setup and +0.050 ns hold.
+* The routed margin check read -0.285 ns setup and +0.050 ns hold.
+* ``check-models`` passed at the typical and fast corners in both modes (worst
+  6.8 ps against 10 ps) and failed at the slow corner on two outputs, each off
+  by just over its 10 ps tolerance::
+
+     FAIL output: func slow plot_data[118] clk rise model 4.303 ns, flat 4.293 ns, off by +10 ps
+     FAIL output: func slow plot_data[63] clk rise model 4.038 ns, flat 4.028 ns, off by +10 ps
+
+  The cause in the fit was not looked into.
