@@ -92,8 +92,9 @@ drivers over Liberty's fanout limit of 8, which sign-off also holds on clocks::
 ``clock_fanout.tcl`` gives each a twin of the same cell and shares out its sinks
 in strips. On the same database it split each into two strips, left no fanout
 violation on the nets above, and legalized with at most 4.8 um of
-displacement. It runs after the tree's arrival targets and at the start of the
-timing ECO (commit d67165c).
+displacement. It runs after the tree's arrival targets (commit d67165c, which
+also called it in the timing ECO; 79a185d dropped that call after the twins'
+nets upset the tree stage's estimate, see ``route-11.rst``).
 
 Not run
 -------
