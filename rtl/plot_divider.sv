@@ -21,18 +21,30 @@ module plot_divider (
   // STEP
   // The digit comes from three compares, which resolve faster than the
   // borrows of full subtractions. The differences need only their low 32 bits.
-  // Compares and differences are split into halves formed side by side, and
-  // the low half picks the result of the high one, because the kit's adders
-  // map to carry chains as long as the operands.
+  // Compares and differences are formed in quarters side by side and joined by
+  // a short select chain, because the kit's adders and compares map to ripple
+  // chains as long as their operands.
   function automatic logic at_least(input logic [33:0] a, input logic [33:0] b);
-    return (a[33:17] > b[33:17]) | ((a[33:17] == b[33:17]) & (a[16:0] >= b[16:0]));
+    logic high_greater, high_equal, low_at_least;
+    high_greater = (a[33:25] > b[33:25]) | ((a[33:25] == b[33:25]) & (a[24:16] > b[24:16]));
+    high_equal   = (a[33:25] == b[33:25]) & (a[24:16] == b[24:16]);
+    low_at_least = (a[15:8] > b[15:8]) | ((a[15:8] == b[15:8]) & (a[7:0] >= b[7:0]));
+    return high_greater | (high_equal & low_at_least);
   endfunction
 
   function automatic logic [31:0] difference(input logic [31:0] a, input logic [31:0] b);
-    logic [16:0] low;
-    low = {1'b0, a[15:0]} - {1'b0, b[15:0]};
-    // a + ~b is a - b - 1, for a borrow out of the low half
-    return {low[16] ? a[31:16] + ~b[31:16] : a[31:16] - b[31:16], low[15:0]};
+    logic [8:0]  plain  [4];
+    logic [8:0]  less   [4];        // a - b - 1, for a borrow from below
+    logic        borrow [5];
+    logic [31:0] result;
+    borrow[0] = 1'b0;
+    for (int q = 0; q < 4; q++) begin
+      plain[q]      = {1'b0, a[8*q +: 8]} - {1'b0, b[8*q +: 8]};
+      less[q]       = {1'b0, a[8*q +: 8]} + {1'b1, ~b[8*q +: 8]};
+      result[8*q +: 8] = borrow[q] ? less[q][7:0] : plain[q][7:0];
+      borrow[q + 1] = borrow[q] ? less[q][8] : plain[q][8];
+    end
+    return result;
   endfunction
 
   logic [33:0] trial;
