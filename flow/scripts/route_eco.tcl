@@ -75,6 +75,76 @@ proc mend_hold {round} {
     puts "Timing ECO: $mended delay cells put in front of hold endpoints"
 }
 
+# Slew and capacitance misses on routed wires that repair_design leaves, because it
+# judges a net by its own estimate of the wire (route-11: an inv_1 on 310 fF of a
+# detoured net, a nor2_1 straight into an SRAM data pin at 0.76 ns). An inverter or
+# buffer is resized four times up, and any other driver gets a buffer at its pin
+# that takes over every load.
+proc mend_electrical {round} {
+    with_output_to_variable report { report_check_types -max_slew -max_capacitance -violators -corner slow }
+    set drivers [dict create]
+    foreach line [split $report "\n"] {
+        if {![string match "*(VIOLATED)*" $line]} { continue }
+        set pin [get_pins -quiet [lindex $line 0]]
+        if {$pin eq ""} {
+            puts "Timing ECO: no cell pin [lindex $line 0], left as it is"
+            continue
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq "" || [[sta::sta_to_db_net $net] getSigType] ne "SIGNAL"} { continue }
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            puts "Timing ECO: net [get_full_name $net] has no driving cell pin, left as it is"
+            continue
+        }
+        dict set drivers [get_full_name $driver] [list $driver $net]
+    }
+
+    set resized 0
+    set buffered 0
+    dict for {name entry} $drivers {
+        lassign $entry driver net
+        set iterm [sta::sta_to_db_pin $driver]
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(sg13g2_(inv|buf))_(1|2|4)$} $master -> base kind size]} {
+            replace_cell [get_cells -of_objects $driver] ${base}_[expr {$size * 4}]
+            incr resized
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        insert_buffer -net $net -buffer_cell sg13g2_buf_4 -buffer_name eco${round}_drive_$buffered \
+            -net_name eco${round}_drive_net_$buffered -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        incr buffered
+    }
+    puts "Timing ECO: slew and capacitance misses, $resized drivers resized, $buffered buffers at drivers"
+}
+
+# Clock pins slower than 170 ps at the slow corner come out over the 150 ps limit at
+# the typical one (route-11: 226 ps slow for 154.6 ps typical on a branch net of the
+# map update's gated tree). The clock buffer that drives them is resized up.
+proc mend_clock_slew {} {
+    set nets [dict create]
+    foreach pin [get_pins -hierarchical */CLK] {
+        if {[get_property $pin slew_max] <= 0.170} { continue }
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne ""} { dict set nets [get_full_name $net] $net }
+    }
+    set resized 0
+    dict for {name net} $nets {
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} { continue }
+        set master [[[sta::sta_to_db_pin $driver] getInst] getMaster]
+        if {[regexp {^(sg13g2_buf)_(2|4|8)$} [$master getName] -> base size]} {
+            replace_cell [get_cells -of_objects $driver] ${base}_[expr {$size * 2}]
+            incr resized
+        } else {
+            puts "Timing ECO: clock net $name is driven by [$master getName], left as it is"
+        }
+    }
+    puts "Timing ECO: [dict size $nets] clock nets with slow clock pins, $resized drivers resized"
+}
+
 # Unchanged cells are held while the changed ones are legalized. Every net on a
 # changed, moved or removed cell loses its wires and is routed again.
 proc legalize_and_route {before} {
@@ -162,6 +232,8 @@ proc repair_design_without_diodes {args} {
 extract_and_read 5_3_eco1
 set before [snapshot]
 global_route -start_incremental
+mend_clock_slew
+mend_electrical 1
 repair_design_without_diodes -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 10 -max_iterations 200
 with_hold_cells_only repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_iterations 200
@@ -176,6 +248,7 @@ foreach round {2 3} {
     extract_and_read 5_3_eco$round
     set before [snapshot]
     global_route -start_incremental
+    mend_electrical $round
     if {$round == 2} { repair_design_without_diodes -slew_margin 10 -cap_margin 10 }
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 10 -max_iterations 200 \
         -skip_buffering -skip_gate_cloning -skip_buffer_removal
