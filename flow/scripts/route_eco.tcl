@@ -235,7 +235,7 @@ global_route -start_incremental
 mend_clock_slew
 mend_electrical 1
 repair_design_without_diodes -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 10 -max_iterations 200
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -max_iterations 200 -skip_pin_swap
 with_hold_cells_only repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_iterations 200
 with_hold_cells_only mend_hold 1
 legalize_and_route $before
@@ -244,13 +244,16 @@ legalize_and_route $before
 # The second round repairs slew and capacitance again on the first round's routed
 # buffers. Setup is repaired by resizing alone, so that every net it judges keeps an
 # extracted wire. The third round resizes the second round's buffers the same way.
+# No round swaps pins: a swapped pin has no node in its net's extracted wire, and on
+# route-11 the swaps of rounds 2 and 3 read +0.004 and +0.050 ns on the azimuth
+# divider's remainder[28], which the next extraction put back at -0.23 ns.
 foreach round {2 3} {
     extract_and_read 5_3_eco$round
     set before [snapshot]
     global_route -start_incremental
     mend_electrical $round
     if {$round == 2} { repair_design_without_diodes -slew_margin 10 -cap_margin 10 }
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 10 -max_iterations 200 \
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -max_iterations 200 -skip_pin_swap \
         -skip_buffering -skip_gate_cloning -skip_buffer_removal
     with_hold_cells_only repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_iterations 200
     with_hold_cells_only mend_hold $round
