@@ -302,6 +302,18 @@ placement parasitics unless the record says otherwise.
      - DRC passed
      - 1.914 mm2 of cells (sign-off), utilization within the floorplan check's
        44% to 55%; 13 slew, 4 capacitance, no fanout misses
+   * - ``corr-2``
+     - ab18a6a
+     - global route against routing on ``route-11``'s databases before the
+       ECO; no flow stage run
+     - -0.485 at global route, -0.517 routed (``cmd_func.sdc``, propagated
+       clocks, slow RC)
+     - see record
+     - not judged
+     - not run
+     - not run
+     - as ``route-11``; nets under 10 um estimated at 2.48 times their routed
+       length
    * - ``label-1c``
      - 6f147d3
      - detailed placement, 3 threads
@@ -343,6 +355,7 @@ Records
 * ``route-9``: ``route-9.rst``
 * ``route-10``: ``route-10.rst``
 * ``route-11``: ``route-11.rst``, with ``route-11_layout.png``
+* ``corr-2``: ``corr-2.rst``
 * ``units-1``: ``units-1.rst``, on ``route-8``'s placement
 * ``views-1``: ``views-1.rst``
 * ``label-1a`` to ``label-1c``, ``label-1m``: ``label-1.rst``
