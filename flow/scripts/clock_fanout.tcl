@@ -97,3 +97,50 @@ proc split_clock_fanout {limit prefix} {
     puts "Clock fanout: $twins twins of clock buffers"
     return $twins
 }
+
+# SINKS ON BRANCH NETS
+# The tree builder hangs a few registers on nets that also drive clock buffers,
+# and such a pin sits at the end of the branch's longest wire (route-11: 154.6 ps
+# at the typical corner on a 0.17 pF branch net, route-12: 180.9 ps). Each of them
+# gets a clock buffer of its own at its pin, which puts it one level down, as
+# deep as the registers of the neighbouring leaves.
+proc buffer_branch_sinks {cell prefix} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $cell]
+    set buffers 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} { continue }
+        set driver [clock_driver $net]
+        if {$driver eq "NULL" || [[[$driver getInst] getMaster] getType] ne "CORE"} { continue }
+        set tree {}
+        set others {}
+        foreach iterm [clock_sinks $net] {
+            set sink_master [[$iterm getInst] getMaster]
+            if {[$sink_master isBlock]} { continue }
+            if {[string match sg13g2_buf_* [$sink_master getName]]} {
+                lappend tree $iterm
+            } else {
+                lappend others $iterm
+            }
+        }
+        if {$tree eq {} || $others eq {}} { continue }
+
+        foreach iterm $others {
+            lassign [$iterm getAvgXY] found x y
+            set name ${prefix}_clock_leaf_$buffers
+            set buffer [odb::dbInst_create $block $master $name]
+            set leaf_net [odb::dbNet_create $block ${name}_net]
+            $leaf_net setSigType CLOCK
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $leaf_net
+            $iterm disconnect
+            $iterm connect $leaf_net
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            incr buffers
+        }
+    }
+    if {$buffers} { global_connect }
+    puts "Clock fanout: $buffers sinks of branch nets on clock buffers of their own"
+    return $buffers
+}

@@ -7,7 +7,8 @@ source flow/scripts/clock_balance.tcl
 # CLOCK FANOUT
 source flow/scripts/clock_fanout.tcl
 split_clock_fanout 8 cts
-# The twins' nets are made in the database, which the estimate does not follow
+buffer_branch_sinks sg13g2_buf_8 cts
+# The twins' and leaf buffers' nets are made in the database, which the estimate does not follow
 estimate_parasitics -placement
 
 # SETUP
