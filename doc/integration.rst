@@ -443,11 +443,10 @@ Not signed off
 --------------
 
 The block is not signed off. Only ``SIGNOFF PASS`` from the ``signoff`` command
-counts, and no run has reached it. The release run, ``route-11``, ended
-``SIGNOFF FAIL`` with ``func`` setup missed by 0.285 ns on two endpoints at the
-slow corner, with slew and capacitance misses at SRAM data inputs and on four
-nets, with clock slew over its limit on two pins at the typical corner, and with
-the command's register comparison against the RTL failing. The figures of the
+counts, and no run has reached it. The release run, ``route-12``, ends
+``SIGNOFF OPEN`` with ``func`` setup missed by 0.053 ns on two endpoints at the
+slow corner and with clock slew over its limit on one pin at the typical
+corner. The figures of the
 latest runs stand in *Jaspilite-CMD*, section *Targets and results*, and every
 open item, with the run that measured it, in ``signoff/pending``.
 

@@ -302,6 +302,17 @@ placement parasitics unless the record says otherwise.
      - DRC passed
      - 1.914 mm2 of cells (sign-off), utilization within the floorplan check's
        44% to 55%; 13 slew, 4 capacitance, no fanout misses
+   * - ``route-12``
+     - e7f9960
+     - ``signoff`` of a full run at 19ace3a (release 1.0)
+     - +0.434 placed, +0.166 after the tree, -0.077 at global route, -0.37
+       before the ECO, -0.053 routed (sign-off)
+     - -0.07 routed (sign-off)
+     - met at every corner (sign-off); +0.036 after the tree
+     - 0
+     - DRC passed
+     - 1.910 mm2 of cells (sign-off); no slew, capacitance or fanout miss;
+       one clock pin at 180.9 ps at typical
    * - ``corr-2``
      - ab18a6a
      - global route against routing on ``route-11``'s databases before the
@@ -356,10 +367,11 @@ Records
 * ``route-10``: ``route-10.rst``
 * ``route-11``: ``route-11.rst``, with ``route-11_layout.png``
 * ``corr-2``: ``corr-2.rst``
+* ``route-12``: ``route-12.rst``, with ``route-12_layout.png``
 * ``units-1``: ``units-1.rst``, on ``route-8``'s placement
 * ``views-1``: ``views-1.rst``
 * ``label-1a`` to ``label-1c``, ``label-1m``: ``label-1.rst``
 
-``signoff.csv`` holds ``route-11``'s main figures as ``signoff run --record``
+``signoff.csv`` holds ``route-12``'s main figures as ``signoff run --record``
 wrote them (``make signoff RECORD=1``). The command's record check holds later
 runs to them.
