@@ -200,8 +200,8 @@ corners (worst 6.6 ps) and failed at the slow corner in both modes on one
 output::
 
    FAIL output: func slow mwr_data[51] clk rise model 4.225 ns, flat 4.215 ns, off by +10 ps
- The
-refitted table holds every layer within 6% of extraction, so the capacitance
+
+The refitted table holds every layer within 6% of extraction, so the capacitance
 part of the correlation is met. The slack part is not: ``runs/corr-2.rst``
 traces the remaining difference to nets under 25 um, whose global-route length
 is 1.6 to 2.5 times the routed one.
