@@ -34,9 +34,6 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 
 # SYNTHESIS
 export SYNTH_HDL_FRONTEND = slang
-# Arrays are mapped to flip-flops and registers kept apart right after reading,
-# so that each flip-flop keeps the name of one RTL register
-export SYNTH_CANONICALIZE_TCL = flow/scripts/synth_canonicalize.tcl
 # Flat: ABC sees paths across module boundaries, and instance names keep their
 # hierarchical path (u_accumulator.u_acc_row.u_macro), which is all the later steps need
 export SYNTH_HIERARCHICAL = 0

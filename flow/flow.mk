@@ -22,7 +22,7 @@ RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(
 # A stage reads the lines of config.mk above the first heading and those under its own headings.
 # Synthesis reads the top, sources and include folders of design.json, and not its bench.
 DESIGN_SOURCES = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(d["top"], *d["files"], *(d.get("inc") or []))' $(DESIGN_JSON))
-SYNTH_INPUTS = $(RTL_FILES) flow/scripts/synth_canonicalize.tcl flow/constraints/cmd_flow.sdc flow/constraints/cmd_func.sdc \
+SYNTH_INPUTS = $(RTL_FILES) flow/constraints/cmd_flow.sdc flow/constraints/cmd_func.sdc \
 	flow/constraints/cmd_interfaces.sdc
 FLOORPLAN_INPUTS = flow/layer_rc.tcl flow/scripts/floorplan.tcl flow/scripts/make_tracks.tcl flow/scripts/fastroute.tcl \
 	flow/scripts/scan_replace.tcl flow/scripts/macro_place.tcl flow/scripts/tapcell.tcl flow/scripts/pdn.tcl
