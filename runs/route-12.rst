@@ -162,10 +162,9 @@ of two units, named after one register and driving the other's net (for
 example ``u_run_walker.eng_rd_list_delay[0]`` driving
 ``u_feature_store.stage1[11]``), and arrays whose words synthesis widened and
 renamed. Why the check resolves such pairs on some netlists and not on others
-was not found. Commit 9477df6 keeps every flip-flop apart and maps the arrays
-before the memory passes. With it the check passed on the RTL of ``route-11``
-and of this run, for 457 more flip-flops (+1.2% cell area). It has not been
-through placement or a full sign-off.
+was not found. Keeping every flip-flop apart in synthesis made the check pass
+on the RTL of ``route-11`` and of this run, but costs timing (see *Trials after
+the run*), and was reverted.
 
 DRC, LVS, routing, antennas, IR drop, power, equivalence, the gate-level bench,
 crossings, structure, size and the goals passed. ``runs/signoff.csv`` holds
@@ -205,3 +204,38 @@ The refitted table holds every layer within 6% of extraction, so the capacitance
 part of the correlation is met. The slack part is not: ``runs/corr-2.rst``
 traces the remaining difference to nets under 25 um, whose global-route length
 is 1.6 to 2.5 times the routed one.
+
+Trials after the run
+--------------------
+
+Two short runs on this run's RTL, each from a clean clone, judged the commits
+that followed it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - ``l``: flip-flops kept apart, arrays mapped early, leaf buffers
+     - ``m``: flip-flops kept apart
+   * - Flip-flops after synthesis
+     - 14,351 (13,894 in ``route-12``)
+     - 14,288
+   * - Cell area after synthesis
+     - +1.1%
+     - +1.0%
+   * - Setup after placement
+     - +0.226 ns, over 400 endpoints under +0.60 ns
+     - -0.121 ns
+   * - Tree
+     - +0.148 ns setup, +0.048 ns hold; 187 clock pins buffered, the slowest
+       clock pin 0.140 ns at the slow corner (placement estimate)
+     - not run
+   * - Global route, after repair
+     - no overflow, -0.284 ns
+     - not run
+
+Against +0.434 ns after placement in ``route-12``, keeping the flip-flops apart
+costs 0.2 to 0.55 ns, so commit 9477df6 was reverted (9ccaa9d). The leaf buffers
+of 76be1fd did what they were meant to at the tree stage, and the tree's setup
+and hold stayed near ``route-12``'s. Neither trial was routed.
