@@ -239,3 +239,8 @@ Against +0.434 ns after placement in ``route-12``, keeping the flip-flops apart
 costs 0.2 to 0.55 ns, so commit 9477df6 was reverted (9ccaa9d). The leaf buffers
 of 76be1fd did what they were meant to at the tree stage, and the tree's setup
 and hold stayed near ``route-12``'s. Neither trial was routed.
+
+A third trial, ``n``, synthesized this run's RTL with ABC's speed script
+(``ABC_AREA = 0``), which does take the clock period. It gave 167,288 cells and
+3.33 mm2 against 206,004 and 3.45 mm2, and -0.494 ns after placement against
++0.434 ns, so the area script stays.

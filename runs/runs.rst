@@ -313,12 +313,12 @@ placement parasitics unless the record says otherwise.
      - DRC passed
      - 1.910 mm2 of cells (sign-off); no slew, capacitance or fanout miss;
        one clock pin at 180.9 ps at typical
-   * - ``l``, ``m``
+   * - ``l``, ``m``, ``n``
      - e7f9960
-     - trials after ``route-12``: synthesis with flip-flops kept apart (both),
-       leaf buffers after the tree (``l``)
-     - +0.226 (``l``) and -0.121 (``m``) placed; ``l`` +0.148 after the tree,
-       -0.284 at global route
+     - trials after ``route-12``: synthesis with flip-flops kept apart (``l``,
+       ``m``), leaf buffers after the tree (``l``), ABC's speed script (``n``)
+     - +0.226 (``l``), -0.121 (``m``) and -0.494 (``n``) placed; ``l`` +0.148
+       after the tree, -0.284 at global route
      - see record
      - ``l`` +0.048 after the tree
      - 0 (``l``)
@@ -379,7 +379,7 @@ Records
 * ``route-11``: ``route-11.rst``, with ``route-11_layout.png``
 * ``corr-2``: ``corr-2.rst``
 * ``route-12``: ``route-12.rst``, with ``route-12_layout.png``
-* ``l``, ``m``: ``route-12.rst``, *Trials after the run*
+* ``l``, ``m``, ``n``: ``route-12.rst``, *Trials after the run*
 * ``units-1``: ``units-1.rst``, on ``route-8``'s placement
 * ``views-1``: ``views-1.rst``
 * ``label-1a`` to ``label-1c``, ``label-1m``: ``label-1.rst``
