@@ -3,7 +3,8 @@
 # write_timing_model leaves out the mode's derates and the wire between an output's
 # driver and its pin, so every arc of its model takes the flat figure instead: setup
 # and hold from the port, clock to output and transition at each load of the table,
-# and the shortest and longest clock tree path.
+# and the shortest and longest clock tree path. Each load table's steps are cut into
+# four, and the added loads are timed flat as well.
 import re
 import sys
 
@@ -26,9 +27,21 @@ def braced(body, start):
     stop("unbalanced braces")
 
 
+def dense(points):
+    """The table's loads with each step cut into four. Flat clock-to-output is not
+    linear between write_timing_model's 7 loads: on route-12, mwr_data[51] read the
+    same 4.215 ns at 1, 12.2 and 20 fF and 4.226 ns at 23.4 fF, so the 7-load table
+    read 10 ps over flat at 20 fF and one with halved steps 8 ps."""
+    points = sorted(points)
+    return sorted(set(points) | {round(low + (high - low) * part / 4, 6)
+                                 for low, high in zip(points, points[1:]) for part in (1, 2, 3)})
+
+
+INDEX = re.compile(r'index_1\s*\(\s*"([^"]*)"\s*\)')
 action, raw_file = sys.argv[1:3]
-text = open(raw_file).read()
-loads = sorted({value for match in re.finditer(r'index_1\s*\(\s*"([^"]*)"', text) for value in numbers(match.group(1))})
+text = INDEX.sub(lambda match: 'index_1("' + ", ".join(f"{load:.6f}" for load in dense(numbers(match.group(1)))) + '")',
+                 open(raw_file).read())
+loads = sorted({value for match in INDEX.finditer(text) for value in numbers(match.group(1))})
 if action == "loads":
     if not loads:
         stop(f"{raw_file} has no load table")

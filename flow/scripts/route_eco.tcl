@@ -75,11 +75,37 @@ proc mend_hold {round} {
     puts "Timing ECO: $mended delay cells put in front of hold endpoints"
 }
 
+# Each driver of a {name {pin net}} dict is made stronger: an inverter or buffer is
+# resized four times up (at most to size 16, which is left as it is), and any other
+# driver gets a buffer at its pin that takes over every load. Returns the counts.
+proc strengthen_drivers {drivers buffer prefix} {
+    set resized 0
+    set buffered 0
+    dict for {name entry} $drivers {
+        lassign $entry driver net
+        set iterm [sta::sta_to_db_pin $driver]
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[regexp {^sg13g2_(inv|buf)_16$} $master]} {
+            puts "Timing ECO: $name is a $master already, left as it is"
+            continue
+        }
+        if {[regexp {^(sg13g2_(inv|buf))_(1|2|4|8)$} $master -> base kind size]} {
+            replace_cell [get_cells -of_objects $driver] ${base}_[expr {min($size * 4, 16)}]
+            incr resized
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        insert_buffer -net $net -buffer_cell $buffer -buffer_name ${prefix}_$buffered \
+            -net_name ${prefix}_net_$buffered -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        incr buffered
+    }
+    return [list $resized $buffered]
+}
+
 # Slew and capacitance misses on routed wires that repair_design leaves, because it
 # judges a net by its own estimate of the wire (route-11: an inv_1 on 310 fF of a
-# detoured net, a nor2_1 straight into an SRAM data pin at 0.76 ns). An inverter or
-# buffer is resized four times up, and any other driver gets a buffer at its pin
-# that takes over every load.
+# detoured net, a nor2_1 straight into an SRAM data pin at 0.76 ns). Their drivers
+# are made stronger, with a buf_4 where one is put in.
 proc mend_electrical {round} {
     with_output_to_variable report { report_check_types -max_slew -max_capacitance -violators -corner slow }
     set drivers [dict create]
@@ -100,23 +126,7 @@ proc mend_electrical {round} {
         dict set drivers [get_full_name $driver] [list $driver $net]
     }
 
-    set resized 0
-    set buffered 0
-    dict for {name entry} $drivers {
-        lassign $entry driver net
-        set iterm [sta::sta_to_db_pin $driver]
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[regexp {^(sg13g2_(inv|buf))_(1|2|4)$} $master -> base kind size]} {
-            replace_cell [get_cells -of_objects $driver] ${base}_[expr {$size * 4}]
-            incr resized
-            continue
-        }
-        lassign [$iterm getAvgXY] found x y
-        insert_buffer -net $net -buffer_cell sg13g2_buf_4 -buffer_name eco${round}_drive_$buffered \
-            -net_name eco${round}_drive_net_$buffered -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-        incr buffered
-    }
+    lassign [strengthen_drivers $drivers sg13g2_buf_4 eco${round}_drive] resized buffered
     puts "Timing ECO: slew and capacitance misses, $resized drivers resized, $buffered buffers at drivers"
 }
 
@@ -143,6 +153,31 @@ proc mend_clock_slew {} {
         }
     }
     puts "Timing ECO: [dict size $nets] clock nets with slow clock pins, $resized drivers resized"
+}
+
+# Weak drivers on long routed wires in failing setup paths (route-12: an o21ai_1 on
+# 93 fF at 1.40 ns, a register output on 305 fF at 0.98 ns). repair_timing cannot
+# rebuffer them on extracted wires (RSZ-0075 in every round), and no larger o21ai
+# exists. Each output on a path under the setup margin whose slew exceeds
+# eco_drive_slew is made stronger, with a buf_8 where one is put in. Until the next
+# extraction the driver keeps its whole extracted wire and the buffer's net has none,
+# so this runs after the round's setup repair, which would otherwise chase a delay
+# that routing removes.
+set ::eco_drive_slew 0.45
+proc mend_setup_drive {round} {
+    set drivers [dict create]
+    foreach end [find_timing_paths -path_delay max -slack_max $::env(ECO_SETUP_MARGIN) \
+                     -group_path_count 1000 -endpoint_path_count 1] {
+        foreach pin [[$end path] pins] {
+            if {[get_property $pin direction] ne "output" || [get_property $pin is_hierarchical]} { continue }
+            if {[get_property $pin slew_max] <= $::eco_drive_slew} { continue }
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net eq "" || [[sta::sta_to_db_net $net] getSigType] ne "SIGNAL"} { continue }
+            dict set drivers [get_full_name $pin] [list $pin $net]
+        }
+    }
+    lassign [strengthen_drivers $drivers sg13g2_buf_8 eco${round}_setup] resized buffered
+    puts "Timing ECO: weak drivers in setup paths, $resized resized, $buffered buffers at drivers"
 }
 
 # Unchanged cells are held while the changed ones are legalized. Every net on a
@@ -236,6 +271,7 @@ mend_clock_slew
 mend_electrical 1
 repair_design_without_diodes -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -max_iterations 200 -skip_pin_swap
+mend_setup_drive 1
 with_hold_cells_only repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_iterations 200
 with_hold_cells_only mend_hold 1
 legalize_and_route $before
@@ -243,7 +279,8 @@ legalize_and_route $before
 # ROUNDS 2 AND 3
 # The second round repairs slew and capacitance again on the first round's routed
 # buffers. Setup is repaired by resizing alone, so that every net it judges keeps an
-# extracted wire. The third round resizes the second round's buffers the same way.
+# extracted wire, and weak drivers left on failing paths get their buffers. The third
+# round resizes the second round's buffers the same way.
 # No round swaps pins: a swapped pin has no node in its net's extracted wire, and on
 # route-11 the swaps of rounds 2 and 3 read +0.004 and +0.050 ns on the azimuth
 # divider's remainder[28], which the next extraction put back at -0.23 ns.
@@ -255,6 +292,7 @@ foreach round {2 3} {
     if {$round == 2} { repair_design_without_diodes -slew_margin 10 -cap_margin 10 }
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -max_iterations 200 -skip_pin_swap \
         -skip_buffering -skip_gate_cloning -skip_buffer_removal
+    if {$round == 2} { mend_setup_drive $round }
     with_hold_cells_only repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_iterations 200
     with_hold_cells_only mend_hold $round
     puts "Timing ECO: after round $round"
