@@ -44,13 +44,16 @@ proc port_net_cells {bterm} {
     set net [$bterm getNet]
     if {$net eq "NULL"} { return {} }
     set wanted [expr {[$bterm getIoType] eq "OUTPUT" ? "OUTPUT" : "INPUT"}]
-    set cells {}
+    # In name order: the handles' text follows their memory addresses, and sorted by
+    # it the search below took other registers from run to run (route-12 and route-13
+    # placed the same floorplan differently, +0.434 and +0.29 ns)
+    set cells [dict create]
     foreach iterm [$net getITerms] {
         if {[$iterm getIoType] eq $wanted && [$iterm isInputSignal] + [$iterm isOutputSignal] > 0} {
-            lappend cells [$iterm getInst]
+            dict set cells [[$iterm getInst] getName] [$iterm getInst]
         }
     }
-    return [lsort -unique $cells]
+    return [lmap name [lsort [dict keys $cells]] { dict get $cells $name }]
 }
 
 # Next cells in the direction of the port's data flow: the loads of an input's cell,
