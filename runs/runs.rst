@@ -324,6 +324,26 @@ placement parasitics unless the record says otherwise.
      - 0 (``l``)
      - not run
      - 14,351 and 14,288 flip-flops against 13,894
+   * - ``route-13``
+     - e7f9960
+     - full run at d7cd380 (stages before the ECO from 511a5a4), cut off in
+       the second ECO round when the machine was shut down
+     - +0.29 placed (the flow's report), -0.21 before the ECO
+     - not judged
+     - -0.03 before the ECO
+     - not read
+     - not run
+     - 192 clock pins buffered by the tree stage; no clock pin over 170 ps
+       before the ECO
+   * - ``p``
+     - e7f9960
+     - detailed placement at 04c9c4b, 4 threads
+     - +0.10 placed (the flow's report)
+     - not read
+     - not read
+     - not run
+     - not run
+     - placement repeats from this commit on
    * - ``corr-2``
      - ab18a6a
      - global route against routing on ``route-11``'s databases before the
@@ -380,6 +400,8 @@ Records
 * ``corr-2``: ``corr-2.rst``
 * ``route-12``: ``route-12.rst``, with ``route-12_layout.png``
 * ``l``, ``m``, ``n``: ``route-12.rst``, *Trials after the run*
+* ``route-13``: ``route-13.rst``
+* ``p``: ``route-13.rst``, *Trial p*
 * ``units-1``: ``units-1.rst``, on ``route-8``'s placement
 * ``views-1``: ``views-1.rst``
 * ``label-1a`` to ``label-1c``, ``label-1m``: ``label-1.rst``
