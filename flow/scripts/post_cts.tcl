@@ -18,7 +18,10 @@ estimate_parasitics -placement
 # while the worst path, which sizing cannot fix, stayed where it was.
 # Sizing may change a cell's footprint, as after placement, and repair aims at the
 # stage margin of +0.35 ns.
-set ::env(TNS_END_PERCENT) 10
+# Every failing endpoint is repaired, as after placement. The margin check read
+# +0.13 ns on route-14's tree, repaired on the worst tenth, and +0.22 ns on trial r's,
+# repaired on all of them in 29 s.
+set ::env(TNS_END_PERCENT) 100
 set ::env(MATCH_CELL_FOOTPRINT) 0
 # Without buffering, as after placement (post_detail_place.tcl)
 repair_timing_helper -setup -setup_margin 0.35 -max_iterations 400 -skip_buffering

@@ -16,7 +16,12 @@ estimate_parasitics -placement
 # same netlist read -1.34 ns once legalized, with a chain of 50 one-fanout buffers
 # on the divider's remainder. Sizing, pin swaps and cloning alone ended at -0.11 ns
 # after legalizing.
-set ::env(TNS_END_PERCENT) 10
+# Repair works on every endpoint under the margin. On the worst tenth alone,
+# route-14's placement ended at +0.10 ns with 273 endpoints under +0.60 ns, most on
+# the fanout trees of one-strength buffers that timing-driven global placement
+# keeps; on all 581 the same placement ended at +0.33 ns with 25 under it, after
+# 45 s of repair (trial r, margin check).
+set ::env(TNS_END_PERCENT) 100
 set ::env(MATCH_CELL_FOOTPRINT) 0
 repair_timing_helper -setup -setup_margin 0.60 -max_iterations 400 -skip_buffering
 

@@ -13,14 +13,16 @@ set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
-# Repair after global route works on the worst tenth of the failing endpoints, aims at
+# Repair after global route works on every failing endpoint, aims at
 # the stage margin of +0.20 ns and stops after 400 iterations, as after the tree
 # (post_cts.tcl), and without buffering, as after placement (post_detail_place.tcl).
 # The stock step passes no limit, so its helper is wrapped here.
 # Hold is left to the tree's repair, which keeps extra margin at the SRAM inputs:
 # with global-route parasitics each hold iteration legalizes the block again, and
 # route-2 took 15 minutes for 10 of them with 223 endpoints to go.
-set ::env(TNS_END_PERCENT) 10
+# On the worst tenth of them alone, route-14 ended at -0.21 ns in the margin check;
+# on all of them trial r ended at -0.14 ns, with 66 s of repair.
+set ::env(TNS_END_PERCENT) 100
 set ::env(MATCH_CELL_FOOTPRINT) 0
 set ::env(SETUP_SLACK_MARGIN) 0.20
 if {[info commands ::repair_timing_stock] eq ""} {
