@@ -28,11 +28,13 @@ FLOORPLAN_INPUTS = flow/layer_rc.tcl flow/scripts/floorplan.tcl flow/scripts/mak
 	flow/scripts/scan_replace.tcl flow/scripts/macro_place.tcl flow/scripts/tapcell.tcl flow/scripts/pdn.tcl
 GLOBAL_PLACE_INPUTS = flow/scripts/capture_place.tcl flow/scripts/scan_stitch.tcl flow/scripts/pins.tcl \
 	flow/scripts/capture_release.tcl flow/scripts/port_place.tcl flow/scripts/port_procs.tcl
-PLACE_INPUTS = flow/scripts/post_detail_place.tcl
+PLACE_INPUTS = flow/scripts/post_detail_place.tcl flow/scripts/drive_procs.tcl
 CTS_INPUTS = flow/scripts/sram_inputs.tcl flow/scripts/post_cts.tcl flow/scripts/clock_balance.tcl \
-	flow/scripts/hold_cells.tcl flow/scripts/clock_fanout.tcl
-ROUTE_INPUTS = flow/scripts/pre_global_route.tcl flow/scripts/post_global_route.tcl flow/scripts/hold_cells.tcl
-ECO_INPUTS = flow/scripts/route_eco.tcl flow/scripts/extract_spef.tcl flow/scripts/hold_cells.tcl
+	flow/scripts/hold_cells.tcl flow/scripts/clock_fanout.tcl flow/scripts/drive_procs.tcl
+ROUTE_INPUTS = flow/scripts/pre_global_route.tcl flow/scripts/post_global_route.tcl flow/scripts/hold_cells.tcl \
+	flow/scripts/drive_procs.tcl
+ECO_INPUTS = flow/scripts/route_eco.tcl flow/scripts/extract_spef.tcl flow/scripts/hold_cells.tcl \
+	flow/scripts/drive_procs.tcl
 FINAL_INPUTS =
 
 config_lines = awk -v wanted='$(1)' '/^\# [A-Z ]+$$/ { section = substr($$0, 3) } \

@@ -23,7 +23,10 @@ estimate_parasitics -placement
 # repaired on all of them in 29 s.
 set ::env(TNS_END_PERCENT) 100
 set ::env(MATCH_CELL_FOOTPRINT) 0
-# Without buffering, as after placement (post_detail_place.tcl)
+# Without buffering, as after placement (post_detail_place.tcl), after the same
+# driver step
+source flow/scripts/drive_procs.tcl
+mend_setup_drive_at cts 0.35
 repair_timing_helper -setup -setup_margin 0.35 -max_iterations 400 -skip_buffering
 
 # HOLD

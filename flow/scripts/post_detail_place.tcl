@@ -23,6 +23,11 @@ estimate_parasitics -placement
 # 45 s of repair (trial r, margin check).
 set ::env(TNS_END_PERCENT) 100
 set ::env(MATCH_CELL_FOOTPRINT) 0
+# Small gates on long wires of the failing paths first get a buffer at their pin,
+# which sizing cannot give them (drive_procs.tcl); the buffer stands at the driver,
+# so legalization moves it little.
+source flow/scripts/drive_procs.tcl
+mend_setup_drive_at place 0.60
 repair_timing_helper -setup -setup_margin 0.60 -max_iterations 400 -skip_buffering
 
 detailed_placement

@@ -25,9 +25,13 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 set ::env(TNS_END_PERCENT) 100
 set ::env(MATCH_CELL_FOOTPRINT) 0
 set ::env(SETUP_SLACK_MARGIN) 0.20
+# The driver step of placement comes first (drive_procs.tcl); the incremental
+# global route that follows the repair routes its buffers.
+source flow/scripts/drive_procs.tcl
 if {[info commands ::repair_timing_stock] eq ""} {
     rename ::repair_timing_helper ::repair_timing_stock
     proc ::repair_timing_helper {args} {
+        mend_setup_drive_at grt 0.20
         ::repair_timing_stock {*}$args -setup -max_iterations 400 -skip_buffering
     }
 }

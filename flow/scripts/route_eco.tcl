@@ -7,6 +7,7 @@
 # wire of its nets, but a net that a new buffer creates has no wire at all until it
 # is routed. Buffers are therefore resized in the round after the one that added them.
 source flow/scripts/hold_cells.tcl
+source flow/scripts/drive_procs.tcl
 set ::block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(CMD_SDC_FILE)
@@ -75,33 +76,6 @@ proc mend_hold {round} {
     puts "Timing ECO: $mended delay cells put in front of hold endpoints"
 }
 
-# Each driver of a {name {pin net}} dict is made stronger: an inverter or buffer is
-# resized four times up (at most to size 16, which is left as it is), and any other
-# driver gets a buffer at its pin that takes over every load. Returns the counts.
-proc strengthen_drivers {drivers buffer prefix} {
-    set resized 0
-    set buffered 0
-    dict for {name entry} $drivers {
-        lassign $entry driver net
-        set iterm [sta::sta_to_db_pin $driver]
-        set master [[[$iterm getInst] getMaster] getName]
-        if {[regexp {^sg13g2_(inv|buf)_16$} $master]} {
-            puts "Timing ECO: $name is a $master already, left as it is"
-            continue
-        }
-        if {[regexp {^(sg13g2_(inv|buf))_(1|2|4|8)$} $master -> base kind size]} {
-            replace_cell [get_cells -of_objects $driver] ${base}_[expr {min($size * 4, 16)}]
-            incr resized
-            continue
-        }
-        lassign [$iterm getAvgXY] found x y
-        insert_buffer -net $net -buffer_cell $buffer -buffer_name ${prefix}_$buffered \
-            -net_name ${prefix}_net_$buffered -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-        incr buffered
-    }
-    return [list $resized $buffered]
-}
-
 # Slew and capacitance misses on routed wires that repair_design leaves, because it
 # judges a net by its own estimate of the wire (route-11: an inv_1 on 310 fF of a
 # detoured net, a nor2_1 straight into an SRAM data pin at 0.76 ns). Their drivers
@@ -159,24 +133,13 @@ proc mend_clock_slew {} {
 # 93 fF at 1.40 ns, a register output on 305 fF at 0.98 ns). repair_timing cannot
 # rebuffer them on extracted wires (RSZ-0075 in every round), and no larger o21ai
 # exists. Each output on a path under the setup margin whose slew exceeds
-# eco_drive_slew is made stronger, with a buf_8 where one is put in. Until the next
-# extraction the driver keeps its whole extracted wire and the buffer's net has none,
-# so this runs after the round's setup repair, which would otherwise chase a delay
-# that routing removes.
-set ::eco_drive_slew 0.45
+# ::drive_slew is made stronger, with a buf_8 where one is put in
+# (drive_procs.tcl). Until the next extraction the driver keeps its whole extracted
+# wire and the buffer's net has none, so this runs after the round's setup repair,
+# which would otherwise chase a delay that routing removes.
 proc mend_setup_drive {round} {
-    set drivers [dict create]
-    foreach end [find_timing_paths -path_delay max -slack_max $::env(ECO_SETUP_MARGIN) \
-                     -group_path_count 1000 -endpoint_path_count 1] {
-        foreach pin [[$end path] pins] {
-            if {[get_property $pin direction] ne "output" || [get_property $pin is_hierarchical]} { continue }
-            if {[get_property $pin slew_max] <= $::eco_drive_slew} { continue }
-            set net [get_nets -quiet -of_objects $pin]
-            if {$net eq "" || [[sta::sta_to_db_net $net] getSigType] ne "SIGNAL"} { continue }
-            dict set drivers [get_full_name $pin] [list $pin $net]
-        }
-    }
-    lassign [strengthen_drivers $drivers sg13g2_buf_8 eco${round}_setup] resized buffered
+    lassign [strengthen_drivers [slow_setup_drivers $::env(ECO_SETUP_MARGIN)] sg13g2_buf_8 eco${round}_setup] \
+        resized buffered
     puts "Timing ECO: weak drivers in setup paths, $resized resized, $buffered buffers at drivers"
 }
 
