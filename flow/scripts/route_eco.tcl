@@ -76,10 +76,59 @@ proc mend_hold {round} {
     puts "Timing ECO: $mended delay cells put in front of hold endpoints"
 }
 
+# Liberty's capacitance limit of each cell output pin at the slow corner, in pF, as
+# a dict by cell/pin; a pin without a limit of its own takes the library's default
+proc output_cap_limits {} {
+    set limits [dict create]
+    foreach file $::env(SLOW_LIB_FILES) {
+        set default 0
+        set cell ""
+        set pin ""
+        set f [open $file]
+        while {[gets $f line] >= 0} {
+            if {[regexp {^\s*default_max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> default]} { continue }
+            if {[regexp {^\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> cell]} {
+                set pin ""
+                continue
+            }
+            if {[regexp {^\s*pin\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> pin]} {
+                if {$default > 0} { dict set limits $cell/$pin $default }
+                continue
+            }
+            if {$pin ne "" && [regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value]} {
+                dict set limits $cell/$pin $value
+            }
+        }
+        close $f
+    }
+    return $limits
+}
+
+# Signal drivers whose net's capacitance at the slow corner exceeds share of their
+# limit, as a {name {pin net}} dict
+proc near_cap_limit_drivers {share} {
+    set limits [output_cap_limits]
+    set scene [sta::find_scene slow]
+    set drivers [dict create]
+    foreach pin [get_pins -hierarchical * -filter "direction == output"] {
+        set key [get_property [get_cells -of_objects $pin] ref_name]/[get_property $pin lib_pin_name]
+        if {![dict exists $limits $key]} { continue }
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net in {"" NULL} || [[sta::sta_to_db_net $net] getSigType] ne "SIGNAL"} { continue }
+        if {[$net capacitance $scene max] * 1e12 > $share * [dict get $limits $key]} {
+            dict set drivers [get_full_name $pin] [list $pin $net]
+        }
+    }
+    return $drivers
+}
+
 # Slew and capacitance misses on routed wires that repair_design leaves, because it
 # judges a net by its own estimate of the wire (route-11: an inv_1 on 310 fF of a
 # detoured net, a nor2_1 straight into an SRAM data pin at 0.76 ns). Their drivers
-# are made stronger, with a buf_4 where one is put in.
+# are made stronger, with a buf_4 where one is put in. So are the drivers of nets
+# over eco_cap_share of their limit: route-14's ECO saw no miss left, and sign-off's
+# own extraction put an inv_1's net at 300.2 fF, over its 300 fF limit.
+set ::eco_cap_share 0.90
 proc mend_electrical {round} {
     with_output_to_variable report { report_check_types -max_slew -max_capacitance -violators -corner slow }
     set drivers [dict create]
@@ -99,6 +148,9 @@ proc mend_electrical {round} {
         }
         dict set drivers [get_full_name $driver] [list $driver $net]
     }
+    set near [near_cap_limit_drivers $::eco_cap_share]
+    puts "Timing ECO: [dict size $near] drivers over $::eco_cap_share of their capacitance limit"
+    set drivers [dict merge $drivers $near]
 
     lassign [strengthen_drivers $drivers sg13g2_buf_4 eco${round}_drive] resized buffered
     puts "Timing ECO: slew and capacitance misses, $resized drivers resized, $buffered buffers at drivers"
