@@ -442,18 +442,24 @@ figures come from the same flat timing, the check holds the build of the models
 Not signed off
 --------------
 
-The block is not signed off. Only ``SIGNOFF PASS`` from the ``signoff`` command
-counts, and no run has reached it. The release run, ``route-12``, ends
-``SIGNOFF OPEN`` with ``func`` setup missed by 0.053 ns on two endpoints at the
-slow corner and with clock slew over its limit on one pin at the typical
-corner. The figures of the
-latest runs stand in *Jaspilite-CMD*, section *Targets and results*, and every
-open item, with the run that measured it, in ``signoff/pending``.
+The release run, ``route-15``, ends ``SIGNOFF PASS`` from the ``signoff``
+command: setup and hold in both modes at every corner, slew, capacitance,
+fanout and clock slew, DRC, LVS, IR drop and the rest of its checks. The block
+is not closed against every target of its own, though: the stage margins after
+placement, the tree and global route, the correlation of global-route slack
+with routed slack endpoint by endpoint, and the current density of one Metal1
+segment of the VDD grid (102.6% of its limit on the routed block before the
+timing ECO) are missed. The figures stand in *Jaspilite-CMD*, section *Targets
+and results*, and every open item, with the run that measured it, in
+``signoff/pending``.
 
-Until sign-off passes, the chip top should treat the views as provisional:
+For the chip top this means:
 
-* The models and budgets may describe a block that misses its own period or its
-  electrical limits, so chip timing against them is not final.
+* The models and budgets describe a block that meets its period and its
+  electrical limits at sign-off; the open stage margins concern how the block
+  was built, not the views.
+* The Metal1 current density miss lies inside the block's own grid, and the
+  block should not be taken as meeting its current limits until it is traced.
 * The GDS, the LEF and the models must come from one run, and the chip is timed
   again whenever the block is replaced.
 * Sign-off runs neither the kit's extra DRC decks nor the density rules, and no

@@ -344,6 +344,39 @@ placement parasitics unless the record says otherwise.
      - not run
      - not run
      - placement repeats from this commit on
+   * - ``route-14``
+     - e7f9960
+     - ``signoff`` of a full run at 458d478
+     - +0.096 placed, +0.128 after the tree, -0.210 at global route, -0.15
+       before the ECO, +0.154 routed (sign-off)
+     - 0 routed (sign-off)
+     - met at every corner (sign-off); +0.048 after the tree
+     - 0
+     - DRC passed
+     - 1.912 mm2 of cells; one net at 300.2 fF over its 300 fF limit; no
+       clock slew miss
+   * - ``r``, ``r2``
+     - e7f9960
+     - trials on ``route-14``'s global placement to global route, 3 threads:
+       repair on every failing endpoint (``r``), and stronger drivers (``r2``)
+     - ``r`` +0.331 placed, +0.219 after the tree, -0.137 at global route;
+       ``r2`` +0.571, +0.303 and +0.172
+     - see record
+     - +0.048 after the tree, +0.051 at global route
+     - 0
+     - not run
+     - 25 (``r``) and 19 (``r2``) endpoints under +0.60 ns after placement
+   * - ``route-15``
+     - e7f9960
+     - ``signoff`` of a full run at 64d2bba (release 1.0), ``SIGNOFF PASS``
+     - +0.571 placed, +0.303 after the tree, +0.172 at global route, +0.15
+       before the ECO, +0.168 routed (sign-off)
+     - 0 routed (sign-off)
+     - met at every corner (sign-off); +0.048 after the tree
+     - 0
+     - DRC passed
+     - 1.915 mm2 of cells (sign-off); no slew, capacitance, fanout or clock
+       slew miss
    * - ``corr-2``
      - ab18a6a
      - global route against routing on ``route-11``'s databases before the
@@ -402,10 +435,13 @@ Records
 * ``l``, ``m``, ``n``: ``route-12.rst``, *Trials after the run*
 * ``route-13``: ``route-13.rst``
 * ``p``: ``route-13.rst``, *Trial p*
+* ``route-14``: ``route-14.rst``
+* ``r``, ``r2``: ``route-14.rst``, *Trials after the run*
+* ``route-15``: ``route-15.rst``, with ``route-15_layout.png``
 * ``units-1``: ``units-1.rst``, on ``route-8``'s placement
 * ``views-1``: ``views-1.rst``
 * ``label-1a`` to ``label-1c``, ``label-1m``: ``label-1.rst``
 
-``signoff.csv`` holds ``route-12``'s main figures as ``signoff run --record``
+``signoff.csv`` holds ``route-15``'s main figures as ``signoff run --record``
 wrote them (``make signoff RECORD=1``). The command's record check holds later
 runs to them.
