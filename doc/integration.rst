@@ -448,8 +448,8 @@ fanout and clock slew, DRC, LVS, IR drop and the rest of its checks. The block
 is not closed against every target of its own, though: the stage margins after
 placement, the tree and global route, the correlation of global-route slack
 with routed slack endpoint by endpoint, and the current density of one Metal1
-segment of the VDD grid (102.6% of its limit on the routed block before the
-timing ECO) are missed. The figures stand in *Jaspilite-CMD*, section *Targets
+segment of the VDD grid (101.4% of its limit on the routed block before the
+timing ECO, 102.6% in a second run of the check) are missed. The figures stand in *Jaspilite-CMD*, section *Targets
 and results*, and every open item, with the run that measured it, in
 ``signoff/pending``.
 

@@ -15,9 +15,11 @@ The project's own checks were run on the run's databases by
 ``make -k -j 4 own-checks`` in the same folder while the sign-off ran, with
 their output in a folder of their own; at four jobs the RC refit started before
 its extraction table existed and failed for that reason, and run again alone it
-passed. ``make signoff`` itself runs the same checks after
-the sign-off, in its build folder; they had not ended when this record was
-written, and their log is not quoted here.
+passed. ``make signoff`` then ran the same checks after the
+sign-off, one at a time in its build folder, with the same verdicts and figures,
+except current density: 0.4460 mA, 101.4% of the limit, on the same segment,
+against 0.4516 mA in the first run of the check on the same database. Why the
+two runs differ was not found.
 
 What changed against ``route-14`` (``runs/route-14.rst``, *Trials after the
 run*):
