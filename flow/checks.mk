@@ -80,14 +80,20 @@ check-rc: $(RC_EXTRACTED) $(RC_ENDPOINTS) $(RC_LENGTHS)
 	$(call checks_verdict,$(RC_OUT_DIR)/rc_correlation.log)
 
 # CURRENT DENSITY
-CURRENT_DB ?= $(RC_DB)
-CURRENT_SPEF ?= $(wildcard $(RC_SPEF))
+# The supply currents are sign-off's grid analysis of the final layout at the power of
+# the sustained workload, which the specification names as the activity for power.
+# CURRENT_CSV_DIR=none judges OpenROAD's own analysis of CURRENT_DB at a vectorless
+# activity instead (runs/em-1.rst).
+CURRENT_SIGNOFF ?= build/signoff/cmd
+CURRENT_CSV_DIR ?= $(CURRENT_SIGNOFF)/ir
+CURRENT_DB ?= $(if $(filter none,$(CURRENT_CSV_DIR)),$(RC_DB),$(CURRENT_SIGNOFF)/layout/final.odb)
+CURRENT_SPEF ?= $(if $(filter none,$(CURRENT_CSV_DIR)),$(wildcard $(RC_SPEF)),$(CURRENT_SIGNOFF)/parasitics/typ_1p20V_25C.spef)
 
 .PHONY: check-current
 check-current:
 	@mkdir -p $(CHECKS_OUT)/current
-	@CURRENT_DB=$(CURRENT_DB) CURRENT_SPEF=$(CURRENT_SPEF) CURRENT_OUT=$(CHECKS_OUT)/current RC_FILE=$(RC_FILE) \
-		$(CHECKS_PYTHON) flow/scripts/current_density.py >$(CHECKS_OUT)/current/current_density.log 2>&1; \
+	@CURRENT_DB=$(CURRENT_DB) CURRENT_SPEF=$(CURRENT_SPEF) CURRENT_CSV_DIR=$(CURRENT_CSV_DIR) \
+		CURRENT_OUT=$(CHECKS_OUT)/current RC_FILE=$(RC_FILE) $(CHECKS_PYTHON) flow/scripts/current_density.py >$(CHECKS_OUT)/current/current_density.log 2>&1; \
 	$(call checks_verdict,$(CHECKS_OUT)/current/current_density.log)
 
 # SET-UP
@@ -181,7 +187,8 @@ check-own-cases:
 				SETUP_OUT=$(CASES_OUT)/$$name >$$log 2>&1 ;; \
 		models_*) env $$settings $(MAKE) --no-print-directory check-models MODELS_OUT=$(CASES_OUT)/$$name >$$log 2>&1 ;; \
 		views_*) python3 flow/scripts/abstract_lef.py $$case $(CASES_OUT)/$$name.lef >$$log 2>&1 ;; \
-		current_*) env CURRENT_DB=$(CURRENT_DB) CURRENT_SPEF=$(CURRENT_SPEF) CURRENT_OUT=$(CASES_OUT)/$$name \
+		current_*) env CURRENT_DB=$(CURRENT_DB) CURRENT_SPEF=$(CURRENT_SPEF) CURRENT_CSV_DIR=$(CURRENT_CSV_DIR) \
+				CURRENT_OUT=$(CASES_OUT)/$$name \
 				RC_FILE=$(RC_FILE) $$settings $(CHECKS_PYTHON) flow/scripts/current_density.py >$$log 2>&1 ;; \
 		esac; \
 		status=$$?; \

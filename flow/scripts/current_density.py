@@ -72,6 +72,10 @@ def main():
     scale = float(setting("CURRENT_LIMIT_SCALE", "1.0"))
     supply = float(setting("CURRENT_SUPPLY", "1.20"))
     activity = setting("CURRENT_ACTIVITY", "0.1")
+    # Supply currents: a folder that holds NET.current.csv from a grid analysis already
+    # made on CURRENT_DB (sign-off's ir folder: the workload's power), or none, for
+    # OpenROAD's analysis here at the vectorless activity above
+    csv_dir = setting("CURRENT_CSV_DIR", "none")
     nets = {"VDD": supply, "VSS": 0.0}
     reach = 5.0
     os.makedirs(out_dir, exist_ok=True)
@@ -104,16 +108,22 @@ def main():
     tcl(design, "set ::clock_tree_built 1")
     tcl(design, f"read_sdc {sdc_file}")
     tcl(design, "set_propagated_clock [all_clocks]")
-    # No VCD: inputs toggle at the default activity, and STA propagates it through the logic
-    tcl(design, f"set_power_activity -input -activity {activity}")
-    power_file = os.path.join(out_dir, "power.rpt")
-    tcl(design, f"report_power -scene typ > {power_file}")
-    with open(need_file(power_file, "power report")) as report:
-        power = report.read()
-    total = re.search(r"^Total\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", power, re.M)
-    if not total:
-        fail("power: no total in report_power")
-    print(f"power {float(total.group(4)) * 1e3:.2f} mW at the typical corner, {parasitics}, input activity {activity}")
+    if csv_dir == "none":
+        # No VCD: inputs toggle at the default activity, and STA propagates it through the
+        # logic. The propagation adds the densities of an XOR's inputs, so that a net deep
+        # in an adder can read tens of transitions a cycle (runs/em-1.rst).
+        tcl(design, f"set_power_activity -input -activity {activity}")
+        power_file = os.path.join(out_dir, "power.rpt")
+        tcl(design, f"report_power -scene typ > {power_file}")
+        with open(need_file(power_file, "power report")) as report:
+            power = report.read()
+        total = re.search(r"^Total\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", power, re.M)
+        if not total:
+            fail("power: no total in report_power")
+        print(f"power {float(total.group(4)) * 1e3:.2f} mW at the typical corner, {parasitics}, "
+              f"vectorless, input activity {activity}")
+    else:
+        print(f"power: supply currents read from {csv_dir}, computed on {db_file}; {parasitics} for signal nets")
 
     block = design.getBlock()
     dbu = block.getDbUnitsPerMicron()
@@ -167,13 +177,16 @@ def main():
                         shapes.add(box.getTechLayer().getName(), (xs[0], ys[0], xs[1], ys[1]), None)
                         pins += 1
 
-        em_file = os.path.join(out_dir, f"em_{name}.csv")
-        if os.path.exists(em_file):
-            os.remove(em_file)
-        tcl(design, f"set_pdnsim_net_voltage -net {name} -voltage {voltage}")
-        tcl(design, f"analyze_power_grid -net {name} -corner typ -enable_em -em_outfile {em_file}")
-        if not os.path.isfile(em_file):
-            fail(f"{name}: analyze_power_grid wrote no {em_file}")
+        if csv_dir == "none":
+            em_file = os.path.join(out_dir, f"em_{name}.csv")
+            if os.path.exists(em_file):
+                os.remove(em_file)
+            tcl(design, f"set_pdnsim_net_voltage -net {name} -voltage {voltage}")
+            tcl(design, f"analyze_power_grid -net {name} -corner typ -enable_em -em_outfile {em_file}")
+            if not os.path.isfile(em_file):
+                fail(f"{name}: analyze_power_grid wrote no {em_file}")
+        else:
+            em_file = need_file(os.path.join(csv_dir, f"{name}.current.csv"), f"{name} current table")
 
         # Wire segments are held to their own shape's width. Every resistor of a via array
         # adds to that array, which is then held per cut.
