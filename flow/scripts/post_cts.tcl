@@ -24,14 +24,19 @@ estimate_parasitics -placement
 set ::env(TNS_END_PERCENT) 100
 set ::env(MATCH_CELL_FOOTPRINT) 0
 # Without buffering, as after placement (post_detail_place.tcl), after the same
-# driver step
+# driver step. Repair aims 0.05 ns above the stage margin, for the hold cells and the
+# legalization below.
 source flow/scripts/drive_procs.tcl
-mend_setup_drive_at cts 0.35
-repair_timing_helper -setup -setup_margin 0.35 -max_iterations 400 -skip_buffering
+mend_setup_drive_at cts 0.40
+repair_timing_helper -setup -setup_margin 0.40 -max_iterations 400 -skip_buffering
 
 # HOLD
+# Hold repair keeps setup above its own setup margin, which the platform leaves at 0.
+# In route-15 it put a 0.63 ns delay cell at the mrd_data[4] port, on the setup path
+# to close_position[8] too, and took that endpoint from +0.37 to +0.30 ns against the
+# stage margin of +0.35 ns. Held to +0.38 ns, it puts the delay nearer the hold endpoint.
 source flow/scripts/hold_cells.tcl
-with_hold_cells_only repair_timing_helper -hold
+with_hold_cells_only repair_timing_helper -hold -setup_margin 0.38
 
 detailed_placement
 check_placement -verbose

@@ -21,14 +21,16 @@ estimate_parasitics -placement
 # the fanout trees of one-strength buffers that timing-driven global placement
 # keeps; on all 581 the same placement ended at +0.33 ns with 25 under it, after
 # 45 s of repair (trial r, margin check).
+# Repair aims 0.05 ns above the stage margin, for the legalization below: in route-15
+# repair ended at +0.601 ns and the margin check read +0.571 ns on the legalized block.
 set ::env(TNS_END_PERCENT) 100
 set ::env(MATCH_CELL_FOOTPRINT) 0
 # Small gates on long wires of the failing paths first get a buffer at their pin,
 # which sizing cannot give them (drive_procs.tcl); the buffer stands at the driver,
 # so legalization moves it little.
 source flow/scripts/drive_procs.tcl
-mend_setup_drive_at place 0.60
-repair_timing_helper -setup -setup_margin 0.60 -max_iterations 400 -skip_buffering
+mend_setup_drive_at place 0.65
+repair_timing_helper -setup -setup_margin 0.65 -max_iterations 400 -skip_buffering
 
 detailed_placement
 check_placement -verbose

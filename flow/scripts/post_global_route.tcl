@@ -3,10 +3,12 @@
 # leaf nets that reach round an SRAM run up to 0.6 ns slower at the fast corner,
 # and scan inputs below them missed hold by 0.41 ns (cts-2), so hold is repaired
 # again here with the hold cells alone. On cts-2 this took 43 s and 222 buffers.
+# Setup is kept above +0.22 ns, for the +0.20 ns stage margin and the legalization
+# after it; without the option repair may spend setup down to zero.
 source flow/scripts/hold_cells.tcl
 estimate_parasitics -global_routing
 global_route -start_incremental
-with_hold_cells_only repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN)
+with_hold_cells_only repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -setup_margin 0.22
 detailed_placement
 global_route -end_incremental
 

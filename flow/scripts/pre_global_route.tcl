@@ -17,21 +17,21 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 # the stage margin of +0.20 ns and stops after 400 iterations, as after the tree
 # (post_cts.tcl), and without buffering, as after placement (post_detail_place.tcl).
 # The stock step passes no limit, so its helper is wrapped here.
-# Hold is left to the tree's repair, which keeps extra margin at the SRAM inputs:
-# with global-route parasitics each hold iteration legalizes the block again, and
-# route-2 took 15 minutes for 10 of them with 223 endpoints to go.
+# Hold is repaired after this step (post_global_route.tcl).
 # On the worst tenth of them alone, route-14 ended at -0.21 ns in the margin check;
 # on all of them trial r ended at -0.14 ns, with 66 s of repair.
+# Repair aims 0.05 ns above the stage margin: in route-15 it ended at +0.199 ns, and
+# the legalization, hold cells and incremental routes after it left +0.172 ns.
 set ::env(TNS_END_PERCENT) 100
 set ::env(MATCH_CELL_FOOTPRINT) 0
-set ::env(SETUP_SLACK_MARGIN) 0.20
+set ::env(SETUP_SLACK_MARGIN) 0.25
 # The driver step of placement comes first (drive_procs.tcl); the incremental
 # global route that follows the repair routes its buffers.
 source flow/scripts/drive_procs.tcl
 if {[info commands ::repair_timing_stock] eq ""} {
     rename ::repair_timing_helper ::repair_timing_stock
     proc ::repair_timing_helper {args} {
-        mend_setup_drive_at grt 0.20
+        mend_setup_drive_at grt 0.25
         ::repair_timing_stock {*}$args -setup -max_iterations 400 -skip_buffering
     }
 }
