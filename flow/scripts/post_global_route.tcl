@@ -6,7 +6,8 @@
 # Setup is kept above +0.22 ns, for the +0.20 ns stage margin and the legalization
 # after it; without the option repair may spend setup down to zero.
 source flow/scripts/hold_cells.tcl
-estimate_parasitics -global_routing
+source flow/scripts/grt_estimate.tcl
+estimate_global_route_parasitics
 global_route -start_incremental
 with_hold_cells_only repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -setup_margin 0.22
 detailed_placement

@@ -27,10 +27,13 @@ set ::env(MATCH_CELL_FOOTPRINT) 0
 set ::env(SETUP_SLACK_MARGIN) 0.25
 # The driver step of placement comes first (drive_procs.tcl); the incremental
 # global route that follows the repair routes its buffers.
+# Repair judges short nets on their Steiner trees (grt_estimate.tcl).
 source flow/scripts/drive_procs.tcl
+source flow/scripts/grt_estimate.tcl
 if {[info commands ::repair_timing_stock] eq ""} {
     rename ::repair_timing_helper ::repair_timing_stock
     proc ::repair_timing_helper {args} {
+        estimate_global_route_parasitics
         mend_setup_drive_at grt 0.25
         ::repair_timing_stock {*}$args -setup -max_iterations 400 -skip_buffering
     }

@@ -58,7 +58,9 @@ if {[catch {
 
     # As in the flow, the SDC is read again once parasitics give the clock arrival
     read_sdc $sdc_file
-    estimate_parasitics -global_routing
+    # As the flow estimates at global route: short nets on their Steiner trees
+    source [file join [file dirname [info script]] grt_estimate.tcl]
+    estimate_global_route_parasitics
     set ::clock_tree_built 1
     read_sdc $sdc_file
     set_propagated_clock [all_clocks]

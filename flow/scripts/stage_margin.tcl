@@ -50,7 +50,9 @@ if {[catch {
         }
         grt {
             if {![grt::have_routes]} { fail "input: $db_file holds no global routes" }
-            estimate_parasitics -global_routing
+            # As the flow estimates at global route: short nets on their Steiner trees
+            source [file join [file dirname [info script]] grt_estimate.tcl]
+            estimate_global_route_parasitics
         }
         route {
             set spef(slow) [setting MARGIN_SPEF none]

@@ -1,0 +1,40 @@
+# Global-route parasitics with short nets estimated on their Steiner trees.
+#
+# The global-route estimate joins every pin to the centre of its routing cell, so a
+# net inside one or two cells carries about twice its routed wire: route-15's nets
+# under 10 um of routed length read 2.07 times their extracted capacitance and those
+# of 10 to 25 um 1.31 times, while the placement (Steiner) estimate read 0.95 and
+# 0.86 and the global route 1.02 and 0.97 over 50 um (runs/corr-3.rst). Each signal
+# net whose pins span less than ::grt_short_net_um of half-perimeter is therefore
+# estimated again from its Steiner tree, and every other net keeps its global route.
+# On route-15's global-routed database the 100 worst endpoints then came within
+# 0.233 ns of routed slack (median 0.054 ns), against 0.783 ns (0.145 ns) before.
+#
+# Repair keeps re-estimating the nets that it changes from their global routes, so
+# its own view of a changed short net stays the stock one, which is pessimistic.
+
+if {![info exists ::grt_short_net_um]} { set ::grt_short_net_um 30.0 }
+
+proc estimate_global_route_parasitics {} {
+    estimate_parasitics -global_routing
+    set block [ord::get_db_block]
+    set limit [expr {round($::grt_short_net_um * [$block getDbUnitsPerMicron])}]
+    set count 0
+    set missed 0
+    est::set_parasitics_src placement
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL"} continue
+        set box [$net getTermBBox]
+        if {[$box dx] + [$box dy] >= $limit} continue
+        set sta_net [sta::find_net [$net getName]]
+        if {$sta_net eq "NULL" || $sta_net eq ""} { incr missed; continue }
+        est::estimate_parasitic_net $sta_net
+        incr count
+    }
+    est::set_parasitics_src global_routing
+    # The delay calculator keeps its results until told that the parasitics changed
+    sta::delays_invalid
+    puts "global-route parasitics: $count signal nets under $::grt_short_net_um um estimated on their Steiner trees"
+    if {$missed} { error "global-route parasitics: $missed short nets not found in the timing graph" }
+    return $count
+}
