@@ -442,24 +442,26 @@ figures come from the same flat timing, the check holds the build of the models
 Not signed off
 --------------
 
-The release run, ``route-15``, ends ``SIGNOFF PASS`` from the ``signoff``
+The release run, ``route-16``, ends ``SIGNOFF PASS`` from the ``signoff``
 command: setup and hold in both modes at every corner, slew, capacitance,
 fanout and clock slew, DRC, LVS, IR drop and the rest of its checks. The block
-is not closed against every target of its own, though: the stage margins after
-placement, the tree and global route, the correlation of global-route slack
-with routed slack endpoint by endpoint, and the current density of one Metal1
-segment of the VDD grid (101.4% of its limit on the routed block before the
-timing ECO, 102.6% in a second run of the check) are missed. The figures stand in *Jaspilite-CMD*, section *Targets
-and results*, and every open item, with the run that measured it, in
-``signoff/pending``.
+is not closed against every target of its own, though: hold on the routed block
+before the timing ECO misses by 0.017 ns at one SRAM data input (the ECO mends
+it, and sign-off meets hold), and the correlation of global-route slack with
+routed slack misses its 0.25 ns bound on 2 of the 100 worst endpoints (0.410 ns
+at the worst). The stage margins after placement, the tree and global route and
+the current density of the grid are met. The figures stand in *Jaspilite-CMD*,
+section *Targets and results*, and every open item, with the run that measured
+it, in ``signoff/pending``.
 
 For the chip top this means:
 
 * The models and budgets describe a block that meets its period and its
-  electrical limits at sign-off; the open stage margins concern how the block
-  was built, not the views.
-* The Metal1 current density miss lies inside the block's own grid, and the
-  block should not be taken as meeting its current limits until it is traced.
+  electrical limits at sign-off; the open items concern how the block was
+  built, not the views.
+* Current density is judged at the power of the sustained workload, from
+  sign-off's grid analysis (13.3% of the Metal1 limit on VDD, 21.3% on VSS). A
+  workload with more activity draws more current.
 * The GDS, the LEF and the models must come from one run, and the chip is timed
   again whenever the block is replaced.
 * Sign-off runs neither the kit's extra DRC decks nor the density rules, and no

@@ -368,7 +368,7 @@ placement parasitics unless the record says otherwise.
      - 25 (``r``) and 19 (``r2``) endpoints under +0.60 ns after placement
    * - ``route-15``
      - e7f9960
-     - ``signoff`` of a full run at 64d2bba (release 1.0), ``SIGNOFF PASS``
+     - ``signoff`` of a full run at 64d2bba, ``SIGNOFF PASS``
      - +0.571 placed, +0.303 after the tree, +0.172 at global route, +0.15
        before the ECO, +0.168 routed (sign-off)
      - 0 routed (sign-off)
@@ -376,6 +376,48 @@ placement parasitics unless the record says otherwise.
      - 0
      - DRC passed
      - 1.915 mm2 of cells (sign-off); no slew, capacitance, fanout or clock
+       slew miss
+   * - ``em-1``
+     - e7f9960
+     - current density of ``route-15``'s grid, vectorless and at the workload's
+       power; no flow stage run
+     - as ``route-15``
+     - as ``route-15``
+     - as ``route-15``
+     - as ``route-15``
+     - as ``route-15``
+     - Metal1 101.4% vectorless (54 transitions a cycle on one net), 13.0% at
+       the workload's power
+   * - ``corr-3``
+     - e7f9960
+     - global route against routing on ``route-15``'s databases, short nets on
+       their Steiner trees; no flow stage run
+     - +0.197 at global route, +0.166 routed (``cmd_func.sdc``, slow RC)
+     - see record
+     - +0.049 at global route
+     - 0
+     - as ``route-15``
+     - 100 worst endpoints within 0.233 ns of routed, from 0.783 ns
+   * - ``w``
+     - e7f9960
+     - trial on ``route-15``'s global placement to global route, 4 threads,
+       repairs aimed above each margin
+     - +0.607 placed, +0.393 after the tree, +0.253 at global route
+     - see record
+     - +0.048 after the tree, +0.079 at global route
+     - 0
+     - not run
+     - every stage margin met
+   * - ``route-16``
+     - e7f9960
+     - ``signoff`` of a full run at 8039229 (release 1.0), ``SIGNOFF PASS``
+     - +0.607 placed, +0.393 after the tree, +0.253 at global route, +0.118
+       before the ECO, +0.115 routed (sign-off)
+     - 0 routed (sign-off)
+     - met at every corner (sign-off); -0.017 before the ECO
+     - 0
+     - DRC passed
+     - 1.917 mm2 of cells (sign-off); no slew, capacitance, fanout or clock
        slew miss
    * - ``corr-2``
      - ab18a6a
@@ -438,10 +480,14 @@ Records
 * ``route-14``: ``route-14.rst``
 * ``r``, ``r2``: ``route-14.rst``, *Trials after the run*
 * ``route-15``: ``route-15.rst``, with ``route-15_layout.png``
+* ``em-1``: ``em-1.rst``
+* ``corr-3``: ``corr-3.rst``
+* ``w``: ``route-16.rst``, *Trial w*
+* ``route-16``: ``route-16.rst``, with ``route-16_layout.png``
 * ``units-1``: ``units-1.rst``, on ``route-8``'s placement
 * ``views-1``: ``views-1.rst``
 * ``label-1a`` to ``label-1c``, ``label-1m``: ``label-1.rst``
 
-``signoff.csv`` holds ``route-15``'s main figures as ``signoff run --record``
+``signoff.csv`` holds ``route-16``'s main figures as ``signoff run --record``
 wrote them (``make signoff RECORD=1``). The command's record check holds later
 runs to them.
