@@ -169,6 +169,16 @@ Current density, from sign-off's grid currents::
 
 Every other layer and via stayed under 2% of its limit.
 
+Bad inputs
+----------
+
+After the run, ``make check-own-cases`` ran every case in ``tests/cases``
+against ``route-16``'s databases and sign-off folder, and each made its check
+fail with the expected line, ``current_limit_scaled`` on sign-off's current
+tables among them. In a separate output folder the two RC table cases first
+stopped for want of the extraction tables; run in the build folder, which holds
+them, they failed on their capacitance as expected.
+
 Open after this run
 -------------------
 
