@@ -112,6 +112,10 @@ export POST_GLOBAL_ROUTE_TCL = flow/scripts/post_global_route.tcl
 # Hold is repaired again on the global routes. Detailed routing took up to 0.055 ns
 # of hold from the global route's +0.051 ns in route-15, so the margin is 0.08 ns.
 export GRT_HOLD_MARGIN = 0.08
+# SRAM inputs lose more: route-16 lost 0.083 ns of hold at the median SRAM input pin
+# between global route and routing, and up to 0.129 ns on the 38 pins that global
+# route read under +0.20 ns, while no SRAM pin read above that missed +0.10 ns routed.
+export GRT_SRAM_HOLD_MARGIN = 0.20
 
 # ECO
 # Setup and hold misses of the routed block are repaired on its extraction before fill.

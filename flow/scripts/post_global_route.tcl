@@ -9,7 +9,16 @@ source flow/scripts/hold_cells.tcl
 source flow/scripts/grt_estimate.tcl
 estimate_global_route_parasitics
 global_route -start_incremental
-with_hold_cells_only repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -setup_margin 0.22
+#
+# SRAM inputs are repaired to GRT_SRAM_HOLD_MARGIN. Their global routes carry the
+# estimate's excess wire, and the SRAM's hold time rises as the input slew sharpens
+# once routed: in route-16, A_DIN[52] of u_run_list0 read +0.081 ns here and
+# -0.017 ns routed, with 45 fF on its register's output net against 26 fF routed.
+# For the repair only, the SRAMs' clock pins carry a hold uncertainty larger by the
+# difference of the two margins; a pin's uncertainty replaces its clock's.
+source flow/scripts/sram_hold.tcl
+with_sram_hold_margin [expr {$::env(GRT_SRAM_HOLD_MARGIN) - $::env(GRT_HOLD_MARGIN)}] \
+    with_hold_cells_only repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -setup_margin 0.22
 detailed_placement
 global_route -end_incremental
 
