@@ -419,6 +419,18 @@ placement parasitics unless the record says otherwise.
      - DRC passed
      - 1.917 mm2 of cells (sign-off); no slew, capacitance, fanout or clock
        slew miss
+   * - ``corr-4``
+     - e7f9960
+     - global route against routing on ``route-16``'s databases, setup at the
+       slow corner and hold at SRAM inputs at the fast corner; no flow stage
+       run
+     - +0.254 at global route, +0.119 routed (``cmd_func.sdc``, slow RC)
+     - see record
+     - SRAM inputs lost 0.083 ns at the median, 0.314 ns at most
+     - 0
+     - as ``route-16``
+     - estimate over extracted capacitance falls from 1.15 to 0.94 as routing
+       occupancy rises; no estimate tried met 0.25 ns
    * - ``corr-2``
      - ab18a6a
      - global route against routing on ``route-11``'s databases before the
@@ -484,6 +496,7 @@ Records
 * ``corr-3``: ``corr-3.rst``
 * ``w``: ``route-16.rst``, *Trial w*
 * ``route-16``: ``route-16.rst``, with ``route-16_layout.png``
+* ``corr-4``: ``corr-4.rst``
 * ``units-1``: ``units-1.rst``, on ``route-8``'s placement
 * ``views-1``: ``views-1.rst``
 * ``label-1a`` to ``label-1c``, ``label-1m``: ``label-1.rst``
