@@ -166,9 +166,55 @@ again with ``est::estimate_parasitic_net``. OpenROAD's estimate of a single net
 ignored the changed layer values and returned its Steiner estimate even with
 the global routes as its source (``_114310_``: 19.6 fF from the global route,
 20.8 fF from the per-net call, at half and at the full layer capacitance alike).
-The per-layer medians then fell to 0.89 to 0.97, and the trial was dropped. A
-capacitance by occupancy would need an estimate written outside OpenROAD's
-estimator, for example as a SPEF of its own; that was not tried.
+The per-layer medians then fell to 0.89 to 0.97, and that form was dropped.
+
+The per-net call does take the signal wire values of ``set_wire_rc``. So each net
+of 30 um or more was carried on its Steiner tree with wire values of its own:
+capacitance per um so that the tree held the net's global-route capacitance
+times a factor, and resistance per um so that it held the net's global-route
+lengths times each layer's resistance (vias left out). With a factor of 1 this
+reproduced the global-route figures (0.406 ns, per-layer medians unchanged).
+
+The factor came from occupancy, layer by layer. Nets with 70% or more of their
+global-route length on one layer, estimate over extracted against that layer's
+occupancy along the net (line through the medians of each sixth):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Nets
+     - Estimate over extracted
+   * - Metal2
+     - 4,882
+     - 1.039 - 0.683 (occupancy - 0.877); 1.122 at 0.77, 0.994 at 0.96
+   * - Metal3
+     - 6,923
+     - 1.025 - 1.078 (occupancy - 0.782); 1.217 at 0.63, 0.908 at 0.90
+   * - Metal4
+     - 898
+     - 1.038 - 0.860 (occupancy - 0.614); 1.296 at 0.39, 0.902 at 0.84
+   * - Metal5
+     - 1,010
+     - 1.010 - 1.357 (occupancy - 0.565); 1.304 at 0.38, 0.789 at 0.74
+
+Each net's factor weighed the inverse of its layers' lines (bounded to 0.7 to
+1.4) by its capacitance on each layer. ``check-rc`` then read::
+
+   PASS capacitance Metal2: median estimate/extracted 1.008 over 15460 nets, within 0.08 required
+   PASS capacitance Metal3: median estimate/extracted 0.997 over 20771 nets, within 0.08 required
+   PASS capacitance Metal4: median estimate/extracted 0.972 over 2649 nets, within 0.08 required
+   PASS capacitance Metal5: median estimate/extracted 0.985 over 2016 nets, within 0.08 required
+   PASS slack: largest difference 0.247 ns, median 0.103 ns, over the 100 worst global-route endpoints, within 0.25 required
+
+This passes by 3 ps, on the very nets that the lines were fitted to, and the
+median rose from 0.078 to 0.103 ns. A single factor on all layers (1.032 - 0.723
+(occupancy - 0.799), occupancy over all layers) read 0.316 ns and put Metal4 and
+Metal5 at 0.914 and 0.857. Neither form is in the flow: the estimate would have
+to take the layer lengths from the global routes rather than from the check's
+table, its lines would need their own fit script, and it would have to steer a
+full run's repairs before its figure counts. The trial scripts were not
+committed.
 
 Hold at SRAM inputs
 -------------------

@@ -444,7 +444,124 @@ def fit():
     print(f"PASS rc-fit: wrote {out_file}")
 
 
-steps = {"extract": extract, "lengths": lengths, "fit": fit}
+# ROUTING OCCUPANCY
+# Mean usage over capacity of the routing cells that each net's guides cover, layer
+# by layer, on the global-routed database: a wire's capacitance per um grows with the
+# neighbours that it couples to (runs/corr-4.rst).
+def occupancy():
+    db_file = need_file(setting("RC_GRT_DB"), "global-routed database")
+    occupancy_file = setting("RC_OCCUPANCY")
+    min_length = float(setting("RC_OCCUPANCY_MIN_LENGTH", "30"))
+    length_header, estimated = read_table(setting("RC_LENGTHS"), ["net", "total_um"])
+    layers = length_header[2:]
+    design, block = open_design(db_file)
+    grid = block.getGCellGrid()
+    if grid is None:
+        fail(f"input: {db_file} holds no routing grid")
+    xs, ys = list(grid.getGridX()), list(grid.getGridY())
+    if len(xs) < 2 or len(ys) < 2:
+        fail(f"input: {db_file} has a routing grid of {len(xs)} by {len(ys)} cells")
+    step = xs[1] - xs[0]
+    rows, without = [], 0
+    for net in block.getNets():
+        name = net.getName()
+        if name not in estimated or net.getSigType() != "SIGNAL":
+            continue
+        # As grt_estimate.tcl parts them: nets whose pins span less are on their Steiner trees
+        pins = net.getTermBBox()
+        if (pins.dx() + pins.dy()) / block.getDbUnitsPerMicron() < min_length:
+            continue
+        sums = {}
+        for guide in net.getGuides():
+            layer = guide.getLayer()
+            box = guide.getBox()
+            for i in range(max(0, (box.xMin() - xs[0]) // step), min(len(xs) - 1, (box.xMax() - xs[0] - 1) // step) + 1):
+                for j in range(max(0, (box.yMin() - ys[0]) // step), min(len(ys) - 1, (box.yMax() - ys[0] - 1) // step) + 1):
+                    capacity = grid.getCapacity(layer, i, j)
+                    if capacity > 0:
+                        sums.setdefault(layer.getName(), []).append(grid.getUsage(layer, i, j) / capacity)
+        if not sums:
+            without += 1
+        rows.append([name] + [f"{sum(sums[layer]) / len(sums[layer]):.4f}" if layer in sums else "-1"
+                              for layer in layers])
+    if not rows:
+        fail(f"input: no signal net of {min_length:.0f} um or more of half-perimeter in {db_file}")
+    if without > 0.01 * len(rows):
+        fail(f"input: {without} of {len(rows)} nets have no guides in {db_file}")
+    write_table(occupancy_file, ["net"] + layers, rows)
+    print(f"PASS occupancy: {len(rows)} nets of {min_length:.0f} um or more of half-perimeter of {db_file} "
+          f"in {occupancy_file}")
+
+
+# OCCUPANCY LINES
+# For the nets with most of their global route on one layer, the estimate over the
+# extracted capacitance against that layer's occupancy along the net: the medians of
+# each sixth, and the least-squares line through them.
+def occupancy_fit():
+    rc_file = need_file(setting("RC_FILE", "flow/layer_rc.tcl"), "RC file")
+    out_file = setting("RC_OCCUPANCY_OUT", "flow/grt_occupancy.tcl")
+    share = 0.7
+    minimum_nets = 300
+    layer_rc, _, _ = read_rc_file(rc_file)
+    _, extracted = read_table(setting("RC_EXTRACTED"), ["net", "clock", "cap_pf", "res_kohm", "routed_um"])
+    length_header, estimated = read_table(setting("RC_LENGTHS"), ["net", "total_um"])
+    occupancy_header, occupancy = read_table(setting("RC_OCCUPANCY"), ["net"])
+    layers = length_header[2:]
+    if occupancy_header[1:] != layers:
+        fail(f"input: the occupancy table's layers {occupancy_header[1:]} are not the length table's {layers}")
+    for layer in layers:
+        if layer not in layer_rc:
+            fail(f"input: {rc_file} has no values for {layer}")
+    points = {layer: [] for layer in layers}
+    for name, values in occupancy.items():
+        if name not in estimated or name not in extracted or extracted[name][1] <= 0.0:
+            continue
+        total, *lengths = estimated[name]
+        if total <= 0.0:
+            continue
+        estimate = sum(layer_rc[layer][1] * length for layer, length in zip(layers, lengths))
+        for layer, length, value in zip(layers, lengths, values):
+            if length >= share * total and value >= 0.0:
+                points[layer].append((value, estimate / extracted[name][1]))
+    lines = {}
+    for layer in layers:
+        group = sorted(points[layer])
+        if len(group) < minimum_nets:
+            print(f"{layer}: {len(group)} nets, fewer than {minimum_nets}, no line")
+            continue
+        size = len(group) // 6
+        xs = [statistics.median(value for value, _ in group[k * size:(k + 1) * size]) for k in range(6)]
+        ys = [statistics.median(ratio for _, ratio in group[k * size:(k + 1) * size]) for k in range(6)]
+        centre, mean = sum(xs) / 6, sum(ys) / 6
+        spread = sum((x - centre) ** 2 for x in xs)
+        if spread <= 0.0:
+            fail(f"fit: the occupancy of {layer}'s nets does not vary")
+        slope = sum((x - centre) * (y - mean) for x, y in zip(xs, ys)) / spread
+        lines[layer] = (mean, slope, centre)
+        print(f"{layer}: {len(group)} nets, " + " ".join(f"{x:.2f}:{y:.3f}" for x, y in zip(xs, ys))
+              + f", line {mean:.3f} {slope:+.3f} (occupancy - {centre:.3f})")
+    if not lines:
+        fail(f"fit: no layer carries {minimum_nets} nets with {share:.0%} of their route on it")
+    run = os.environ.get("RC_RUN", "")
+    db_file = setting("RC_GRT_DB")
+    source = f"run {run}" if run else f"flow variant {os.path.basename(os.path.dirname(os.path.abspath(db_file)))}"
+    text = [f"# Generated by make rc-occupancy-fit (flow/scripts/rc_fit.py) from {os.path.basename(db_file)} and the "
+            f"routed block's extraction of {source}, with {os.path.basename(rc_file)}.",
+            f"# For nets with {share:.0%} or more of their global route on one layer: global-route estimate over "
+            f"extracted capacitance (slow corner, as sign-off scales it) = mean + slope * (occupancy - centre),",
+            f"# a line through the medians of each sixth by occupancy. Layers with fewer than {minimum_nets} "
+            f"such nets have no line.",
+            "set ::grt_occupancy_lines {"]
+    for layer, (mean, slope, centre) in lines.items():
+        text.append(f"    {layer} {{{mean:.4f} {slope:.4f} {centre:.4f}}}")
+    text.append("}")
+    os.makedirs(os.path.dirname(os.path.abspath(out_file)), exist_ok=True)
+    with open(out_file, "w") as out:
+        out.write("\n".join(text) + "\n")
+    print(f"PASS rc-occupancy-fit: wrote {out_file}")
+
+
+steps = {"extract": extract, "lengths": lengths, "fit": fit, "occupancy": occupancy, "occupancy_fit": occupancy_fit}
 step = setting("RC_STEP")
 if step not in steps:
     fail(f"input: RC_STEP '{step}' is none of {', '.join(steps)}")
