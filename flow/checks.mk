@@ -177,7 +177,8 @@ check-models:
 # OWN CASES
 # Every case must make its check fail with the FAIL line that its expect comment names.
 # A margin or current case holds settings (NAME=value lines). An RC case is an RC file,
-# or settings (.env) for a whole check-rc run in a folder of its own. A set-up case holds
+# or settings (.env) for a whole check-rc run in a folder of its own; an rc_occupancy
+# case is a file of occupancy lines for the global-route estimate. A set-up case holds
 # rules read after flow/platform.rules, a models case settings for check-models, and a
 # views case an abstract LEF for the hand-off's LEF check.
 OWN_CASES ?= $(sort $(wildcard tests/cases/margin_* tests/cases/rc_* tests/cases/current_* tests/cases/setup_* \
@@ -198,6 +199,8 @@ check-own-cases:
 		margin_*) pair="$(CASE_MARGIN_STAGE)"; test -n "$$pair" || { echo "FAIL $$name: no stage database"; exit 1; }; \
 			env MARGIN_DB=$${pair#*=} MARGIN_STAGE=$${pair%%=*} MARGIN_OUT=$(CASES_OUT) RC_FILE=$(RC_FILE) $$settings \
 				$(CHECKS_OPENROAD) flow/scripts/stage_margin.tcl >$$log 2>&1 ;; \
+		rc_occupancy_*) env $(RC_SETTINGS) GRT_OCCUPANCY_FILE=$$case RC_FILE=$(RC_FILE) RC_OUT_DIR=$(CASES_OUT) \
+				$(CHECKS_OPENROAD) flow/scripts/rc_correlation.tcl >$$log 2>&1 ;; \
 		rc_*) if [ "$${case##*.}" = env ]; then \
 				env $$settings $(MAKE) --no-print-directory check-rc CHECKS_OUT=$(CASES_OUT)/$$name >$$log 2>&1; \
 			else env $(RC_SETTINGS) RC_FILE=$$case RC_OUT_DIR=$(CASES_OUT) \
