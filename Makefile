@@ -67,7 +67,6 @@ own-checks: $(OWN_CHECKS)
 # into the build folder so that the committed RC table stays as it is
 rc-refit:
 	@$(MAKE) --no-print-directory rc-fit RC_FIT_OUT=$(CHECKS_OUT)/rc/layer_rc_refit.tcl
-	@$(MAKE) --no-print-directory rc-occupancy-fit RC_OCCUPANCY_OUT=$(CHECKS_OUT)/rc/grt_occupancy_refit.tcl
 
 # CELL COUNT OF THE FIRST SYNTHESIS, PER UNIT
 .PHONY: count

@@ -28,7 +28,7 @@ check-margins:
 	@test -n "$(strip $(STAGE_DBS))" || { echo "FAIL no stage database in $(CHECKS_RESULTS)"; exit 1; }
 	@failed=0; for pair in $(STAGE_DBS); do \
 		stage=$${pair%%=*}; db=$${pair#*=}; log=$(CHECKS_OUT)/margin/$$(basename $$db .odb).log; \
-		MARGIN_DB=$$db MARGIN_STAGE=$$stage MARGIN_OUT=$(CHECKS_OUT)/margin RC_FILE=$(RC_FILE) GRT_OCCUPANCY_FILE=$(GRT_OCCUPANCY_FILE) \
+		MARGIN_DB=$$db MARGIN_STAGE=$$stage MARGIN_OUT=$(CHECKS_OUT)/margin RC_FILE=$(RC_FILE) \
 			$(CHECKS_OPENROAD) flow/scripts/stage_margin.tcl >$$log 2>&1; \
 		( $(call checks_verdict,$$log) ) || failed=1; \
 	done; exit $$failed
@@ -45,17 +45,11 @@ RC_SPEF = $(RC_OUT_DIR)/$(basename $(notdir $(RC_DB))).spef
 RC_EXTRACTED = $(RC_OUT_DIR)/$(basename $(notdir $(RC_DB))).nets.tsv
 RC_ENDPOINTS = $(RC_OUT_DIR)/$(basename $(notdir $(RC_DB))).endpoints.tsv
 RC_LENGTHS = $(RC_OUT_DIR)/$(basename $(notdir $(RC_GRT_DB))).lengths.tsv
-RC_OCCUPANCY = $(RC_OUT_DIR)/$(basename $(notdir $(RC_GRT_DB))).occupancy.tsv
 RC_FIT_OUT ?= flow/layer_rc.tcl
-# Lines of the global-route estimate's capacitance against routing occupancy, which
-# the estimate at global route reads (grt_estimate.tcl); none leaves them out
-GRT_OCCUPANCY_FILE ?= flow/grt_occupancy.tcl
-RC_OCCUPANCY_OUT ?= $(GRT_OCCUPANCY_FILE)
 # Named in the table's header, for example RC_RUN=route-6
 RC_RUN ?=
 RC_SETTINGS = RC_DB=$(RC_DB) RC_GRT_DB=$(RC_GRT_DB) RC_SPEF=$(RC_SPEF) RC_EXTRACTED=$(RC_EXTRACTED) \
-	RC_ENDPOINTS=$(RC_ENDPOINTS) RC_LENGTHS=$(RC_LENGTHS) RC_OCCUPANCY=$(RC_OCCUPANCY) \
-	GRT_OCCUPANCY_FILE=$(GRT_OCCUPANCY_FILE)
+	RC_ENDPOINTS=$(RC_ENDPOINTS) RC_LENGTHS=$(RC_LENGTHS)
 
 $(RC_DB) $(RC_GRT_DB):
 	@echo "FAIL input: no database $@"; exit 1
@@ -71,19 +65,6 @@ $(RC_LENGTHS): $(RC_GRT_DB)
 	@rm -f $(RC_LENGTHS)
 	@env $(RC_SETTINGS) RC_STEP=lengths $(CHECKS_PYTHON) flow/scripts/rc_fit.py >$(RC_OUT_DIR)/rc_lengths.log 2>&1; \
 	$(call checks_verdict,$(RC_OUT_DIR)/rc_lengths.log)
-
-$(RC_OCCUPANCY): $(RC_GRT_DB) $(RC_LENGTHS)
-	@mkdir -p $(RC_OUT_DIR)
-	@rm -f $(RC_OCCUPANCY)
-	@env $(RC_SETTINGS) RC_STEP=occupancy $(CHECKS_PYTHON) flow/scripts/rc_fit.py >$(RC_OUT_DIR)/rc_occupancy.log 2>&1; \
-	$(call checks_verdict,$(RC_OUT_DIR)/rc_occupancy.log)
-
-.PHONY: rc-occupancy-fit
-rc-occupancy-fit: $(RC_EXTRACTED) $(RC_LENGTHS) $(RC_OCCUPANCY)
-	@env $(RC_SETTINGS) RC_STEP=occupancy_fit RC_FILE=$(RC_FILE) RC_OCCUPANCY_OUT=$(RC_OCCUPANCY_OUT) RC_RUN="$(RC_RUN)" \
-		$(CHECKS_PYTHON) flow/scripts/rc_fit.py >$(RC_OUT_DIR)/rc_occupancy_fit.log 2>&1; \
-	$(call checks_verdict,$(RC_OUT_DIR)/rc_occupancy_fit.log)
-	@grep "^Metal" $(RC_OUT_DIR)/rc_occupancy_fit.log
 
 .PHONY: rc-fit
 rc-fit: $(RC_EXTRACTED) $(RC_LENGTHS)
@@ -177,8 +158,7 @@ check-models:
 # OWN CASES
 # Every case must make its check fail with the FAIL line that its expect comment names.
 # A margin or current case holds settings (NAME=value lines). An RC case is an RC file,
-# or settings (.env) for a whole check-rc run in a folder of its own; an rc_occupancy
-# case is a file of occupancy lines for the global-route estimate. A set-up case holds
+# or settings (.env) for a whole check-rc run in a folder of its own. A set-up case holds
 # rules read after flow/platform.rules, a models case settings for check-models, and a
 # views case an abstract LEF for the hand-off's LEF check.
 OWN_CASES ?= $(sort $(wildcard tests/cases/margin_* tests/cases/rc_* tests/cases/current_* tests/cases/setup_* \
@@ -199,8 +179,6 @@ check-own-cases:
 		margin_*) pair="$(CASE_MARGIN_STAGE)"; test -n "$$pair" || { echo "FAIL $$name: no stage database"; exit 1; }; \
 			env MARGIN_DB=$${pair#*=} MARGIN_STAGE=$${pair%%=*} MARGIN_OUT=$(CASES_OUT) RC_FILE=$(RC_FILE) $$settings \
 				$(CHECKS_OPENROAD) flow/scripts/stage_margin.tcl >$$log 2>&1 ;; \
-		rc_occupancy_*) env $(RC_SETTINGS) GRT_OCCUPANCY_FILE=$$case RC_FILE=$(RC_FILE) RC_OUT_DIR=$(CASES_OUT) \
-				$(CHECKS_OPENROAD) flow/scripts/rc_correlation.tcl >$$log 2>&1 ;; \
 		rc_*) if [ "$${case##*.}" = env ]; then \
 				env $$settings $(MAKE) --no-print-directory check-rc CHECKS_OUT=$(CASES_OUT)/$$name >$$log 2>&1; \
 			else env $(RC_SETTINGS) RC_FILE=$$case RC_OUT_DIR=$(CASES_OUT) \

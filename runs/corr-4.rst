@@ -210,11 +210,17 @@ Each net's factor weighed the inverse of its layers' lines (bounded to 0.7 to
 This passes by 3 ps, on the very nets that the lines were fitted to, and the
 median rose from 0.078 to 0.103 ns. A single factor on all layers (1.032 - 0.723
 (occupancy - 0.799), occupancy over all layers) read 0.316 ns and put Metal4 and
-Metal5 at 0.914 and 0.857. Neither form is in the flow: the estimate would have
-to take the layer lengths from the global routes rather than from the check's
-table, its lines would need their own fit script, and it would have to steer a
-full run's repairs before its figure counts. The trial scripts were not
-committed.
+Metal5 at 0.914 and 0.857. The trial scripts above were not committed.
+
+The per-layer form then went into the flow at commit 8ea56ec: the estimate takes
+each layer's length from the change of every net's capacitance when that layer's
+value alone is raised, and ``make rc-occupancy-fit`` fits the lines
+(``flow/grt_occupancy.tcl``, from ``route-16``). On ``route-16``'s databases
+``check-rc`` read 0.244 ns (median 0.099 ns). Run ``z`` repaired on it
+(``runs/route-17.rst``, *Run z*): a long net that the lines read light was left
+unrepaired at global route, the routed block before the ECO missed setup by
+0.132 ns, and the correlation read 0.484 ns. The change was taken out again, and
+stays in the history at 8ea56ec and b0d8201.
 
 Hold at SRAM inputs
 -------------------
@@ -263,5 +269,4 @@ Hold repair at global route now aims at +0.20 ns at SRAM inputs
 repair only, the SRAMs' clock pins carry a hold uncertainty larger by the
 difference (``flow/scripts/sram_hold.tcl``); a pin's clock uncertainty replaces
 its clock's in OpenSTA, and timing elsewhere was unchanged in a trial on
-``5_1_grt.odb``. The setup estimate is unchanged, and ``rc_correlation_slack``
-stays in ``signoff/pending`` with ``route-16``'s figure.
+``5_1_grt.odb``.

@@ -60,8 +60,6 @@ if {[catch {
     read_sdc $sdc_file
     # As the flow estimates at global route: short nets on their Steiner trees
     source [file join [file dirname [info script]] grt_estimate.tcl]
-    set ::grt_rc_file $rc_file
-    set ::grt_occupancy_file [setting GRT_OCCUPANCY_FILE flow/grt_occupancy.tcl]
     estimate_global_route_parasitics
     set ::clock_tree_built 1
     read_sdc $sdc_file

@@ -52,8 +52,6 @@ if {[catch {
             if {![grt::have_routes]} { fail "input: $db_file holds no global routes" }
             # As the flow estimates at global route: short nets on their Steiner trees
             source [file join [file dirname [info script]] grt_estimate.tcl]
-            set ::grt_rc_file $rc_file
-            set ::grt_occupancy_file [setting GRT_OCCUPANCY_FILE flow/grt_occupancy.tcl]
             estimate_global_route_parasitics
         }
         route {
