@@ -431,6 +431,36 @@ placement parasitics unless the record says otherwise.
      - as ``route-16``
      - estimate over extracted capacitance falls from 1.15 to 0.94 as routing
        occupancy rises; no estimate tried met 0.25 ns
+   * - ``y``
+     - e7f9960
+     - trial at da5af86 on ``route-16``'s tree, global route only, 4 threads
+     - +0.253 at global route
+     - see record
+     - +0.079 at global route; every SRAM input +0.201 or more
+     - 0
+     - not run
+     - 396 hold buffers at global route, against 346 in ``route-16``
+   * - ``z``
+     - e7f9960
+     - full run at 8ea56ec (occupancy lines in the global-route estimate),
+       stopped in its ECO
+     - +0.266 at global route, -0.132 routed before the ECO
+     - see record
+     - +0.079 at global route, +0.038 before the ECO
+     - 0
+     - not run
+     - correlation 0.484 ns (median 0.060 ns, 6 over); lines taken out again
+   * - ``route-17``
+     - e7f9960
+     - full run at da5af86; flow complete, ``signoff`` still running when
+       recorded
+     - +0.607 placed, +0.393 after the tree, +0.253 at global route, -0.037
+       before the ECO, +0.16 after it (ECO's extraction)
+     - see record
+     - +0.079 at global route, +0.029 before the ECO, +0.03 after it
+     - 0
+     - not reported when recorded
+     - correlation 0.424 ns (median 0.050 ns, 1 over)
    * - ``corr-2``
      - ab18a6a
      - global route against routing on ``route-11``'s databases before the
@@ -497,6 +527,8 @@ Records
 * ``w``: ``route-16.rst``, *Trial w*
 * ``route-16``: ``route-16.rst``, with ``route-16_layout.png``
 * ``corr-4``: ``corr-4.rst``
+* ``y``, ``z``: ``route-17.rst``, *Trial y* and *Run z*
+* ``route-17``: ``route-17.rst``
 * ``units-1``: ``units-1.rst``, on ``route-8``'s placement
 * ``views-1``: ``views-1.rst``
 * ``label-1a`` to ``label-1c``, ``label-1m``: ``label-1.rst``
