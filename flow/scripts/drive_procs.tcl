@@ -10,6 +10,17 @@
 # slow corner. Gates on short wires stay under 0.3 ns there.
 set ::drive_slew 0.45
 
+# Steep drivers: a driver with a slew over ::steep_slew on a path under ::steep_margin
+# is made stronger too, at every stage, whatever the stage's aim. Such a driver loses
+# most when the routed wire differs from the estimate. In route-17 the one routed
+# miss before the ECO (range_operand_b[11] of u_feature_store, -0.037 ns) stood behind
+# a sdfrbpq_1 at 1.61 ns and an inv_1 at 1.47 ns of slew on a path that global route
+# read at +0.529 ns, above the aim of every stage, so the step above never saw it.
+# On route-17's global route 28 drivers had more than 1.0 ns of slew on paths under
+# 1.0 ns.
+set ::steep_slew 1.0
+set ::steep_margin 1.0
+
 # Each driver of a {name {pin net}} dict is made stronger: an inverter or buffer is
 # resized four times up (at most to size 16, which is left as it is), and any other
 # driver gets a buffer at its pin that takes over every load. Returns the counts.
@@ -38,14 +49,14 @@ proc strengthen_drivers {drivers buffer prefix} {
 }
 
 # Every cell output on a path whose setup slack is under margin (ns), with a slew
-# over ::drive_slew, as a {name {pin net}} dict for strengthen_drivers
-proc slow_setup_drivers {margin} {
+# over slew (ns), as a {name {pin net}} dict for strengthen_drivers
+proc slow_setup_drivers {margin slew} {
     set drivers [dict create]
     foreach end [find_timing_paths -path_delay max -slack_max $margin \
                      -group_path_count 1000 -endpoint_path_count 1] {
         foreach pin [[$end path] pins] {
             if {[get_property $pin direction] ne "output" || [get_property $pin is_hierarchical]} { continue }
-            if {[get_property $pin slew_max] <= $::drive_slew} { continue }
+            if {[get_property $pin slew_max] <= $slew} { continue }
             set net [get_nets -quiet -of_objects $pin]
             if {$net eq "" || [[sta::sta_to_db_net $net] getSigType] ne "SIGNAL"} { continue }
             dict set drivers [get_full_name $pin] [list $pin $net]
@@ -54,9 +65,12 @@ proc slow_setup_drivers {margin} {
     return $drivers
 }
 
-# Stronger drivers on the paths under margin, with a buf_8 where one is put in; stage
-# names the new buffers and the report line
+# Stronger drivers on the paths under margin and the steep drivers, with a buf_8 where
+# one is put in; stage names the new buffers and the report line
 proc mend_setup_drive_at {stage margin} {
-    lassign [strengthen_drivers [slow_setup_drivers $margin] sg13g2_buf_8 ${stage}_drive] resized buffered
-    puts "Drivers: $stage, weak drivers in setup paths under $margin ns, $resized resized, $buffered buffers at drivers"
+    set steep [slow_setup_drivers $::steep_margin $::steep_slew]
+    set drivers [dict merge [slow_setup_drivers $margin $::drive_slew] $steep]
+    lassign [strengthen_drivers $drivers sg13g2_buf_8 ${stage}_drive] resized buffered
+    puts "Drivers: $stage, weak drivers in setup paths under $margin ns and [dict size $steep] over\
+        $::steep_slew ns of slew under $::steep_margin ns, $resized resized, $buffered buffers at drivers"
 }

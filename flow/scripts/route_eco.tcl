@@ -190,7 +190,7 @@ proc mend_clock_slew {} {
 # wire and the buffer's net has none, so this runs after the round's setup repair,
 # which would otherwise chase a delay that routing removes.
 proc mend_setup_drive {round} {
-    lassign [strengthen_drivers [slow_setup_drivers $::env(ECO_SETUP_MARGIN)] sg13g2_buf_8 eco${round}_setup] \
+    lassign [strengthen_drivers [slow_setup_drivers $::env(ECO_SETUP_MARGIN) $::drive_slew] sg13g2_buf_8 eco${round}_setup] \
         resized buffered
     puts "Timing ECO: weak drivers in setup paths, $resized resized, $buffered buffers at drivers"
 }
