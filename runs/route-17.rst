@@ -145,6 +145,16 @@ from 0.130 to 0.060 ns on these databases, but the worst endpoints are long,
 weakly driven nets whose routed capacitance the lines do not predict. The lines
 were therefore taken out of the flow again (0dea38b).
 
+After the record
+----------------
+
+After this record was written, ``signoff`` also passed ``slack``,
+``electrical``, ``clocks``, ``sdc``, ``constrained``, ``exceptions``,
+``parasitics``, ``macros``, ``mutants``, ``gatesim``, ``grid`` and
+``antenna``. DRC, LVS, IR drop and the verdict were still running when the
+machine's work stopped, which ended the run, and the build folder was not kept.
+This run has therefore no sign-off verdict, and its own checks never ran.
+
 Not run
 -------
 
