@@ -14,11 +14,13 @@ checks_verdict = status=$$?; grep -E "^(PASS|FAIL|INFO)" $(1); \
 
 # STAGE MARGINS
 # STAGE_DBS holds stage=database pairs. By default every stage database of the variant
-# that exists is judged. The routed one is extracted again for each corner, because
-# the flow's final SPEF is nominal.
+# that exists is judged, the routed block both before the timing ECO (5_2_route) and
+# after it. The routed ones are extracted again for each corner, because the flow's
+# final SPEF is nominal.
 STAGE_DBS ?= $(if $(wildcard $(CHECKS_RESULTS)/3_place.odb),place=$(CHECKS_RESULTS)/3_place.odb) \
 	$(if $(wildcard $(CHECKS_RESULTS)/4_cts.odb),cts=$(CHECKS_RESULTS)/4_cts.odb) \
 	$(if $(wildcard $(CHECKS_RESULTS)/5_1_grt.odb),grt=$(CHECKS_RESULTS)/5_1_grt.odb) \
+	$(if $(wildcard $(CHECKS_RESULTS)/5_2_route.odb),route=$(CHECKS_RESULTS)/5_2_route.odb) \
 	$(if $(wildcard $(CHECKS_RESULTS)/6_final.odb),route=$(CHECKS_RESULTS)/6_final.odb,$(if $(wildcard $(CHECKS_RESULTS)/5_route.odb),route=$(CHECKS_RESULTS)/5_route.odb))
 RC_FILE ?= $(firstword $(wildcard flow/layer_rc.tcl) build/platform/ihp-sg13g2/setRC.tcl)
 
