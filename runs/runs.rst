@@ -461,6 +461,17 @@ placement parasitics unless the record says otherwise.
      - 0
      - not reported when recorded
      - correlation 0.424 ns (median 0.050 ns, 1 over)
+   * - ``route-18``
+     - e7f9960
+     - full run at c06fe5b (steep drivers strengthened before every repair);
+       flow complete, ``signoff`` still running when recorded
+     - +0.607 placed, +0.393 after the tree, +0.255 at global route, +0.147
+       before the ECO, +0.151 after it
+     - see record
+     - +0.080 at global route, +0.034 before the ECO, +0.052 after it
+     - 0
+     - not reported when recorded
+     - every stage margin met; correlation 0.368 ns (median 0.071 ns, 1 over)
    * - ``corr-2``
      - ab18a6a
      - global route against routing on ``route-11``'s databases before the
@@ -529,6 +540,7 @@ Records
 * ``corr-4``: ``corr-4.rst``
 * ``y``, ``z``: ``route-17.rst``, *Trial y* and *Run z*
 * ``route-17``: ``route-17.rst``
+* ``route-18``: ``route-18.rst``, with ``route-18_layout.png``
 * ``units-1``: ``units-1.rst``, on ``route-8``'s placement
 * ``views-1``: ``views-1.rst``
 * ``label-1a`` to ``label-1c``, ``label-1m``: ``label-1.rst``
