@@ -114,14 +114,11 @@ made.
 Sign-off
 --------
 
-**State at the time of this record.** ``signoff`` was still running. It had
-passed ``design``, ``bench``, ``size``, ``structure``, ``coverage``,
-``crossings``, ``equiv``, ``antenna``, ``placement``, ``gatesim``,
-``mutants``, ``grid``, ``parasitics``, ``electrical``, ``slack``,
-``corners``, ``power``, ``macros``, ``exceptions``, ``constrained``,
-``clocks``, ``sdc`` and ``rtl``, each with every item; DRC, LVS, IR drop,
-the remaining sections and the verdict had not reported. This run therefore
-does not replace ``route-16`` as the release run.
+``signoff`` ended ``SIGNOFF PASS cmd: 28 passed; not applicable: lock, frozen,
+rebuilt, levels, faults, record``, after 5,218 s; LVS, IR drop, routing and
+DRC were the last to pass. The own checks inside ``make signoff`` had begun
+(``check-setup`` passed) and the others had not reported when this record was
+written, so this run does not yet replace ``route-16`` as the release run.
 
 Own checks
 ----------

@@ -464,13 +464,13 @@ placement parasitics unless the record says otherwise.
    * - ``route-18``
      - e7f9960
      - full run at c06fe5b (steep drivers strengthened before every repair);
-       flow complete, ``signoff`` still running when recorded
+       ``SIGNOFF PASS``, own checks running when recorded
      - +0.607 placed, +0.393 after the tree, +0.255 at global route, +0.147
        before the ECO, +0.151 after it
      - see record
      - +0.080 at global route, +0.034 before the ECO, +0.052 after it
      - 0
-     - not reported when recorded
+     - DRC passed
      - every stage margin met; correlation 0.368 ns (median 0.071 ns, 1 over)
    * - ``corr-2``
      - ab18a6a
