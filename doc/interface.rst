@@ -121,7 +121,7 @@ Ports
      - in
      - 8
      - ``ring_clk``
-     - Byte from the previous node.
+     - Byte from the previous node. Ignored outside a frame.
    * - ``ring_in_frame``
      - in
      - 1
@@ -252,7 +252,8 @@ Plot record
      - Azimuth of the first sweep.
    * - 113:102
      - ``span``
-     - Sweeps from the first to the last sweep, modulo 4,096.
+     - Last sweep less first sweep, modulo 4,096, so 0 for a component of one
+       sweep.
    * - 121:114
      - ``runs``
      - Number of runs, saturating at 255.
@@ -474,9 +475,11 @@ before. A taken word waits in an eight-word holding buffer until its slot is fre
 and the rules below apply to a word as it leaves that queue, in stream order. A
 word that goes into the holding buffer leaves the queue at most every other
 cycle, since the threshold unit takes one word per two cycles. A discarded word
-leaves it in any cycle. No word leaves in one cycle at the start of every sweep,
-in which the row state changes. The DMA is expected to offer words as fast as the
-block takes them.
+leaves it in any cycle. No word leaves in cycle 5 after a sweep's marker beat at
+the pins, counted as in the plan, section *Latency*, because the row state changes
+in that cycle. A word that leaves the queue before that cycle is judged by the old
+row state, and one that leaves after it by the new. The DMA is expected to offer
+words as fast as the block takes them.
 
 The block checks the ``row`` and ``column`` fields of every word it reads, so that
 a stream that has slipped finds its place again:
@@ -497,12 +500,18 @@ a stream that has slipped finds its place again:
 Rows are compared along the order in which they are written: rows 0 to R-1 of a
 scan, then row 0 of the next scan. With ``e`` the row being fetched, a word whose
 four-bit ``row`` field equals that of one of the seven rows after ``e`` in this
-order is of a later row, and any other word is of an earlier row (stale).
+order is of a later row, and any other word is of an earlier row (stale). In the
+sweep of the north pulse the comparison still uses R of the scan that ended, and
+the new R from the next sweep start. A row field that names more than one of these
+rows is taken as the row being fetched first, then as the open row, then as a
+later row. With R = 2 the DMA must therefore not offer a word before the last word
+of its row has been written.
 
 When a scan ends early (``scan_short``), the words of the rows it did not reach
 are still in the read stream ahead of the next scan's row 0. The block takes them
-at full rate and drops them without a flag. A row that opens while another row is
-being fetched clears every slot and every held word without a flag. This happens
+at full rate and drops them without a flag, by their row field, until a word of
+the row being fetched comes. A row that opens while another row is being fetched
+clears every slot and every held word without a flag. This happens
 when a scan begins at a sweep that starts a row, before the last row of the scan
 was reached.
 
@@ -632,8 +641,9 @@ and access schedules*.
    * - Frame start while the node sends its response
      - The frame is dropped, whatever its kind, and ``ring_collision`` is set.
    * - Response ready while a frame is forwarded
-     - The forwarded frame goes first, and the response waits for the output to
-       be idle.
+     - The forwarded frame goes first, also one whose first byte arrives on
+       ``ring_in`` in the cycle in which the response would start, and the
+       response waits for the output to be idle.
    * - Ring access and either reset
      - As in *Resets*: ``busy`` while the ``clk`` side is in reset, no answer when
        the ring node is reset.

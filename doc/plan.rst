@@ -109,7 +109,8 @@ For each sweep, with azimuth ``a``, the previous sweep's azimuth ``p`` and
   The sweep is the last of the new row under the same two conditions as above
   (K-th sweep, with K at least 2, or north predicted).
 
-* After reset no sweep is mapped until the first ``cross``.
+* After reset no sweep is mapped until the first ``cross``, and these sweeps set
+  no flag.
 
 A sweep that is not mapped detects nothing and adds to no cell. It still passes
 through the plot extractor, as a sweep without runs.
@@ -236,8 +237,8 @@ A word is checked against the row being fetched, as the interface document says
 The block counts the words of each row in the stream. The first word of a row
 in the stream, taken or discarded as late, gives the offset
 ``ow = column - position`` at which that row was written. When
-the row opens with offset ``o`` and ``d = o - ow`` is not zero, the cells whose
-range cell wrapped since the row was written are marked uninitialized: for
+the row opens with offset ``o`` and ``d = o - ow``, taken modulo 512 as a signed
+value from -256 to 255, is not zero, the cells whose range cell wrapped since the row was written are marked uninitialized: for
 ``d > 0`` the columns ``ow`` to ``ow + d - 1``, for ``d < 0`` the columns
 ``ow + 512 + d`` to ``ow + 511`` (modulo 512). Their thresholds are 65,535 and
 they close as new cells. The rule is applied to words already taken when the row
@@ -339,7 +340,8 @@ its runs:
 ``first_azimuth`` is the azimuth of the component's first sweep. The other fields
 are defined in the interface document. If A would exceed 2^32 - 1, or RM or AM
 their widths, the sums stop at their largest values and the plot has
-``saturated``.
+``saturated``. The azimuth centroid of a component that extends over more than a
+full turn of azimuth is not defined.
 
 A component whose span reaches 4,095 sweeps is closed with ``split`` at the sweep
 that would make it 4,095: its plot is sent without that sweep's runs, and the
@@ -404,9 +406,10 @@ sweep.
   processing of sweep ``t`` ends, once its features have been read for the plot.
 
 The processing of a sweep ends when all its runs have been added and all its
-merges done. This is at most D cycles after the next sweep's first beat, with D
-given under *Budgets*. The number of runs dropped by ``labels_full`` is exact for
-runs that end outside those first D cycles.
+merges done. It does not wait for the next sweep, so plots also leave during a
+pause of the samples. With sweeps back to back this is at most D cycles after the
+next sweep's first beat, with D given under *Budgets*. The number of runs dropped
+by ``labels_full`` is exact for runs that end outside those first D cycles.
 
 Processing order
 ~~~~~~~~~~~~~~~~
