@@ -186,7 +186,7 @@ module map_prefetch (
   assign drop_distance = head_row - drop_row[3:0];
   assign drop_target   = drop_row + {9'd0, drop_distance[2:0]};
   assign drop_match    = dropping & ~drop_distance[3] & (drop_target <= drop_last);
-  assign drop_end      = dropping & ~drop_match & (row_distance == 4'd0);
+  assign drop_end      = in_valid[0] & dropping & ~drop_match & (row_distance == 4'd0);
   assign of_fetch_row  = row_distance == 4'd0;
   assign of_open_row   = closing & ~open_ended & ~fetch_current & (head_row == current_row);
   assign role_next     = of_fetch_row & ~fetch_current;
@@ -328,8 +328,9 @@ module map_prefetch (
   // LATER ROWS
   // The seven rows after the fetched one follow the written order, so they
   // wrap from R - 1 to row 0 of the next scan. The window is loaded at every
-  // mapped sweep, because R - 1 still holds the old scan's value at the north
-  // sweep. Until the first sweep it covers rows 1 to 7.
+  // sweep start, mapped or not. R - 1 still holds the old scan's value at the
+  // north sweep, so the new R takes effect at the sweep after it. Until the
+  // first sweep it covers rows 1 to 7.
   function automatic logic [2:0] ahead_of(input logic [11:0] row, input logic [11:0] last);
     if (row >= last) begin
       return 3'd0;
@@ -342,7 +343,7 @@ module map_prefetch (
   logic [11:0] window_row;
   logic        window_load;
 
-  assign window_load = sweep_event & sweep_mapped;
+  assign window_load = sweep_event;
   assign window_row  = row_last ? sweep_next_row : (row_begin ? sweep_row : fetch_row);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -535,9 +536,13 @@ module map_prefetch (
           end else if (place_valid & (place_index == 3'(i))) begin
             entry_busy[i]    <= 1'b0;
             entry_placing[i] <= 1'b0;
-          end else if (place_allowed & place_any & (place_select == 3'(i))) begin
-            entry_placing[i] <= 1'b1;
           end else if (~entry_placing[i]) begin
+            // An entry selected in the cycle a row opens still takes the
+            // opening, because it is matched against the stream until it is
+            // written, and the fetched row can move on in that same cycle.
+            if (place_allowed & place_any & (place_select == 3'(i))) begin
+              entry_placing[i] <= 1'b1;
+            end
             if (mismatch | (close_hit[i] & ~entry_next[i]) | (row_begin_kept & ~entry_next[i])) begin
               entry_dead[i] <= 1'b1;
             end else if (row_begin_kept) begin
