@@ -43,11 +43,14 @@ module cmd #(
 );
 
   // RESETS
-  // Each domain's reset also reaches the other domain through a synchronizer of
-  // its own there, so that either side sees the other in reset for at least two
-  // of its own cycles however short the pulse.
+  // Each domain also sees the other's reset. The reset_sync catches a pulse of
+  // any length, and the sync_bit behind it, reset by the receiving domain, moves
+  // its asynchronous assertion onto the receiving clock. Several flops take the
+  // view as data, so both of its edges must arrive on a clock edge.
   logic clk_rst_n;
   logic ring_rst_sync_n;
+  logic clk_reset_caught_n;
+  logic ring_reset_caught_n;
   logic clk_reset_seen_n;
   logic ring_reset_seen_n;
   logic clk_side_in_reset;
@@ -67,18 +70,34 @@ module cmd #(
     .rst_n_out   (ring_rst_sync_n)
   );
 
+  // clk reset as the ring node sees it
   reset_sync u_clk_reset_to_ring (
     .clk         (ring_clk),
     .async_rst_n (rst_n),
     .test_mode   (test_mode),
-    .rst_n_out   (clk_reset_seen_n)
+    .rst_n_out   (clk_reset_caught_n)
   );
 
+  sync_bit u_clk_reset_seen (
+    .clk    (ring_clk),
+    .rst_n  (ring_rst_sync_n),
+    .data   (clk_reset_caught_n),
+    .synced (clk_reset_seen_n)
+  );
+
+  // ring reset as the clk side sees it
   reset_sync u_ring_reset_to_clk (
     .clk         (clk),
     .async_rst_n (ring_rst_n),
     .test_mode   (test_mode),
-    .rst_n_out   (ring_reset_seen_n)
+    .rst_n_out   (ring_reset_caught_n)
+  );
+
+  sync_bit u_ring_reset_seen (
+    .clk    (clk),
+    .rst_n  (clk_rst_n),
+    .data   (ring_reset_caught_n),
+    .synced (ring_reset_seen_n)
   );
 
   assign clk_side_in_reset  = ~clk_reset_seen_n;

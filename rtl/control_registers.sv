@@ -266,9 +266,13 @@ module control_registers (
   // RING COLLISION EDGE
   // The toggle resets with the ring node and its synchronizer with the clk
   // side, so the edge detector is held off while the ring side is in reset and
-  // for three cycles after either reset to avoid a false collision.
+  // for three cycles after either reset to avoid a false collision. The ring
+  // reset reaches the toggle and the view of the ring side through separate
+  // synchronizers that can resolve one cycle apart, so the edge is taken one
+  // stage later than the view.
   logic       collision_synced;
   logic       collision_previous;
+  logic       collision_older;
   logic [2:0] reset_history;
   logic       collision_event;
 
@@ -282,14 +286,16 @@ module control_registers (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       collision_previous <= 1'b0;
+      collision_older    <= 1'b0;
       reset_history      <= 3'b111;
     end else begin
       collision_previous <= collision_synced;
+      collision_older    <= collision_previous;
       reset_history      <= {reset_history[1:0], ring_side_in_reset};
     end
   end
 
-  assign collision_event = (collision_synced ^ collision_previous) & ~ring_side_in_reset & (reset_history == 3'b000);
+  assign collision_event = (collision_previous ^ collision_older) & ~ring_side_in_reset & (reset_history == 3'b000);
 
   // STATUS FLAGS
   logic [12:0] flags;
