@@ -680,6 +680,7 @@ module cmd #(
     .clk                (clk),
     .rst_n              (clk_rst_n),
     .ring_side_in_reset (ring_side_in_reset),
+    .node_sees_reset    (clk_side_in_reset),
     .bridge_request     (bridge_request),
     .bridge_write       (bridge_write),
     .bridge_address     (bridge_address),

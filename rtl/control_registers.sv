@@ -3,6 +3,7 @@ module control_registers (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        ring_side_in_reset,
+  input  logic        node_sees_reset,     // the ring node's view of rst_n, on ring_clk
   input  logic        bridge_request,
   input  logic        bridge_write,
   input  logic [7:0]  bridge_address,
@@ -59,23 +60,35 @@ module control_registers (
     .synced (request_synced)
   );
 
-  // HANDSHAKE
-  // The side arms only after it has seen the request low, so a request left
-  // high across a reset of either side is never taken twice. The synchronizer
-  // shows its reset value for two cycles after rst_n, so the request is judged
-  // only once those cycles have passed.
-  logic [1:0] settle;
-  logic armed;
-  logic access;
-  logic write_access;
+  // RESET ECHO
+  // After rst_n the side waits until the ring node has seen the reset and let
+  // it go. The node sees the reset up to three ring_clk edges after rst_n falls,
+  // later than this side leaves a short pulse, and a request that it raises in
+  // that time is answered busy, so it must not be taken.
+  logic node_reset_synced;
+  logic node_saw_reset;
+
+  sync_bit u_node_reset_sync (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .data   (node_sees_reset),
+    .synced (node_reset_synced)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      settle <= 2'b00;
-    end else begin
-      settle <= {settle[0], 1'b1};
+      node_saw_reset <= 1'b0;
+    end else if (node_reset_synced) begin
+      node_saw_reset <= 1'b1;
     end
   end
+
+  // HANDSHAKE
+  // The side arms only after it has seen the request low, so a request left
+  // high across a reset of either side is never taken twice.
+  logic armed;
+  logic access;
+  logic write_access;
 
   assign access       = request_synced & armed & ~bridge_acknowledge & ~ring_side_in_reset;
   assign write_access = access & bridge_write;
@@ -88,7 +101,7 @@ module control_registers (
       armed              <= 1'b0;
       bridge_acknowledge <= 1'b0;
     end else begin
-      if (settle[1] & ~request_synced) begin
+      if (node_saw_reset & ~node_reset_synced & ~request_synced) begin
         armed <= 1'b1;
       end
       if (access) begin
