@@ -83,19 +83,21 @@ Clocks and resets
 
 The two clocks are asynchronous and need no phase relation, but the register
 bridge relies on ``ring_clk`` being the slower one. After a ``clk`` reset the
-``clk`` side accepts requests about five ``clk`` cycles after ``rst_n`` rises,
-and the ring node may raise a request from about three ``ring_clk`` cycles after
-it. A request that is already up when the ``clk`` side gets ready is never
+``clk`` side waits until the ring node has seen the reset and let it go, at the
+fourth ``ring_clk`` edge after ``rst_n`` rises, and accepts requests about three
+``clk`` cycles later. The node may raise a request from the fifth ``ring_clk``
+edge. A request that is already up when the ``clk`` side gets ready is never
 acknowledged, and the node then waits until the next reset.
 
 Every crossing between the clocks is inside the block, through two-flop
 synchronizers (``sync_bit``) for the request, acknowledge and collision toggle of
-the register bridge and through registers held across that handshake for the address
-and data. The constraints bound each crossing by ``set_max_delay`` of one ``clk``
-period with ``-ignore_clock_latency`` and cut its hold check, and declare no clock
-groups. A chip top timed with the Liberty models sees none of this. One that times
-the block's netlist flat must carry these bounds over and must not put the two
-clocks in asynchronous clock groups, which would drop them.
+the register bridge and for the ring node's view of ``rst_n``, and through registers
+held across that handshake for the address and data. The constraints bound each
+crossing by ``set_max_delay`` of one ``clk`` period with ``-ignore_clock_latency``
+and cut its hold check, and declare no clock groups. A chip top timed with the
+Liberty models sees none of this. One that times the block's netlist flat must
+carry these bounds over and must not put the two clocks in asynchronous clock
+groups, which would drop them.
 
 Both resets are active low and asynchronous. Assertion reaches every flop of the
 domain at once, and release passes through a two-stage ``reset_sync`` in each

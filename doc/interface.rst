@@ -567,10 +567,15 @@ No port accepts a transfer while the logic behind it is in reset:
   assertion until a word or record is queued.
 * ``ring_*``: the node in reset takes no frame and ``ring_out_frame`` is low. A
   frame under way when the ring reset ends is dropped to its end.
-* Register accesses: the node answers ``busy`` while it sees the ``clk`` side in
-  reset, from the assertion of ``rst_n`` until the second ``ring_clk`` edge after
-  it rises. The ``clk`` side takes no request while it sees the ring node in
-  reset.
+* Register accesses: the node sees the ``clk`` side in reset from the second
+  ``ring_clk`` edge after ``rst_n`` falls (the third when the fall misses the
+  setup window of the first) until the fourth ``ring_clk`` edge after it rises.
+  From the edge after the first of these to the last, it answers ``busy`` to an
+  access still waiting for its acknowledge and to every request whose last byte
+  arrives. A request whose last byte arrives at the fifth edge after the rise is
+  carried out. The ``clk`` side sees the ring node in reset from the second
+  ``clk`` edge after ``ring_rst_n`` falls (the third likewise) until the fourth
+  ``clk`` edge after it rises, and takes no request in that time.
 
 The three handshake outputs and ``ring_out_frame`` fall as soon as their reset is
 asserted, at any time in the cycle.

@@ -620,8 +620,11 @@ synchronizers. Every crossing is bounded by ``set_max_delay -ignore_clock_latenc
 of one ``clk`` period with ``set_false_path -hold``, and no clock groups are used.
 Each domain's reset is asserted asynchronously and released through a
 ``reset_sync``. Each domain's reset also reaches the other domain through a
-``reset_sync`` of its own there, so that either side sees the other in reset for
-at least two of its own cycles.
+``reset_sync`` and a ``sync_bit`` of its own there, so that either side sees the
+other in reset for at least two of its own cycles, and both edges of that view
+fall on its own clock. After ``rst_n`` the ``clk`` side takes requests only once
+the ring node's view of the reset, passed back through a ``sync_bit``, has risen
+and fallen.
 
 Clock gates (``sg13g2_slgcp_1`` behind ``clock_gate``) switch the shape table,
 the configuration registers and the update engines. ``scan_en`` drives their test

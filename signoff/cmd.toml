@@ -103,8 +103,8 @@ reason = "scan chains are stitched after global placement"
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_node.bridge_request", "u_ring_node.collision_toggle", "u_control_registers.bridge_acknowledge"]
-reason = "register bridge handshake: request and collision toggle into clk, acknowledge into ring_clk, each through a two-flop sync_bit"
+from = ["u_ring_node.bridge_request", "u_ring_node.collision_toggle", "u_control_registers.bridge_acknowledge", "u_clk_reset_seen.stage2"]
+reason = "register bridge handshake: request, collision toggle and the ring node's view of rst_n into clk, acknowledge into ring_clk, each through a two-flop sync_bit"
 
 [[crossing]]
 scheme = "qualified"
@@ -121,14 +121,14 @@ scheme = "reset"
 from = ["rst_n"]
 to = ["u_clk_reset.stage1", "u_clk_reset.stage2", "u_clk_reset_to_ring.stage1", "u_clk_reset_to_ring.stage2"]
 modes = ["func"]
-reason = "asynchronous assertion, release through a reset_sync in each domain"
+reason = "asynchronous assertion, release through a reset_sync in each domain; the ring_clk copy's output, asynchronous at assertion, reaches logic only through the sync_bit u_clk_reset_seen on ring_clk"
 
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
 to = ["u_ring_reset.stage1", "u_ring_reset.stage2", "u_ring_reset_to_clk.stage1", "u_ring_reset_to_clk.stage2"]
 modes = ["func"]
-reason = "asynchronous assertion, release through a reset_sync in each domain"
+reason = "asynchronous assertion, release through a reset_sync in each domain; the clk copy's output, asynchronous at assertion, reaches logic only through the sync_bit u_ring_reset_seen on clk"
 
 # STRUCTURE
 [[allow]]
