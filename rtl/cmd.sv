@@ -223,12 +223,14 @@ module cmd #(
   logic [8:0]     op_label;
   logic           op_rewrite;
   logic           op_add;
+  logic           op_next;
   logic [11:0]    proc_sweep;
   logic [11:0]    proc_azimuth;
   logic [11:0]    close_sweep;
   logic           link_valid;
   logic [8:0]     link_loser;
   logic [8:0]     link_winner;
+  logic           link_next;
   logic           add_valid;
   logic           wb_valid;
   logic [8:0]     wb_addr;
@@ -537,12 +539,14 @@ module cmd #(
     .op_label                 (op_label),
     .op_rewrite               (op_rewrite),
     .op_add                   (op_add),
+    .op_next                  (op_next),
     .proc_sweep               (proc_sweep),
     .proc_azimuth             (proc_azimuth),
     .close_sweep              (close_sweep),
     .link_valid               (link_valid),
     .link_loser               (link_loser),
     .link_winner              (link_winner),
+    .link_next                (link_next),
     .add_valid                (add_valid),
     .wb_valid                 (wb_valid),
     .wb_addr                  (wb_addr),
@@ -572,12 +576,14 @@ module cmd #(
     .op_label                 (op_label),
     .op_rewrite               (op_rewrite),
     .op_add                   (op_add),
+    .op_next                  (op_next),
     .proc_sweep               (proc_sweep),
     .proc_azimuth             (proc_azimuth),
     .close_sweep              (close_sweep),
     .link_valid               (link_valid),
     .link_loser               (link_loser),
     .link_winner              (link_winner),
+    .link_next                (link_next),
     .add_valid                (add_valid),
     .wb_valid                 (wb_valid),
     .wb_addr                  (wb_addr),

@@ -16,6 +16,7 @@ module feature_store (
   input  logic [8:0]  op_label,
   input  logic        op_rewrite,
   input  logic        op_add,           // a switch that also adds the run
+  input  logic        op_next,          // a merge pushed in the sweep after the processed one
   input  logic [11:0] proc_sweep,
   input  logic [11:0] proc_azimuth,
   input  logic [11:0] close_sweep,
@@ -24,6 +25,7 @@ module feature_store (
   output logic        link_valid,
   output logic [8:0]  link_loser,
   output logic [8:0]  link_winner,
+  output logic        link_next,
   output logic        add_valid,
   output logic        wb_valid,
   output logic [8:0]  wb_addr,
@@ -94,6 +96,7 @@ module feature_store (
     logic [8:0]  label;
     logic        rewrite;
     logic        add;
+    logic        next;
   } op_t;
 
   function automatic features_t empty_features(input logic continued, input logic [3:0] rank,
@@ -162,7 +165,8 @@ module feature_store (
   end
 
   always_ff @(posedge clk) begin
-    stage1  <= {op_code, op_root, op_check, op_start, op_end, op_amp, op_index, op_list, op_label, op_rewrite, op_add};
+    stage1  <= {op_code, op_root, op_check, op_start, op_end, op_amp, op_index, op_list, op_label, op_rewrite, op_add,
+                op_next};
     stage2  <= stage1;
     stage3  <= stage2;
     if (!decide) begin
@@ -669,6 +673,7 @@ module feature_store (
   always_ff @(posedge clk) begin
     link_loser  <= incoming_wins ? held_addr : execute.root;
     link_winner <= incoming_wins ? execute.root : held_addr;
+    link_next   <= execute.next;
     wb_addr     <= held_addr;
     wb_aging    <= held_age == 12'd4094;
     wb_active   <= held_added;

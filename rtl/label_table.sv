@@ -47,6 +47,7 @@ module label_table (
   output logic [8:0]  op_label,
   output logic        op_rewrite,
   output logic        op_add,
+  output logic        op_next,
   output logic [11:0] proc_sweep,
   output logic [11:0] proc_azimuth,
   output logic [11:0] close_sweep,
@@ -55,6 +56,7 @@ module label_table (
   input  logic        link_valid,
   input  logic [8:0]  link_loser,
   input  logic [8:0]  link_winner,
+  input  logic        link_next,
   input  logic        add_valid,
   input  logic        wb_valid,
   input  logic [8:0]  wb_addr,
@@ -139,6 +141,8 @@ module label_table (
   logic [8:0] mq_follow_b;
   logic       mq_merged_a;        // merged bit of the head labels, kept current
   logic       mq_merged_b;
+  logic       mq_fresh_a;         // fresh bit of the head labels, kept current
+  logic       mq_fresh_b;
 
   merge_queue u_merge_queue (
     .clk         (clk),
@@ -413,6 +417,7 @@ module label_table (
   logic [8:0] close_candidate;
 
   logic merge_candidate;
+  logic merge_waits;
   logic ma;
   logic mb;
   logic ra;
@@ -425,7 +430,11 @@ module label_table (
   logic read_ok_l;
   logic read_ok_c;
 
-  assign merge_candidate = (state == StRun) & mq_valid & (mq_parity == proc_parity);
+  // A merge of the next sweep may meet a root whose first add of this sweep
+  // is still queued, so that it has no features yet. It waits for that add,
+  // and the adds go ahead of it meanwhile.
+  assign merge_waits     = (mq_fresh_a & ~member(mq_a)) | (mq_fresh_b & ~member(mq_b));
+  assign merge_candidate = (state == StRun) & mq_valid & ~merge_waits;
   assign look_second     = mq_b;
 
   assign merge_root   = ~mq_merged_a;
@@ -568,6 +577,7 @@ module label_table (
   assign op_index = run_index[0];
   assign op_list  = proc_parity;
   assign op_label = run_orig[0];
+  assign op_next  = mq_parity != proc_parity;
 
   // A run whose label is not a root must have its label rewritten, so that
   // the label does not spread to the next sweep after its release.
@@ -819,25 +829,31 @@ module label_table (
     if (mq_update) begin
       mq_merged_a <= (find_kind == 2'd0) ? merged_next(1'b0, find_parent) : merged_next(mq_merged_a, mq_a);
       mq_merged_b <= (find_kind == 2'd1) ? merged_next(1'b0, find_parent) : merged_next(mq_merged_b, mq_b);
+      mq_fresh_a  <= (find_kind == 2'd0) ? update_fresh : fresh_next(mq_fresh_a, mq_a);
+      mq_fresh_b  <= (find_kind == 2'd1) ? update_fresh : fresh_next(mq_fresh_b, mq_b);
     end else if (mq_load) begin
       mq_merged_a <= merged_next(merged[mq_follow_a], mq_follow_a);
       mq_merged_b <= merged_next(merged[mq_follow_b], mq_follow_b);
+      mq_fresh_a  <= fresh_next(fresh[mq_follow_a], mq_follow_a);
+      mq_fresh_b  <= fresh_next(fresh[mq_follow_b], mq_follow_b);
     end else begin
       mq_merged_a <= merged_next(mq_merged_a, mq_a);
       mq_merged_b <= merged_next(mq_merged_b, mq_b);
+      mq_fresh_a  <= fresh_next(mq_fresh_a, mq_a);
+      mq_fresh_b  <= fresh_next(mq_fresh_b, mq_b);
     end
   end
 
   // PARENT MACRO
   // Spare bits of a root hold its last active sweep (mod 128), those of a
-  // merged label the sweep of the processing that merged it (mod 8).
+  // merged label the sweep whose walker pushed the merge (mod 8).
   logic       scan_read;
 
   always_comb begin
     parent_select  = 1'b0;
     parent_write   = 1'b0;
     parent_address = find_current;
-    parent_data    = {proc_sweep[2:0], 4'd0, link_winner};
+    parent_data    = {proc_sweep[2:0] + {2'd0, link_next}, 4'd0, link_winner};
     parent_mask    = 16'hffff;
     scan_read      = 1'b0;
     if (link_valid) begin
@@ -1140,7 +1156,8 @@ module label_table (
     scan_closing = (scan_count != 2'd0) & scan_used[0] & ~scan_fresh[0] & ~scan_merged[0] & ~scan_linked[0]
                  & (scan_word == proc_sweep[6:0] - 7'd2);
     scan_old     = (scan_count != 2'd0) & scan_used[0] & scan_merged[0] & ~scan_keep & ~scan_linked[0]
-                 & (scan_word[6:4] != proc_sweep[2:0]) & (scan_word[6:4] != proc_sweep[2:0] - 3'd1);
+                 & (scan_word[6:4] != proc_sweep[2:0] + 3'd1) & (scan_word[6:4] != proc_sweep[2:0])
+                 & (scan_word[6:4] != proc_sweep[2:0] - 3'd1);
     scan_release = scan_old & ~close_valid;
     scan_pop     = (scan_count != 2'd0) & (scan_closing ? ~close_candidate_valid : ~(scan_old & close_valid));
   end

@@ -1771,7 +1771,7 @@ module cmd_tb;
     status_check("after a clear during stale words");
     status_clear(MRD_DISCARDED);
 
-    // merge_dropped: a bridge in the first beats while the previous sweep is still processed
+    // no merge_dropped: a bridge in the first beats while the previous sweep is still processed
     base = sweep_no;
     s = new_sweep(scan_az(0, 6), 5);
     comb(s, 0, 256, 700);
@@ -1780,14 +1780,26 @@ module cmd_tb;
     s = new_sweep(scan_az(1, 6), 5);
     put_run(s, 0, 511, 700);
     push(s);
+    for (int i = 2; i < 4; i++) push(new_sweep(scan_az(i, 6), 5));
+    wait_idle(200);
+    status_check("after a bridge in the first beats");
+
+    // merge_dropped: runs that each join two components, one every two beats
+    base = sweep_no;
+    s = new_sweep(scan_az(4, 6), 5);
+    comb(s, 0, 300, 700);
+    push(s);
+    s = new_sweep(scan_az(5, 6), 5);
+    for (int j = 0; j < 150; j++) put_run(s, 4 * j, 4 * j + 2, 700);
+    push(s);
     wait_sweep(base + 1);
     plot_ignore = 1;
-    for (int i = 2; i < 6; i++) push(new_sweep(scan_az(i, 6), 5));
+    for (int i = 0; i < 4; i++) push(new_sweep(scan_az(i, 6), 5));
     wait_idle(200);
     plot_ignore = 0;
     while (model.exp_plots.size() > 0) void'(model.exp_plots.pop_front());
-    model.set_flag(MERGE_DROPPED, cycle, "bridge while the previous sweep is processed");
-    status_check("after a bridge in the first beats");
+    model.set_flag(MERGE_DROPPED, cycle, "runs joining two components every two beats");
+    status_check("after the pair joins");
     status_clear(MERGE_DROPPED);
     wait_idle(200);
     status_check("at the end");
