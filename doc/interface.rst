@@ -439,7 +439,9 @@ address answers ``no such register``, and a write there changes nothing.
      - A run needed a new label and none was free. The run was dropped.
    * - 6
      - ``merge_dropped``
-     - The merge queue was full, so two components stayed apart.
+     - The merge queue was full, so two components stayed apart. This happens
+       when merges that each need a root switch come faster than one every
+       five beats (plan, section *Patterns that lose runs*).
    * - 7
      - ``plot_dropped``
      - A plot found the plot queue full and was dropped.
@@ -699,8 +701,8 @@ and access schedules*.
      - Priority: walker write, walker read, label rewrite (masked write of bits
        63:55), feature-store read. The others wait. The feature store reads a run
        only after its write. A walker read of an entry before its rewrite is
-       detected, and the labels merged in the last processing are then kept one
-       processing longer.
+       detected, and the merged labels due for release at the end of that
+       processing are then kept one processing longer.
    * - ``u_parent``: merges, finds and the closure scan
      - Priority: link write of a merge, last-active write of a root's
        write-back, root write-back of a find, find read, closure-scan read. Reads
@@ -724,8 +726,11 @@ and access schedules*.
        free, once the closer can take its record. A closing root had no run in
        the sweep just processed, so no merge of the next processing names it.
    * - Merges of the next sweep and the running processing
-     - They wait in the merge queue. A processing ends only when no merge of its
-       own sweep is left in the queue.
+     - A merge is done when it reaches the head of the merge queue, ahead of the
+       adds of the running processing. One that names a label taken in the
+       processed sweep whose first add is still queued waits, and the adds go
+       ahead of it until that add is done. A processing ends only when no merge
+       of its own sweep is left in the queue.
    * - Release at closure and release by the closure scan
      - The closure's release goes first, and the scan's waits.
    * - Load checked for the span limit and closures

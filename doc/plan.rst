@@ -398,10 +398,11 @@ sweep.
   cycles after its release.
 * Merge: the label goes under another root and stays in use, because runs of the
   previous and current sweep still carry it.
-* Release of merged labels: a label merged while sweep ``t`` is processed is
-  released when the processing of sweep ``t + 1`` ends. By then neither run list
-  holds a run that carries it, and every label under it was merged no later, so it
-  is released too.
+* Release of merged labels: a label merged by a run of sweep ``t`` is released
+  when the processing of sweep ``t + 1`` ends, whether the merge was done in the
+  processing of ``t`` or, ahead of its adds, in that of ``t - 1``. By then
+  neither run list holds a run that carries it, and every label under it was
+  merged no later, so it is released too.
 * Release at closure: a root that closes after sweep ``t`` is released when the
   processing of sweep ``t`` ends, once its features have been read for the plot.
 
@@ -420,7 +421,18 @@ current list. The feature store reads the runs back from that list in the cycles
 that the builder leaves free, through a register and a 4-deep queue, finds each
 label's root, and adds the run's sums to the root's features. Merges from the
 walker wait in a 16-deep queue and are done ahead of the adds. A merge pushed into
-an empty queue reaches its head two cycles later. When the processing of sweep ``t`` ends, every root that had a
+an empty queue reaches its head two cycles later.
+
+The merges of sweep ``t + 1`` do not wait for the processing of sweep ``t`` to
+end. They are done as they reach the head, ahead of the remaining adds of ``t``.
+Their roots all have runs in ``t``, so the sums come out the same as if the merges
+followed those adds. For AM this holds for components within one turn of azimuth,
+because an add after the merge takes its offset from the older first azimuth
+directly. A label taken in sweep ``t`` has no features until its first add, so a
+merge that names such a root waits at the head, and the adds go on until that one
+is done.
+
+When the processing of sweep ``t`` ends, every root that had a
 run in sweep ``t - 1`` and none in sweep ``t`` closes, and the closer reads its
 features, divides and queues the plot.
 
@@ -490,7 +502,9 @@ the next sweep's first beat. The largest D seen in simulation is 2,064 cycles,
 when 512 adds to different roots are still queued at the end of a sweep, which
 happens after a run every beat in the last 512 beats. An add to a root other than
 the held one takes a slot every 4 cycles, so D is about 12 cycles plus 4 for each
-such add left at the sweep end, plus about 4 for each find hop.
+such add left at the sweep end, plus about 4 for each find hop. Merges of the next
+sweep done meanwhile add their own cycles, about 2 for each merge into the held
+root.
 
 Patterns that lose runs
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -504,9 +518,10 @@ unit simulation of the plot extractor. The following do, and stay listed:
   sweep n+1 with 512 in its first 512: n+1's runs find no free label, because
   1,024 components are open at once. The closures after sweep n free labels at
   one per 8 cycles, so a further dense sweep loses 448 more.
-* A sweep that bridges many components in its first beats while the previous
-  sweep's processing still runs: the 16-deep merge queue fills, and 239, 367 or
-  431 merges were dropped for D of 1,296, 912 and 720 cycles.
+* Runs that each join two components, closer together than about five beats:
+  every such merge needs a switch of the held root, about five cycles, so the
+  16-deep merge queue fills and merges are dropped, whether the previous
+  processing has ended or not.
 * A new label needed within the first D cycles while labels merged in the last
   processing are still held: one run lost after a bridge followed by dense sweeps.
 
