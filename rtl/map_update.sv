@@ -279,12 +279,10 @@ module map_update #(
 
   // OWED WORDS
   // Segments of consecutive cells written later as uninitialized words: cells
-  // that found the queue full or owed words ahead of them, and the rows of a
-  // scan that ended early. A segment holds its row, the column of position 0,
-  // the next position and the number of words left.
+  // that found the queue full or owed words ahead of them. A segment holds its
+  // row, the column of position 0, the next position and the number of words left.
   localparam int SEGMENTS = 4;
 
-  logic [SEGMENTS-1:0] segment_fill;
   logic [3:0]          segment_row [SEGMENTS];
   logic [8:0]          segment_base [SEGMENTS];
   logic [8:0]          segment_next [SEGMENTS];
@@ -301,45 +299,86 @@ module map_update #(
   logic [9:0]          tail_end;          // next position plus count of the last segment
   logic [9:0]          owed;
 
+  // The fill (the rows of a short scan) is a segment of its own, behind the
+  // segments queued at the north token. One word falls due per cycle from the
+  // token, and a due word not yet sent counts as owed. A fill that starts while
+  // the previous one still has words left is lost.
+  logic        fill_active;
+  logic        fill_due;                  // a word falls due this cycle
+  logic [20:0] fill_left;
+  logic [20:0] fill_not_due;
+  logic [2:0]  fill_ahead;                // segments queued ahead of the fill
+  logic        fill_at_head;              // active, none ahead
+  logic [3:0]  fill_head_row;
+  logic [8:0]  fill_head_position;
+  logic [8:0]  fill_base;
+
   logic        closing;
   logic        queue_space;
   logic        owed_pending;
   logic        send_closing;
   logic        send_owed;
+  logic        send_fill;
   logic        join_owed;
-  logic        fill_now;
+  logic        fill_start;
+  logic        fill_load;
+  logic        fill_refused;
+  logic        fill_lost;
+  logic        fill_owes;
   logic [95:0] owed_word;
   logic        head_done;
   logic [8:0]  join_base;
   logic        tail_extends;
   logic        segment_room;
+  logic        owed_room;
   logic        join_kept;
   logic        join_lost;
   logic        push_segment;
+  logic [2:0]  segments_next;
 
   assign closing      = cell_valid[PUSH_STAGE];
-  assign fill_now     = scan_valid[PUSH_STAGE] & fill_pending & (fill_rows_held != 12'd0);
+  assign fill_start   = scan_valid[PUSH_STAGE] & fill_pending & (fill_rows_held != 12'd0);
+  assign fill_load    = fill_start & ~fill_active;
+  assign fill_refused = fill_start & fill_active;
   assign owed_pending = segments_used != 3'd0;
-  assign send_closing = closing & ~owed_pending & queue_space;
-  assign send_owed    = owed_pending & queue_space;
+  assign send_closing = closing & ~owed_pending & ~fill_active & queue_space;
+  assign send_owed    = owed_pending & ~fill_at_head & queue_space;
+  assign send_fill    = fill_at_head & queue_space;
   assign join_owed    = closing & ~send_closing;
   assign head_done    = send_owed & segment_last[read_pointer];
   assign join_base    = cell_base;
 
+  // A due fill word finds room when a word leaves in the same cycle. Because the
+  // fill falls due at the rate the queue drains, it would otherwise be lost for
+  // as long as earlier owed words are sent. A lost fill word is taken from the
+  // head of the fill, so the fill stays one range and the due word is owed.
+  assign fill_lost = fill_due & (owed == 10'd1023) & ~send_owed & ~send_fill;
+  assign fill_owes = fill_due & ~fill_lost;
+
   // Sending from the head leaves next plus count unchanged, so the last
   // segment can be extended in the same cycle unless it is the head and ends.
-  assign tail_extends = owed_pending & ~segment_fill[tail] & (segment_row[tail] == cell_row)
+  // A segment queued ahead of the fill is never extended.
+  assign tail_extends = owed_pending & (segment_row[tail] == cell_row)
                       & (segment_base[tail] == join_base) & (tail_end == {1'b0, cell_position})
-                      & ~(head_done & (segments_used == 3'd1));
+                      & ~(head_done & (segments_used == 3'd1))
+                      & ~(fill_active & (fill_ahead == segments_used));
   assign segment_room = segments_used != 3'(SEGMENTS);
-  assign join_kept    = join_owed & (owed != 10'd1023) & (tail_extends | segment_room);
+  // A fill word that falls due in the same cycle is owed first
+  assign owed_room    = (owed != 10'd1023) & ~(fill_due & (owed == 10'd1022));
+  assign join_kept    = join_owed & owed_room & (tail_extends | segment_room);
   assign join_lost    = join_owed & ~join_kept;
-  assign push_segment = (join_kept & ~tail_extends) | (fill_now & segment_room);
+  assign push_segment = join_kept & ~tail_extends;
+  assign segments_next = segments_used + {2'd0, push_segment} - {2'd0, head_done};
 
   always_comb begin
-    owed_word       = '0;
-    owed_word[8:0]  = segment_next[read_pointer] + segment_base[read_pointer];
-    owed_word[12:9] = segment_row[read_pointer];
+    owed_word = '0;
+    if (fill_at_head) begin
+      owed_word[8:0]  = fill_head_position + fill_base;
+      owed_word[12:9] = fill_head_row;
+    end else begin
+      owed_word[8:0]  = segment_next[read_pointer] + segment_base[read_pointer];
+      owed_word[12:9] = segment_row[read_pointer];
+    end
   end
 
   // The head count is stepped down and the tail count up ahead of the join
@@ -380,7 +419,6 @@ module map_update #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      segment_fill  <= '0;
       segment_last  <= '0;
       read_pointer  <= 2'd0;
       write_pointer <= 2'd0;
@@ -397,12 +435,11 @@ module map_update #(
     end else begin
       for (int i = 0; i < SEGMENTS; i++) begin
         if (push_segment & (write_pointer == 2'(i))) begin
-          segment_fill[i]  <= ~join_kept;
-          segment_row[i]   <= join_kept ? cell_row : fill_row_held;
-          segment_base[i]  <= join_kept ? join_base : fill_offset_held;
-          segment_next[i]  <= join_kept ? cell_position : 9'd0;
-          segment_count[i] <= join_kept ? 21'd1 : {fill_rows_held, 9'd0};
-          segment_last[i]  <= join_kept;
+          segment_row[i]   <= cell_row;
+          segment_base[i]  <= join_base;
+          segment_next[i]  <= cell_position;
+          segment_count[i] <= 21'd1;
+          segment_last[i]  <= 1'b1;
         end else begin
           if (send_owed & (read_pointer == 2'(i))) begin
             segment_next[i] <= segment_next[i] + 9'd1;
@@ -426,11 +463,60 @@ module map_update #(
         write_pointer <= write_pointer + 2'd1;
         tail          <= write_pointer;
       end
-      segments_used <= segments_used + {2'd0, push_segment} - {2'd0, head_done};
+      segments_used <= segments_next;
       if (join_kept) begin
         tail_end <= {1'b0, cell_position} + 10'd1;
       end
-      owed <= owed + {9'd0, join_kept} - {9'd0, send_owed & ~segment_fill[read_pointer]};
+      owed <= owed + {9'd0, join_kept} + {9'd0, fill_owes} - {9'd0, send_owed | send_fill};
+    end
+  end
+
+  // Fill segment
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_active        <= 1'b0;
+      fill_due           <= 1'b0;
+      fill_left          <= 21'd0;
+      fill_not_due       <= 21'd0;
+      fill_ahead         <= 3'd0;
+      fill_at_head       <= 1'b0;
+      fill_head_row      <= 4'd0;
+      fill_head_position <= 9'd0;
+      fill_base          <= 9'd0;
+    end else if (fill_load) begin
+      fill_active        <= 1'b1;
+      fill_due           <= 1'b1;
+      fill_left          <= {fill_rows_held, 9'd0};
+      fill_not_due       <= {fill_rows_held, 9'd0};
+      fill_ahead         <= segments_next;
+      fill_at_head       <= ~push_segment & (segments_used == {2'd0, head_done});
+      fill_head_row      <= fill_row_held;
+      fill_head_position <= 9'd0;
+      fill_base          <= fill_offset_held;
+    end else begin
+      if (send_fill | fill_lost) begin
+        fill_left          <= fill_left - 21'd1;
+        fill_head_position <= fill_head_position + 9'd1;
+        if (fill_head_position == 9'd511) begin
+          fill_head_row <= fill_head_row + 4'd1;
+        end
+        if (fill_left == 21'd1) begin
+          fill_active  <= 1'b0;
+          fill_at_head <= 1'b0;
+        end
+      end
+      if (fill_due) begin
+        fill_not_due <= fill_not_due - 21'd1;
+        if (fill_not_due == 21'd1) begin
+          fill_due <= 1'b0;
+        end
+      end
+      if (head_done & (fill_ahead != 3'd0)) begin
+        fill_ahead <= fill_ahead - 3'd1;
+        if (fill_ahead == 3'd1) begin
+          fill_at_head <= fill_active;
+        end
+      end
     end
   end
 
@@ -450,8 +536,10 @@ module map_update #(
 
   assign queue_space = ~queue_valid[DEPTH - 1];
   assign pop         = queue_valid[0] & mwr_ready;
-  assign push        = send_closing | send_owed;
-  assign push_word   = send_closing ? closing_word : owed_word;
+  // The OR of the three sends, written flat to keep the shift select short. An
+  // active fill always sends, from its own segment or from one queued ahead.
+  assign push        = queue_space & (closing | owed_pending | fill_active);
+  assign push_word   = (owed_pending | fill_active) ? owed_word : closing_word;
   assign mwr_valid   = queue_valid[0];
   assign mwr_data    = queue_word[0];
 
@@ -487,7 +575,7 @@ module map_update #(
     if (!rst_n) begin
       map_flags <= 7'd0;
     end else begin
-      map_flags <= {input_flags, prefetch_flags, join_lost, join_kept};
+      map_flags <= {input_flags, prefetch_flags, join_lost | fill_lost | fill_refused, join_kept};
     end
   end
 
