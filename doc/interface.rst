@@ -423,7 +423,9 @@ address answers ``no such register``, and a write there changes nothing.
    * - 1
      - ``mwr_lost``
      - A map word could not be owed, because 1,023 words were owed already or
-       a fifth run of owed cells would have been needed. The word is lost.
+       a fifth run of owed cells would have been needed. The word is lost. Words
+       of the rows written for a short scan are lost under the rules of *Map
+       streams and the DMA*.
    * - 2
      - ``mrd_discarded``
      - A map word was discarded because its row or column was not expected.
@@ -520,18 +522,21 @@ was reached.
 Words leave through a four-deep write queue. When a word cannot enter the queue
 because ``mwr_ready`` has been low, it is not sent. The block owes such cells and,
 once the queue has room, sends for each one an uninitialized word, in order and
-ahead of later words. The uninitialized rows of a short scan (plan, section
-*Sweeps, rows and scans*) are owed the same way, so a word that closes while they
-are still being written is also replaced. Later words join the owed words until
-none are left, so that the order of the stream stays that of the cells. The owed
-words are kept as at most four runs of consecutive cells and count at most 1,023
-replacement words. A cell that would exceed either is lost with ``mwr_lost``.
+ahead of later words. Later words join the owed words until none are left, so that
+the order of the stream stays that of the cells. The owed words are kept as at
+most four runs of consecutive cells and count at most 1,023 words. A cell that
+would exceed either is lost with ``mwr_lost``.
 
-Two exceptions are known in the RTL and are not yet fixed. The rows of a short
-scan are owed as one more run, and only when one of the four runs is free. When
-all four hold owed words, which takes earlier ``mwr_lost`` losses in the same
-scan, those rows are not written and no flag is raised. Their words also do not
-count towards the 1,023, so more than 1,023 words can be owed in all.
+The uninitialized rows of a short scan (plan, section *Sweeps, rows and scans*)
+are sent from a run of their own, which is not one of the four. One of their words
+falls due in each cycle, starting one cycle after a cell closing at the beat of the
+north crossing would have entered the write queue. A due word that cannot enter
+the queue is owed and counts towards the 1,023. When 1,023 words are owed and no
+word leaves in that cycle, the first of these rows' words still to be sent is lost
+with ``mwr_lost``, and the due word is owed in its place. A word that closes while
+these rows are still being written is replaced. When a scan ends short while the
+rows of the previous short scan still have words to send, its own rows are lost
+with ``mwr_lost``.
 
 The latency from the beat that closes a cell to ``mwr_valid`` of its word, both at
 the pins, is given in the plan, section *Latency*, for an empty write queue. A
@@ -748,7 +753,9 @@ and access schedules*.
      - The stream stops at the word that needs an entry until one frees.
    * - Owed words at their limit
      - A closing word that would be the 1,024th owed word, or would need a fifth
-       run of owed cells, is lost with ``mwr_lost``.
+       run of owed cells, is lost with ``mwr_lost``. When a word of a short
+       scan's rows falls due with 1,023 words owed and none leaving, one word of
+       those rows is lost with ``mwr_lost``.
    * - More than 512 runs in a sweep
      - The later runs are dropped with ``runs_dropped``.
    * - No free label for a new run

@@ -250,9 +250,8 @@ Map write
 
 Words leave through a four-deep queue to ``mwr_*``. A cell that closes while the
 queue is full, or while replacement words are owed, is owed a replacement word, as
-the interface document describes. Every scan thus writes exactly R x 512 words,
-except in the rare case of a short scan after losses that the interface document
-lists as a known exception.
+the interface document describes. Every scan thus writes exactly R x 512 words
+unless words are lost with ``mwr_lost``.
 
 Latency
 -------
