@@ -1454,6 +1454,8 @@ module cmd_tb;
     sweep_c s;
     watchdog_cycles = 200_000;
     power_up();
+    gen_mean = 267;                // both thresholds 200
+    gen_square = 71289;
     dma_mode = 1;
     gen_rows = 4;
     configure(2, 4, 1);
@@ -1514,8 +1516,44 @@ module cmd_tb;
     status_check("after the label scenarios");
     reg_check(REG_LABELS);
     reg_expect(REG_PLOTS, 16'(plots_sent), " (PLOTS)");
-    min_plots = 9;
-    min_words = 2 * CELLS;
+    merge_bursts();
+    min_plots = 9 + 2 + 320 + 256;
+    min_words = 8 * CELLS;
+  endtask
+
+  // MERGE BURSTS
+  // In both cases sweep s ends with a run on every beat, so that the adds of its
+  // last runs are still queued when the merges of sweep s + 1 begin.
+  task automatic merge_bursts();
+    sweep_c s;
+
+    // one run of s + 1 bridges 180 components in its first 361 beats
+    s = new_sweep(9, 0);
+    for (int i = 0; i < 180; i++) put_run(s, 4 * i, 4 * i + 1, 3000);
+    for (int i = 0; i < 320; i++) put_run(s, 7552 + 2 * i, 7552 + 2 * i, 3000);
+    push(s);
+    s = new_sweep(13, 0);
+    put_run(s, 0, 720, 2000);
+    push(s);
+    push(new_sweep(17, 0));
+    push(new_sweep(21, 0));
+
+    // 512 runs and labels in s, and a chain in s + 1 whose runs each join two
+    // neighbours, one merge every other beat
+    s = new_sweep(25, 0);
+    for (int i = 0; i < 256; i++) put_run(s, 4 * i, 4 * i + 2, 2500);
+    for (int i = 0; i < 256; i++) put_run(s, 7680 + 2 * i, 7680 + 2 * i, 2600);
+    push(s);
+    s = new_sweep(29, 0);
+    for (int i = 0; i < 255; i++) put_run(s, 4 * i + 2, 4 * i + 4, 2700);
+    push(s);
+    push(new_sweep(33, 0));
+    push(new_sweep(1, 0));
+    push(new_sweep(5, 0));
+    wait_idle(300);
+    status_check("after the merge bursts");
+    reg_check(REG_LABELS);
+    reg_expect(REG_PLOTS, 16'(plots_sent), " (PLOTS)");
   endtask
 
   // REGISTERS, RING AND STATUS FLAGS
