@@ -1517,12 +1517,12 @@ module cmd_tb;
     reg_check(REG_LABELS);
     reg_expect(REG_PLOTS, 16'(plots_sent), " (PLOTS)");
     merge_bursts();
-    min_plots = 9 + 2 + 320 + 256;
+    min_plots = 9 + 3 + 320 + 256 + 128 + 256;
     min_words = 8 * CELLS;
   endtask
 
   // MERGE BURSTS
-  // In both cases sweep s ends with a run on every beat, so that the adds of its
+  // In every case sweep s ends with a run on every beat, so that the adds of its
   // last runs are still queued when the merges of sweep s + 1 begin.
   task automatic merge_bursts();
     sweep_c s;
@@ -1549,7 +1549,18 @@ module cmd_tb;
     push(s);
     push(new_sweep(33, 0));
     push(new_sweep(1, 0));
-    push(new_sweep(5, 0));
+
+    // 512 runs and labels in s, and 128 runs in s + 1 that each join a pair of
+    // single-bin runs, one merge every other beat
+    s = new_sweep(5, 0);
+    for (int i = 0; i < 256; i++) put_run(s, 2 * i, 2 * i, 2800);
+    for (int i = 0; i < 256; i++) put_run(s, 7680 + 2 * i, 7680 + 2 * i, 2900);
+    push(s);
+    s = new_sweep(9, 0);
+    for (int i = 0; i < 128; i++) put_run(s, 4 * i, 4 * i + 2, 3100);
+    push(s);
+    push(new_sweep(13, 0));
+    push(new_sweep(17, 0));
     wait_idle(300);
     status_check("after the merge bursts");
     reg_check(REG_LABELS);
