@@ -1619,13 +1619,266 @@ module cmd_tb;
     reg_check(REG_CONTROL);
   endtask
 
+  // RESET EDGES AT THE REGISTER BRIDGE
+  // Ring edge c is the rising edge of ring_clk at which ring_cycle becomes c.
+  function automatic real ring_edge_ns(longint c);
+    return ring_period_ns * (real'(c) - 0.5);
+  endfunction
+
+  function automatic longint ring_edge_after(real t);
+    return longint'($floor(t / ring_period_ns + 0.5)) + 1;
+  endfunction
+
+  // A shift of 0 lands in the time step of the edge itself.
+  task automatic at_ring_edge(longint c, real shift);
+    real t = ring_edge_ns(c) + shift;
+    if (t > $realtime) #(t - $realtime);
+  endtask
+
+  function automatic real clk_edge_ns(longint n);
+    return period_ns * (real'(n) - 0.5);
+  endfunction
+
+  task automatic at_clk_edge(longint n, real shift);
+    real t = clk_edge_ns(n) + shift;
+    if (t > $realtime) #(t - $realtime);
+  endtask
+
+  // Within 10 ps of an edge of the clock, where the monitor on the other edge
+  // or the other clock's logic would race the reset in one time step.
+  function automatic bit near_edge(real t, real period);
+    real half = period / 2.0;
+    real phase = t - half * $floor(t / half);
+    return phase < 0.01 || phase > half - 0.01;
+  endfunction
+
+  // Judges the answer to an access whose last byte arrived at ring edge last,
+  // against the node's view of rst_n: in reset from ring edge view_on (the
+  // second after the fall) until the fourth after the rise, first_after being
+  // the first edge after the rise.
+  function automatic void judge_busy_edges(string what, longint last, longint view_on, longint first_after,
+                                           int st);
+    if (last > view_on && last <= first_after + 3 && st != 1)
+      fail($sformatf("%s: last byte at ring edge %0d answered %0d, busy expected from edge %0d to %0d",
+                     what, last, st, view_on + 1, first_after + 3));
+    if (last >= first_after + 4 && st != 0)
+      fail($sformatf("%s: last byte at ring edge %0d, edge %0d after rst_n rose, answered %0d, done expected",
+                     what, last, last - first_after + 1, st));
+  endfunction
+
+  function automatic string answer_text(int st);
+    case (st)
+      0: return " done";
+      1: return " busy";
+      default: return $sformatf(" status %0d", st);
+    endcase
+  endfunction
+
+  // An rst_n pulse of about one clk cycle falls shift ns from ring edge c, and
+  // the last byte of a read of ID or a write of ALPHA_SLOW arrives at edge
+  // c - lead. A negative lead cuts the frame, and larger leads reach the wait
+  // for the clk side and then the response.
+  task automatic access_across_pulse(input bit write, input int lead, input real shift, output int st);
+    string     kind;
+    bit [7:0]  addr = write ? REG_ALPHA_SLOW : REG_ID;
+    bit [15:0] value = 16'h5000 + 16'(ring_cycle);
+    bit [15:0] rd;
+    bit [15:0] after;
+    longint c = ring_cycle + 18;
+    longint view_on;
+    real t_rise;
+    int st2;
+    while (near_edge(ring_edge_ns(c) + shift, period_ns)) c++;
+    fork
+      ring_access(addr, write, value, st, rd, 0, c - lead - 5);
+      begin
+        at_ring_edge(c, shift);
+        rst_n = 0;
+        @(negedge clk);
+        set_rst(1);
+        t_rise = $realtime;
+      end
+    join
+    if (st == 1 && !write && rd != 0)
+      fail($sformatf("busy read of ID returned data %h", rd));
+    if (st == 0 && !write && rd != BLOCK_ID)
+      fail($sformatf("read of ID across an rst_n pulse returned %h", rd));
+    if (st != 0 && st != 1)
+      fail($sformatf("access across an rst_n pulse answered %0d", st));
+
+    // A fall in the edge's own time step may be taken by that edge or the next.
+    view_on = (shift < 0.0) ? c + 1 : c + 2;
+    if (write) kind = "write";
+    else kind = "read";
+    judge_busy_edges($sformatf("%s across an rst_n pulse %0.1f ns from ring edge %0d", kind, shift, c),
+                     c - lead, view_on, ring_edge_after(t_rise), st);
+
+    // A busy write is not done, and a done one may have been undone by the reset.
+    while (ring_cycle < ring_edge_after(t_rise) + 4) @(posedge clk);
+    ring_access(REG_ALPHA_SLOW, 0, 0, st2, after);
+    if (st2 != 0)
+      fail($sformatf("read of ALPHA_SLOW after an rst_n pulse answered %0d", st2));
+    else if (write && st == 1 && after != 16'h0800)
+      fail($sformatf("write of ALPHA_SLOW answered busy across an rst_n pulse, register reads %h", after));
+    else if (write && st == 0 && after != value && after != 16'h0800)
+      fail($sformatf("write of %h to ALPHA_SLOW across an rst_n pulse, register reads %h", value, after));
+    else if (!write && after != 16'h0800)
+      fail($sformatf("ALPHA_SLOW after an rst_n pulse reads %h", after));
+    model.write_reg(REG_ALPHA_SLOW, after);
+  endtask
+
+  // Finds the first clk edge from clk edge `from` whose drive time lies lo to hi
+  // ns after a ring edge, and the first ring edge after that time.
+  task automatic plan_clk_drive(input longint from, input real lo, input real hi,
+                                output longint n, output longint first_after);
+    n = from;
+    forever begin
+      real t = clk_edge_ns(n) + drive_delay;
+      real phase = t - ring_edge_ns(ring_edge_after(t) - 1);
+      if (phase >= lo && phase <= hi) begin
+        first_after = ring_edge_after(t);
+        return;
+      end
+      n++;
+    end
+  endtask
+
+  // With rst_n low for long, a read of ID whose last byte arrives at ring edge
+  // k after rst_n rises lo to hi ns after a ring edge.
+  task automatic read_at_clk_release(input int k, input real lo, input real hi, output int st);
+    bit [15:0] rd;
+    longint n;
+    longint first_after;
+    longint fall_after;
+    set_rst(0);
+    fall_after = ring_edge_after($realtime);
+    repeat (5) @(posedge ring_clk);
+    plan_clk_drive(cycle + 80, lo, hi, n, first_after);
+    fork
+      ring_access(REG_ID, 0, 0, st, rd, 0, first_after + k - 6);
+      begin
+        at_clk_edge(n, drive_delay);
+        rst_n = 1;
+      end
+    join
+    if (!(st == 1 && rd == 0) && !(st == 0 && rd == BLOCK_ID))
+      fail($sformatf("read of ID as rst_n rises: status %0d data %h", st, rd));
+    judge_busy_edges($sformatf("read of ID, rst_n rising %0.1f to %0.1f ns after a ring edge", lo, hi),
+                     first_after + k - 1, fall_after + 1, first_after, st);
+    while (ring_cycle < first_after + 4) @(posedge clk);
+    reg_check(REG_SWEEPS);
+  endtask
+
+  // Sets mrd_discarded, sweep_short and ring_collision.
+  task automatic set_three_flags();
+    bit [7:0] f[$];
+    sweep_c s = new_sweep(0, 0);
+    s.length = 12;
+    s.extra_marker = 6;
+    sweep_q.push_back(s);
+    inject_q.push_back(blank_word(0, 12));
+    while (inject_q.size() > 0) @(posedge clk);
+    f = '{8'h00, 8'h00, REG_ID, 8'h00, 8'h00};
+    ring_send(f);
+    while (!ring_out_frame) @(posedge clk);
+    f = '{8'h02, 8'h00, 8'h01, 8'h02, 8'h03};
+    ring_send(f);
+    while (!(resp_q.size() > 0)) @(posedge clk);
+    resp_q.delete();
+    ring_quiet_check("a colliding frame");
+    wait_idle(0);
+    model.set_flag(RING_COLLISION, cycle, "frame during a response");
+  endtask
+
+  // A STATUS write that clears three flags, with ring_rst_n falling shift ns
+  // from clk edge n, counted from the first clk edge after the ring edge of the
+  // write's last byte. The write is done or not, so the flags go together.
+  task automatic ring_reset_at_status_write(input int n, input real shift, output bit cleared);
+    bit [12:0] three = 13'((1 << MRD_DISCARDED) | (1 << SWEEP_SHORT) | (1 << RING_COLLISION));
+    bit [7:0]  f[$];
+    longint    last;
+    longint    first;
+    int        st;
+    bit [15:0] rd;
+    set_three_flags();
+    status_check("before a write cut by ring_rst_n");
+    last = ring_cycle + 8;
+    forever begin
+      first = longint'($ceil(ring_edge_ns(last) / period_ns + 0.5));
+      if (!near_edge(clk_edge_ns(first + n) + shift, ring_period_ns)) break;
+      last++;
+    end
+    f = '{8'h00, 8'h80, REG_STATUS, 8'(three >> 8), 8'(three)};
+    ring_send(f, last - 5);
+    at_clk_edge(first + n, shift);
+    ring_rst_n = 0;
+    at_ring_edge(ring_cycle + 2, 0.2 * ring_period_ns);
+    ring_rst_n = 1;
+    ring_tx.delete();
+    ring_access(REG_STATUS, 0, 0, st, rd, 0, ring_cycle + 3);
+    cleared = (rd[12:0] & three) == 0;
+    if (st != 0)
+      fail($sformatf("STATUS read after a ring reset answered %0d", st));
+    else if (!cleared && (rd[12:0] & three) != three)
+      fail($sformatf("ring_rst_n %0.2f ns from clk edge %0d of a STATUS write: %s left of %s",
+                     shift, n, flags_text(rd[12:0] & three), flags_text(three)));
+    else if (((rd[12:0] ^ model.flags) & ~three) != 0)
+      fail($sformatf("ring_rst_n at a STATUS write: flags %s besides the three, expected %s",
+                     flags_text(rd[12:0] & ~three), flags_text(model.flags & ~three)));
+    if (cleared) model.write_reg(REG_STATUS, 16'(three));
+  endtask
+
   task automatic test_bridge();
+    real ring_shifts[3] = '{0.0, 0.1, -1.0};
+    real clk_shifts[3] = '{0.0, 0.05, -0.3};
+    real rise_lo[3] = '{0.2, 20.0, ring_period_ns - 1.5};
+    real rise_hi[3] = '{1.5, 30.0, ring_period_ns - 0.2};
     watchdog_cycles = 100_000;
     power_up();
     reg_write(REG_ALPHA_SLOW, 16'h2222);
     clk_reset_in_request();
     reg_write(REG_ALPHA_FAST, 16'h3333);
     reg_check(REG_ALPHA_FAST);
+
+    // short rst_n pulses at every ring edge of a read and of a write
+    for (int write = 0; write < 2; write++)
+      foreach (ring_shifts[i]) begin
+        string answers;
+        if (write) answers = "write";
+        else answers = "read";
+        for (int lead = -6; lead <= 8; lead++) begin
+          int st;
+          access_across_pulse(write, lead, ring_shifts[i], st);
+          answers = {answers, answer_text(st)};
+        end
+        $display("rst_n pulse %0.1f ns from ring edge c, %s with its last byte at c+6 to c-8",
+                 ring_shifts[i], answers);
+      end
+
+    // reads as rst_n rises
+    foreach (rise_lo[p]) begin
+      string answers = "";
+      for (int k = 1; k <= 6; k++) begin
+        int st;
+        read_at_clk_release(k, rise_lo[p], rise_hi[p], st);
+        answers = {answers, answer_text(st)};
+      end
+      $display("read, rst_n rising %0.1f to %0.1f ns after a ring edge, last byte at edges 1 to 6 after:%s",
+               rise_lo[p], rise_hi[p], answers);
+    end
+
+    // ring_rst_n at the clk edges around a STATUS write
+    for (int n = 2; n <= 10; n++) begin
+      string outcomes = "";
+      foreach (clk_shifts[i]) begin
+        bit cleared;
+        ring_reset_at_status_write(n, clk_shifts[i], cleared);
+        if (cleared) outcomes = {outcomes, " cleared"};
+        else outcomes = {outcomes, " kept"};
+      end
+      $display("ring_rst_n at clk edge %0d of a STATUS write:%s", n, outcomes);
+    end
+    status_check("at the end");
   endtask
 
   task automatic test_status();
