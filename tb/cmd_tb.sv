@@ -1517,7 +1517,7 @@ module cmd_tb;
     reg_check(REG_LABELS);
     reg_expect(REG_PLOTS, 16'(plots_sent), " (PLOTS)");
     merge_bursts();
-    min_plots = 9 + 3 + 320 + 256 + 128 + 256;
+    min_plots = 9 + 321 + 257 + 384;
     min_words = 8 * CELLS;
   endtask
 
