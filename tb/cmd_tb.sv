@@ -149,6 +149,9 @@ module cmd_tb;
   int     dma_mode = 0;            // 0 loop-back, 1 generated rows
   bit     mrd_pause = 0;
   int     mrd_gap_permille = 0;
+  bit     mrd_every_other = 0;     // words offered in even cycles only
+  bit     mrd_idle_armed = 0;
+  word_t  mrd_idle_before;
   int     gen_row = 0;
   int     gen_rows = 4;
   int     gen_offset[int];
@@ -202,7 +205,13 @@ module cmd_tb;
     if (offer_inject) begin
       mrd_valid = 1;
       mrd_data = inject_q[0];
-    end else if (!mrd_pause && mrd_q.size() > 0 && (mrd_gap_permille == 0 || rnd_range(0, 999) >= mrd_gap_permille)) begin
+    end else if (!mrd_pause && mrd_idle_armed && mrd_q.size() > 1 && mrd_q[0] == mrd_idle_before) begin
+      // one idle cycle ahead of the armed word, showing the word after it
+      mrd_valid = 0;
+      mrd_data = mrd_q[1];
+      mrd_idle_armed = 0;
+    end else if (!mrd_pause && mrd_q.size() > 0 && (!mrd_every_other || cycle % 2 == 0) &&
+                 (mrd_gap_permille == 0 || rnd_range(0, 999) >= mrd_gap_permille)) begin
       mrd_valid = 1;
       mrd_data = mrd_q[0];
     end else begin
@@ -766,6 +775,29 @@ module cmd_tb;
     foreach (s.bin[i]) s.bin[i] = 0;
   endfunction
 
+  // clk reset between scenarios, with an empty read stream
+  task automatic restart();
+    wait_idle(400);
+    dma_mode = 0;
+    mrd_q.delete();
+    written_row.delete();
+    mrd_pause = 0;
+    mrd_every_other = 0;
+    mrd_idle_armed = 0;
+    mrd_gap_permille = 0;
+    set_rst(0);
+    wait_cycles(4);
+    set_rst(1);
+    wait_cycles(8);
+  endtask
+
+  // Words of the open row that the model has taken.
+  function automatic int open_row_words();
+    int n = 0;
+    foreach (model.cur[i]) n += model.cur[i].full;
+    return n;
+  endfunction
+
   task automatic print_figures();
     if (markers_seen > 1) begin
       longint span = last_marker - first_marker;
@@ -1064,8 +1096,57 @@ module cmd_tb;
       push(s);
     end
     wait_idle(400);
-    status_check("at the end");
+    status_check("after the late north");
+
+    rows_drop_idle();
     min_words = 20 * CELLS;
+  endtask
+
+  // Short scans of two rows with R = 4. The read stream is held in the last sweep of
+  // row 1, so that rows 2 and 3 are dropped after the north: at full rate with one
+  // idle cycle before the last word of row 3, then at the next north with a word
+  // every other cycle and random idle data.
+  task automatic rows_drop_idle();
+    longint base;
+    int words;
+    restart();
+    preload_blank(4, 40);
+    configure(2, 4, 0, 16'h2000, 16'h6000);
+    base = model.sweep_index;
+    push(new_sweep(3000, 40));
+    for (int scan = 0; scan < 3; scan++) begin
+      longint north = base + 2 + 4 * scan;
+      push(new_sweep(10 + scan, 40));
+      if (scan > 0) begin
+        wait_sweep(north);
+        mrd_pause = 0;
+      end
+      push(new_sweep(1000, 40));
+      if (scan > 0) begin
+        string how = (scan == 1) ? "one idle cycle in the drop" : "words every other cycle";
+        wait_sweep(north + 1);
+        words = open_row_words();
+        $display("cycle %0d: row 0 holds %0d words at its second sweep, %s", cycle, words, how);
+        if (words != CELLS)
+          fail($sformatf("row 0 after a short scan holds %0d of 512 words at its second sweep, %s", words, how));
+      end
+      if (scan == 2) break;
+      push(new_sweep(2000, 40));
+      wait_sweep(north + 2);
+      wait_beat(4000);
+      mrd_pause = 1;
+      if (scan == 0) begin
+        mrd_idle_before = blank_word((40 + CELLS - 1) & 511, 3);
+        mrd_idle_armed = 1;
+      end else begin
+        mrd_every_other = 1;
+      end
+      push(new_sweep(3000, 40));
+    end
+    wait_idle(400);
+    if (mrd_idle_armed) fail("bench: no idle cycle before the last word of row 3");
+    status_check("after idle cycles in dropped rows");
+    mrd_every_other = 0;
   endtask
 
   // WRITE STALLS
