@@ -247,6 +247,8 @@ package cmd_model_pkg;
     bit     scan_begun;
     int     row;
     int     scan_rows;
+    int     ended_rows;     // R of the scan before, for the north sweep
+    longint north_sweep;
     int     scan_k;
     int     sweeps_in_row;
     bit     mapped;
@@ -358,6 +360,8 @@ package cmd_model_pkg;
       scan_begun = 0;
       row = -1;
       scan_rows = 256;
+      ended_rows = 256;
+      north_sweep = -1;
       scan_k = 4;
       mapped = 0;
       last = 0;
@@ -453,6 +457,7 @@ package cmd_model_pkg;
       bit crossing = have_prev && (a < prev_az);
       int step = (a - prev_az) & 4095;
       bit predicted = have_prev && (a + step >= 4096);
+      bit after_north = sweep_index == north_sweep;
       sweep_index++;
       sweep_t0 = t;
       beat_idx = 0;
@@ -493,6 +498,7 @@ package cmd_model_pkg;
       row_open = mapped && !last;
       have_prev = 1;
       prev_az = a;
+      if (after_north) release_waiting(t);
       if (verbose > 1)
         $display("[model] sweep %0d at %0d az %0d off %0d mapped %0d row %0d last %0d k %0d r %0d",
                  sweep_index, t, a, off, mapped, row, last, scan_k, scan_rows);
@@ -521,6 +527,8 @@ package cmd_model_pkg;
       act_r = pend_rows;
       act_alpha_slow = pend_alpha_slow;
       act_alpha_fast = pend_alpha_fast;
+      ended_rows = scan_rows;
+      north_sweep = sweep_index;
       scan_rows = act_r;
       scan_k = act_k;
       row = -1;
@@ -548,9 +556,11 @@ package cmd_model_pkg;
       drop_rows[r & 15] = 0;
     endfunction
 
-    // Row fetched after the given one.
+    // Row fetched after the given one. Rows are still counted with the R of the
+    // scan that ended until the sweep after the north sweep starts.
     function int row_after(int r);
       int rows = (r == 0) ? pend_rows : scan_rows;
+      if (sweep_index == north_sweep) rows = ended_rows;
       return (r + 1 < rows) ? r + 1 : 0;
     endfunction
 

@@ -172,7 +172,10 @@ module cmd_tb;
   endfunction
 
   // The DMA reads a row back once the block has moved on to writing the next one.
+  // With whole_rows set it reads a row back as soon as all 512 words are written,
+  // which a scan of one row needs.
   word_t written_row[$];
+  bit    whole_rows = 0;
 
   function automatic void loop_back(word_t w);
     if (written_row.size() > 0 && written_row[0][12:9] != w[12:9]) begin
@@ -180,6 +183,10 @@ module cmd_tb;
       written_row.delete();
     end
     written_row.push_back(w);
+    if (whole_rows && written_row.size() == CELLS) begin
+      foreach (written_row[i]) mrd_q.push_back(written_row[i]);
+      written_row.delete();
+    end
   endfunction
 
   function automatic void preload_blank(int rows, int ow);
@@ -1099,6 +1106,7 @@ module cmd_tb;
     status_check("after the late north");
 
     rows_drop_idle();
+    rows_north_one_sweep();
     min_words = 20 * CELLS;
   endtask
 
@@ -1147,6 +1155,40 @@ module cmd_tb;
     if (mrd_idle_armed) fail("bench: no idle cycle before the last word of row 3");
     status_check("after idle cycles in dropped rows");
     mrd_every_other = 0;
+  endtask
+
+  // R from 2 to 1 at an early north, with north predicted at the north sweep, so
+  // that the new scan's row 0 is one sweep and the sweep after it is not mapped.
+  // Row 1 of the scan before arrives in the north sweep and is stale from the next
+  // sweep start, ahead of the words of the next row 0.
+  task automatic rows_north_one_sweep();
+    longint base;
+    restart();
+    preload_blank(2, 40);
+    whole_rows = 1;
+    mrd_gap_permille = 20;
+    configure(2, 2, 0, 16'h2000, 16'h6000);
+    base = model.sweep_index;
+    push(new_sweep(3000, 40));
+    push(new_sweep(4, 40));
+    push(new_sweep(1000, 40));
+    wait_sweep(base + 2);
+    reg_write(REG_ROWS, 1);
+    push(new_sweep(2000, 40));
+    push(new_sweep(0, 40));
+    push(new_sweep(2048, 40));
+    push(new_sweep(3000, 40));
+    wait_sweep(base + 7);
+    wait_beat(4000);
+    $display("cycle %0d: %0d words of the next row 0 taken before it opens", cycle, model.nxt_count);
+    if (model.nxt_row != 0 || model.nxt_count != CELLS)
+      fail($sformatf("%0d of 512 words of the next row 0 taken by the end of the sweep after the north sweep",
+                     (model.nxt_row == 0) ? model.nxt_count : 0));
+    push(new_sweep(10, 40));
+    push(new_sweep(1000, 40));
+    wait_idle(400);
+    status_check("after a one-sweep row at north");
+    whole_rows = 0;
   endtask
 
   // WRITE STALLS
