@@ -1341,7 +1341,27 @@ module cmd_tb;
     end
     wait_idle(400);
     status_check("after the wrap steps");
+
+    offsets_one_sweep_rows();
     min_words = 5 * 2 * CELLS;
+  endtask
+
+  // North predicted at rows 2 and 3, so both are one sweep, against rows written at
+  // offset 50. Row 3's word for column 50 is placed as row 3 opens, while the first
+  // word of row 4, also column 50, waits as a later row.
+  task automatic offsets_one_sweep_rows();
+    int az[13] = '{3000, 0, 1, 1, 900, 1800, 2700, 3600, 4091, 4092, 4092, 4093, 0};
+    int off[13] = '{50, 51, 51, 51, 50, 50, 50, 51, 52, 50, 50, 50, 50};
+    restart();
+    gen_row = 0;
+    gen_rows = 6;
+    gen_offset.delete();
+    gen_default_offset = 50;
+    dma_mode = 1;
+    configure(3, 6, 0);
+    foreach (az[i]) push(new_sweep(az[i], off[i]));
+    wait_idle(300);
+    status_check("after one-sweep rows");
   endtask
 
   // RUNS AND LABELS
