@@ -335,12 +335,13 @@ module cmd_tb;
   endfunction
 
   // MAP WRITE CHECKER
-  int     map_compared, map_real, map_replaced, map_fillers, map_lost;
+  int     map_compared, map_real, map_replaced, map_fillers, map_lost, map_lost_fill;
   int     latency_cal = -1;
   int     latency_worst = 0;
   int     latency_checked = 0;
   longint xfer_hist[$];
   bit     loss_allowed = 0;
+  longint lost_cleared_at = -1;    // mwr_lost cleared after cells closed up to here
   int     window_replaced;
 
   function automatic void map_reset();
@@ -359,19 +360,25 @@ module cmd_tb;
     longint prev_xfer = (xfer_hist.size() > 0) ? xfer_hist[xfer_hist.size() - 1] : -1000;
     if (dma_mode == 0) loop_back(w);
     map_compared++;
-    forever begin
-      if (model.exp_words.size() == 0) begin
-        fail($sformatf("map word %s written with none expected", word_text(w)));
-        return;
+    if (model.exp_words.size() == 0) begin
+      fail($sformatf("map word %s written with none expected", word_text(w)));
+      return;
+    end
+    e = model.exp_words[0];
+
+    // lost words, skipped up to the cell that was written
+    if (loss_allowed && w[12:0] != e.word[12:0]) begin
+      int n = 1;
+      while (n < model.exp_words.size() && model.exp_words[n].word[12:0] != w[12:0]) n++;
+      if (n < model.exp_words.size()) begin
+        repeat (n) begin
+          e = model.exp_words.pop_front();
+          map_lost++;
+          if (e.t_close < 0) map_lost_fill++;
+          if (e.t_close < 0 || e.t_close > lost_cleared_at) model.flags[MWR_LOST] = 1;
+        end
+        e = model.exp_words[0];
       end
-      e = model.exp_words[0];
-      if (loss_allowed && w[12:0] != e.word[12:0] && w[13] == 0) begin
-        void'(model.exp_words.pop_front());
-        map_lost++;
-        model.flags[MWR_LOST] = 1;
-        continue;
-      end
-      break;
     end
     void'(model.exp_words.pop_front());
     if (w == e.word) begin
@@ -1271,8 +1278,72 @@ module cmd_tb;
     status_clear(MWR_LOST);
     reg_check(REG_LABELS);
     reg_expect(REG_PLOTS, 16'(plots_sent), " (PLOTS)");
+
+    stall_short_scan();
     min_words = 7 * 2 * CELLS;
     min_plots = 5;
+  endtask
+
+  // A scan of four rows with R = 8, mwr_ready low from the last sweep of row 0 and
+  // high only for the last 200 cycles of row 1 and the last 100 of row 2, so that
+  // rows 1 to 3 lose words and every run of owed words is in use at the north.
+  // mwr_lost is cleared between row 3 and the north, so that a word of rows 4 to 7
+  // that is neither written nor flagged shows.
+  task automatic stall_short_scan();
+    longint base;
+    int st;
+    bit [15:0] rd;
+    int replaced = map_replaced;
+    int fillers = map_fillers;
+    int lost = map_lost;
+    int lost_fill = map_lost_fill;
+    restart();
+    gen_row = 0;
+    gen_rows = 8;
+    gen_offset.delete();
+    gen_default_offset = 300;
+    dma_mode = 1;
+    configure(2, 8, 0);
+    base = model.sweep_index;
+    push(new_sweep(3000, 300));
+    push(new_sweep(10, 300));
+    push(new_sweep(400, 300));
+    wait_sweep(base + 3);
+    mwr_hold = 1;
+    loss_allowed = 1;
+    push(new_sweep(800, 300));
+    push(new_sweep(1200, 300));
+    wait_sweep(base + 5);
+    push(new_sweep(1600, 300));
+    push(new_sweep(2000, 300));
+    wait_beat(BEATS - 200);
+    mwr_hold = 0;
+    wait_cycles(200);
+    mwr_hold = 1;
+    wait_sweep(base + 7);
+    push(new_sweep(2400, 300));
+    push(new_sweep(2800, 300));
+    wait_beat(BEATS - 100);
+    mwr_hold = 0;
+    wait_cycles(100);
+    mwr_hold = 1;
+    wait_idle(50);
+    lost_cleared_at = cycle;
+    reg_write(REG_STATUS, 16'(1 << MWR_LOST));
+    push(new_sweep(20, 300));
+    push(new_sweep(400, 300));
+    wait_sweep(base + 10);
+    wait_beat(200);
+    mwr_hold = 0;
+    wait_idle(400);
+    loss_allowed = 0;
+    lost_cleared_at = -1;
+    $display("short scan under stalls: %0d words replaced, %0d lost, rows 4 to 7 %0d written and %0d lost",
+             map_replaced - replaced, map_lost - lost, map_fillers - fillers, map_lost_fill - lost_fill);
+    ring_access(REG_STATUS, 0, 0, st, rd);
+    if (map_lost_fill > lost_fill && !rd[MWR_LOST])
+      fail($sformatf("%0d words of rows 4 to 7 neither written nor flagged with mwr_lost", map_lost_fill - lost_fill));
+    status_check("after a short scan with every owed run in use");
   endtask
 
   // OFFSET STEPS
