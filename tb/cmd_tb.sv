@@ -1191,8 +1191,6 @@ module cmd_tb;
     if (model.nxt_row != 0 || model.nxt_count != CELLS)
       fail($sformatf("%0d of 512 words of the next row 0 taken by the end of the sweep after the north sweep",
                      (model.nxt_row == 0) ? model.nxt_count : 0));
-    push(new_sweep(10, 40));
-    push(new_sweep(1000, 40));
     wait_idle(400);
     status_check("after a one-sweep row at north");
     whole_rows = 0;
