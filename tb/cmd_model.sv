@@ -538,6 +538,17 @@ package cmd_model_pkg;
       t_north = t;
     endfunction
 
+    // Rows of a short scan that are not written, because the rows of the short
+    // scan before it still had words to send at its north.
+    function void lose_fill(int scan, longint t);
+      expect_word_t kept[$];
+      foreach (exp_words[i])
+        if (exp_words[i].t_close >= 0 || exp_words[i].scan != scan) kept.push_back(exp_words[i]);
+      if (kept.size() < exp_words.size())
+        set_flag(MWR_LOST, t, $sformatf("rows of scan %0d lost behind the rows of the scan before", scan));
+      exp_words = kept;
+    endfunction
+
     // Words of the rows after the open one that a north cut off; the fetched row is partly in.
     function void drop_rest();
       if (scan_rows - row - 1 > 7) hazard("scan cut short by more than seven rows");

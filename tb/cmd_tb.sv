@@ -1278,6 +1278,7 @@ module cmd_tb;
     reg_expect(REG_PLOTS, 16'(plots_sent), " (PLOTS)");
 
     stall_short_scan();
+    stall_fill_behind_fill();
     min_words = 7 * 2 * CELLS;
     min_plots = 5;
   endtask
@@ -1342,6 +1343,39 @@ module cmd_tb;
     if (map_lost_fill > lost_fill && !rd[MWR_LOST])
       fail($sformatf("%0d words of rows 4 to 7 neither written nor flagged with mwr_lost", map_lost_fill - lost_fill));
     status_check("after a short scan with every owed run in use");
+  endtask
+
+  // Three scans of one sweep with R = 2 and the read stream held, mwr_ready low
+  // from the end of the first scan into the third. The second scan ends short
+  // while row 1 of the first is still owed, so its own row 1 is lost with
+  // mwr_lost, and row 1 of the first scan is still written in full.
+  task automatic stall_fill_behind_fill();
+    longint base;
+    int fillers;
+    restart();
+    mrd_pause = 1;
+    configure(2, 2, 0);
+    base = model.sweep_index;
+    push(new_sweep(3000, 100));
+    push(new_sweep(2000, 100));
+    push(new_sweep(1000, 300));
+    wait_sweep(base + 2);
+    wait_beat(BEATS - 100);
+    mwr_hold = 1;
+    loss_allowed = 1;
+    fillers = map_fillers;
+    push(new_sweep(500, 200));
+    wait_sweep(base + 4);
+    // the second scan's row 1 is not owed
+    model.lose_fill(model.scan_index - 1, cycle);
+    wait_beat(100);
+    mwr_hold = 0;
+    wait_idle(400);
+    loss_allowed = 0;
+    $display("short scan behind owed rows: %0d words of the owed rows written", map_fillers - fillers);
+    if (map_fillers - fillers != CELLS)
+      fail($sformatf("%0d of 512 words written for the rows of the first short scan", map_fillers - fillers));
+    status_check("after a short scan behind owed rows");
   endtask
 
   // OFFSET STEPS
