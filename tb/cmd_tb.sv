@@ -1763,7 +1763,8 @@ module cmd_tb;
     reg_check(REG_LABELS);
     reg_expect(REG_PLOTS, 16'(plots_sent), " (PLOTS)");
     merge_bursts();
-    min_plots = 9 + 321 + 257;
+    merge_in_flight();
+    min_plots = 9 + 321 + 257 + 4;
     min_words = 8 * CELLS;
   endtask
 
@@ -1830,6 +1831,37 @@ module cmd_tb;
     push(new_sweep(1, 0));
     wait_idle(300);
     status_check("after the merge bursts");
+    reg_check(REG_LABELS);
+    reg_expect(REG_PLOTS, 16'(plots_sent), " (PLOTS)");
+  endtask
+
+  // MERGE INTO A ROOT IN FLIGHT
+  // In each group the third sweep holds runs X, Y, Z and X again, the two X runs
+  // joined through the two sweeps before. The runs of the fourth sweep merge X
+  // with Y, Y with Z and then Z with X, 2 to 5 beats after the merge of Z was
+  // queued. Z then belongs to the held component only through the merge still in
+  // flight, and X through the cache, so the last merge must change nothing.
+  task automatic merge_in_flight();
+    sweep_c s[4];
+    foreach (s[i]) s[i] = new_sweep(40 + 4 * i, 0);
+    for (int g = 0; g < 4; g++) begin
+      int b = 2000 + 400 * g;
+      int x = b + 22 + 2 * g;      // first bin of the second X run
+      put_run(s[0], b, x + 4, 1000);
+      put_run(s[1], b, b + 5, 1010);
+      put_run(s[1], x, x + 4, 1020);
+      put_run(s[2], b, b + 5, 1030);
+      put_run(s[2], b + 8, b + 15, 1040);
+      put_run(s[2], b + 18, x - 2, 1050);
+      put_run(s[2], x, x + 4, 1060);
+      put_run(s[3], b + 4, b + 9, 1070);
+      put_run(s[3], b + 12, b + 18, 1080);
+      put_run(s[3], b + 20, x, 1090);
+    end
+    foreach (s[i]) push(s[i]);
+    push(new_sweep(56, 0));
+    wait_idle(300);
+    status_check("after merges into a root in flight");
     reg_check(REG_LABELS);
     reg_expect(REG_PLOTS, 16'(plots_sent), " (PLOTS)");
   endtask
