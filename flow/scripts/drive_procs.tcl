@@ -24,9 +24,12 @@ set ::steep_margin 1.0
 # Each driver of a {name {pin net}} dict is made stronger: an inverter or buffer is
 # resized four times up (at most to size 16, which is left as it is), and any other
 # driver gets a buffer at its pin that takes over every load. Returns the counts.
+# The buffers go in before any resize, because insert_buffer stops with EST-0104
+# (inconsistent parasitics state) once replace_cell has run under the same estimate.
 proc strengthen_drivers {drivers buffer prefix} {
     set resized 0
     set buffered 0
+    set resizes {}
     dict for {name entry} $drivers {
         lassign $entry driver net
         set iterm [sta::sta_to_db_pin $driver]
@@ -36,14 +39,17 @@ proc strengthen_drivers {drivers buffer prefix} {
             continue
         }
         if {[regexp {^(sg13g2_(inv|buf))_(1|2|4|8)$} $master -> base kind size]} {
-            replace_cell [get_cells -of_objects $driver] ${base}_[expr {min($size * 4, 16)}]
-            incr resized
+            lappend resizes $driver ${base}_[expr {min($size * 4, 16)}]
             continue
         }
         lassign [$iterm getAvgXY] found x y
         insert_buffer -net $net -buffer_cell $buffer -buffer_name ${prefix}_$buffered \
             -net_name ${prefix}_net_$buffered -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
         incr buffered
+    }
+    foreach {driver cell} $resizes {
+        replace_cell [get_cells -of_objects $driver] $cell
+        incr resized
     }
     return [list $resized $buffered]
 }
