@@ -472,6 +472,16 @@ placement parasitics unless the record says otherwise.
      - 0
      - DRC passed
      - every stage margin met; correlation 0.368 ns (median 0.071 ns, 1 over)
+   * - ``route-19``
+     - 5cbab27
+     - full run at 5cbab27 (mended RTL), tree stage stopped (EST-0104),
+       from placement at 22435da; detailed routing when recorded
+     - +0.436 placed, +0.297 after the tree, +0.259 at global route
+     - see record
+     - +0.048 after the tree, +0.075 at global route
+     - 0
+     - not run
+     - 210,668 cells, 13,973 flip-flops after synthesis
    * - ``corr-2``
      - ab18a6a
      - global route against routing on ``route-11``'s databases before the
@@ -541,6 +551,7 @@ Records
 * ``y``, ``z``: ``route-17.rst``, *Trial y* and *Run z*
 * ``route-17``: ``route-17.rst``
 * ``route-18``: ``route-18.rst``, with ``route-18_layout.png``
+* ``route-19``: ``route-19.rst``
 * ``units-1``: ``units-1.rst``, on ``route-8``'s placement
 * ``views-1``: ``views-1.rst``
 * ``label-1a`` to ``label-1c``, ``label-1m``: ``label-1.rst``

@@ -1,0 +1,87 @@
+route-19: first layout of the mended RTL, to global route
+==========================================================
+
+``make signoff THREADS=12 FLOW_THREADS=12 RECORD=1`` on a clean clone of commit
+5cbab27. Against ``route-18`` the RTL changes in four places: the map prefetch
+(idle ``mrd_data`` no longer ends the drop of unreached rows, an entry placed in
+the cycle its row opens takes the opening, the row window loads at every sweep
+start), the short-scan fill of the map update, which is now a run of its own and
+counts towards the 1,023 owed words, the two views of the other domain's reset,
+which pass a ``sync_bit`` each, and the label table, which does a merge of the
+next sweep while the previous processing still runs. Synthesis gave 210,668
+cells and 13,973 flip-flops. Synthesis took 654 s, floorplan 247 s, global
+placement 1,327 s and placement 457 s, with bench, coverage and mutant runs
+beside them.
+
+Tree stage
+----------
+
+The tree stage stopped in its driver step::
+
+   Clock fanout: 176 sinks of branch nets on clock buffers of their own
+   [ERROR EST-0104] inconsistent parasitics state
+   Error: cts.tcl, 90 EST-0104
+
+The step had resized four inverters and buffers with ``replace_cell`` and then
+called ``insert_buffer`` at the output of ``_340953_`` (net ``_078196_``), which
+stopped with the error. On the database saved just before the step, the same
+drivers pass when the buffers go in before the resizes (6 resized, 16
+buffered), and commit 22435da orders the step that way at every stage. The clone
+was brought to 22435da, which redid placement (its driver step changed) and
+went on from there at 14 threads, with lower priority than the trials beside
+it.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - Stage
+     - Margin
+     - ``route-18``
+     - ``route-19``
+   * - Placement
+     - +0.60 ns
+     - +0.607 ns
+     - +0.436 ns (missed)
+   * - Tree
+     - +0.35 ns, hold met
+     - +0.393 ns, hold +0.048 ns
+     - +0.297 ns (missed), hold +0.048 ns
+   * - Global route
+     - +0.20 ns, hold met
+     - +0.255 ns, hold +0.080 ns
+     - +0.259 ns, hold +0.075 ns
+
+Figures are ``check-margins`` on ``3_place``, ``4_cts`` and ``5_1_grt``. Global
+route had no overflow (Metal2 53.1%, Metal3 51.0% used). The driver step found
+8, 10 and 10 steep drivers at the three stages and resized 16, 6 and 17 drivers
+and buffered 93, 16 and 19.
+
+The worst endpoints after placement are the 96 ``in_word[0]`` registers of the
+map prefetch's input queue, at +0.436 ns::
+
+   u_map_prefetch.in_word[0][64]$_DFFE_PP_/D (sg13g2_sdfrbpq_1)    8.06    7.63    0.44 (MET)
+
+The path starts at a column bit of the head word, fans out to the
+``column_valid`` lookup and the holding buffer's column compares, runs through
+about 20 levels of the duplicate, late and allocate decisions to ``consume``,
+and ends through ``consume``'s fanout buffers at the queue's load mux. None of
+the RTL changes above lies on it. Arrivals measured on the tree database
+from each start point to ``in_word[0][64]`` were 0.37 ns of slack from column
+bit 0, 0.68 ns from the row field and 1.34 ns from the ``column_valid`` flops,
+so taking the column lookup off the path alone gains about 0.3 ns. A
+registered lookup for the next head was tried outside the flow and dropped,
+because the head can come straight from ``mrd_data``, which arrives 4.35 ns into
+the cycle. After the tree the worst endpoint is
+``u_map_prefetch.close_position[8]`` at +0.297 ns, the head position formed from
+``mrd_data``.
+
+Not run
+-------
+
+The run was still in detailed routing when this record was written, so routing,
+the ECO, the final stage, ``signoff`` and the own checks after global route have
+no figure from it.
