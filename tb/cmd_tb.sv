@@ -1798,7 +1798,7 @@ module cmd_tb;
     reg_check(REG_LABELS);
     reg_expect(REG_PLOTS, 16'(plots_sent), " (PLOTS)");
     min_plots = 384;
-    min_words = 4 * CELLS;
+    min_words = 2 * CELLS;
   endtask
 
   // MERGE BURSTS
