@@ -231,6 +231,10 @@ module cmd #(
   logic [8:0]     link_loser;
   logic [8:0]     link_winner;
   logic           link_next;
+  logic           link_owed;
+  logic           combine_valid;
+  logic [8:0]     combine_label;
+  logic [8:0]     op_other;
   logic           add_valid;
   logic           wb_valid;
   logic [8:0]     wb_addr;
@@ -530,6 +534,7 @@ module cmd #(
     .op_valid                 (op_valid),
     .op_code                  (op_code),
     .op_root                  (op_root),
+    .op_other                 (op_other),
     .op_check                 (op_check),
     .op_start                 (op_start),
     .op_end                   (op_end),
@@ -547,6 +552,9 @@ module cmd #(
     .link_loser               (link_loser),
     .link_winner              (link_winner),
     .link_next                (link_next),
+    .link_owed                (link_owed),
+    .combine_valid            (combine_valid),
+    .combine_label            (combine_label),
     .add_valid                (add_valid),
     .wb_valid                 (wb_valid),
     .wb_addr                  (wb_addr),
@@ -567,6 +575,7 @@ module cmd #(
     .op_valid                 (op_valid),
     .op_code                  (op_code),
     .op_root                  (op_root),
+    .op_other                 (op_other),
     .op_check                 (op_check),
     .op_start                 (op_start),
     .op_end                   (op_end),
@@ -584,6 +593,9 @@ module cmd #(
     .link_loser               (link_loser),
     .link_winner              (link_winner),
     .link_next                (link_next),
+    .link_owed                (link_owed),
+    .combine_valid            (combine_valid),
+    .combine_label            (combine_label),
     .add_valid                (add_valid),
     .wb_valid                 (wb_valid),
     .wb_addr                  (wb_addr),

@@ -7,6 +7,7 @@ module feature_store (
   input  logic        op_valid,
   input  logic [2:0]  op_code,
   input  logic [8:0]  op_root,
+  input  logic [8:0]  op_other,         // second root of a link
   input  logic        op_check,
   input  logic [12:0] op_start,
   input  logic [12:0] op_end,
@@ -26,6 +27,9 @@ module feature_store (
   output logic [8:0]  link_loser,
   output logic [8:0]  link_winner,
   output logic        link_next,
+  output logic        link_owed,        // the loser's features are still to be combined
+  output logic        combine_valid,
+  output logic [8:0]  combine_label,
   output logic        add_valid,
   output logic        wb_valid,
   output logic [8:0]  wb_addr,
@@ -59,12 +63,14 @@ module feature_store (
   output logic        rec_continued
 );
 
+  localparam logic [2:0] OpLink        = 3'd0;
   localparam logic [2:0] OpSwitchLoad  = 3'd1;
   localparam logic [2:0] OpSwitchEmpty = 3'd2;
   localparam logic [2:0] OpMerge       = 3'd3;
   localparam logic [2:0] OpAdd         = 3'd4;
   localparam logic [2:0] OpClose       = 3'd5;
   localparam logic [2:0] OpFlush       = 3'd6;
+  localparam logic [2:0] OpCombine     = 3'd7;
 
   localparam logic [31:0] MaxAmplitude = 32'hffff_ffff;
   localparam logic [45:0] MaxRange     = {46{1'b1}};
@@ -87,6 +93,7 @@ module feature_store (
   typedef struct packed {
     logic [2:0]  code;
     logic [8:0]  root;
+    logic [8:0]  other;
     logic        check;
     logic [12:0] start;
     logic [12:0] stop;
@@ -139,16 +146,24 @@ module feature_store (
   logic kind_add;
   logic kind_close;
   logic kind_flush;
+  logic kind_link;
+  logic kind_combine;
 
   // Reads start from the first stage register, so the macro pins see no
   // logic of the issue decision. Read data is captured in the third stage.
+  // A link reads only the ranks, from u_feature1 at its first root and from
+  // u_feature2 at its second, in one cycle.
   logic issue_read;
   logic stage3_read;
+  logic link_read;
+  logic stage3_link;
 
   assign issue_read  = stage1_valid & ((stage1.code == OpSwitchLoad) | (stage1.code == OpMerge)
-                                       | (stage1.code == OpClose));
+                                       | (stage1.code == OpClose) | (stage1.code == OpCombine));
   assign stage3_read = stage3_valid & ((stage3.code == OpSwitchLoad) | (stage3.code == OpMerge)
-                                       | (stage3.code == OpClose));
+                                       | (stage3.code == OpClose) | (stage3.code == OpCombine));
+  assign link_read   = stage1_valid & (stage1.code == OpLink);
+  assign stage3_link = stage3_valid & (stage3.code == OpLink);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -165,7 +180,7 @@ module feature_store (
   end
 
   always_ff @(posedge clk) begin
-    stage1  <= {op_code, op_root, op_check, op_start, op_end, op_amp, op_index, op_list, op_label, op_rewrite, op_add,
+    stage1  <= {op_code, op_root, op_other, op_check, op_start, op_end, op_amp, op_index, op_list, op_label, op_rewrite, op_add,
                 op_next};
     stage2  <= stage1;
     stage3  <= stage2;
@@ -190,6 +205,8 @@ module feature_store (
       kind_add          <= 1'b0;
       kind_close        <= 1'b0;
       kind_flush        <= 1'b0;
+      kind_link         <= 1'b0;
+      kind_combine      <= 1'b0;
       merge_joins       <= 1'b0;
       load_keeps        <= 1'b0;
     end else begin
@@ -199,7 +216,10 @@ module feature_store (
       kind_add          <= kind_source_valid & (kind_source == OpAdd);
       kind_close        <= kind_source_valid & (kind_source == OpClose);
       kind_flush        <= kind_source_valid & (kind_source == OpFlush);
-      merge_joins       <= kind_source_valid & (kind_source == OpMerge) & ~split_next;
+      kind_link         <= kind_source_valid & (kind_source == OpLink);
+      kind_combine      <= kind_source_valid & (kind_source == OpCombine);
+      merge_joins       <= kind_source_valid & ((kind_source == OpMerge) | (kind_source == OpCombine))
+                         & ~split_next;
       load_keeps        <= kind_source_valid & (kind_source == OpSwitchLoad) & ~split_next;
     end
   end
@@ -234,6 +254,14 @@ module feature_store (
   logic [63:0] read2;
   logic        macro_select;
   logic [8:0]  macro_address;
+  logic        rank_select;       // u_feature1 and u_feature2
+  logic        rank_write;
+  logic [8:0]  rank_address [2];
+  logic [63:0] rank_data [2];
+  logic [63:0] rank_mask [2];
+  logic        bump;              // a link between equal ranks raises the winner's rank
+  logic [8:0]  link_win_root;
+  logic [2:0]  bump_rank;
 
   assign write_back = held_valid
                     & (kind_switch_load | kind_switch_empty | kind_flush);
@@ -279,13 +307,38 @@ module feature_store (
   assign saturated_out    = held.saturated | range_over_out | azimuth_over_out;
 
   assign word0 = {held.runs, held.first_sweep, held.first_azimuth, held_amplitude};
-  assign word1 = {3'd0, held.continued, saturated_out, held.range_first,
+  // The rank is kept in u_feature1 too, so that a link reads both ranks in
+  // one cycle. It stops at 7.
+  assign word1 = {held.rank[2:0], held.continued, saturated_out, held.range_first,
                   range_over_out ? MaxRange : range_held[45:0]};
   assign word2 = {3'd0, held.rank, held.range_last,
                   azimuth_over_out ? MaxAzimuth : azimuth_held[43:0]};
 
   assign macro_select  = issue_read | write_back;
   assign macro_address = write_back ? held_addr : stage1.root;
+
+  // A link's rank write takes the execute cycle, in which the label table
+  // leaves stage one free of reads.
+  always_comb begin
+    rank_select     = macro_select | link_read | bump;
+    rank_write      = write_back | bump;
+    rank_address[0] = macro_address;
+    rank_address[1] = macro_address;
+    rank_data[0]    = word1;
+    rank_data[1]    = word2;
+    rank_mask[0]    = {64{1'b1}};
+    rank_mask[1]    = {64{1'b1}};
+    if (bump) begin
+      rank_address[0] = link_win_root;
+      rank_address[1] = link_win_root;
+      rank_data[0]    = {bump_rank, 61'd0};
+      rank_data[1]    = {4'd0, bump_rank, 57'd0};
+      rank_mask[0]    = {3'b111, 61'd0};
+      rank_mask[1]    = {3'b000, 4'b1111, 57'd0};
+    end else if (link_read) begin
+      rank_address[1] = stage1.other;
+    end
+  end
 
   sram_512x64 u_feature0 (
     .clk        (clk),
@@ -299,21 +352,21 @@ module feature_store (
 
   sram_512x64 u_feature1 (
     .clk        (clk),
-    .select     (macro_select),
-    .write      (write_back),
-    .address    (macro_address),
-    .write_data (word1),
-    .write_mask ({64{1'b1}}),
+    .select     (rank_select),
+    .write      (rank_write),
+    .address    (rank_address[0]),
+    .write_data (rank_data[0]),
+    .write_mask (rank_mask[0]),
     .read_data  (read1)
   );
 
   sram_512x64 u_feature2 (
     .clk        (clk),
-    .select     (macro_select),
-    .write      (write_back),
-    .address    (macro_address),
-    .write_data (word2),
-    .write_mask ({64{1'b1}}),
+    .select     (rank_select),
+    .write      (rank_write),
+    .address    (rank_address[1]),
+    .write_data (rank_data[1]),
+    .write_mask (rank_mask[1]),
     .read_data  (read2)
   );
 
@@ -336,6 +389,25 @@ module feature_store (
     end
   end
 
+  logic [2:0] link_rank_first;
+  logic [2:0] link_rank_second;
+
+  always_ff @(posedge clk) begin
+    if (stage3_link) begin
+      link_rank_first  <= read1[63:61];
+      link_rank_second <= read2[59:57];
+    end
+  end
+
+  // LINK
+  // The root of higher rank wins, the first one on a tie.
+  logic link_first_wins;
+
+  assign link_first_wins = link_rank_first >= link_rank_second;
+  assign link_win_root   = link_first_wins ? execute.root : execute.other;
+  assign bump_rank       = link_rank_first + 3'd1;
+  assign bump            = kind_link & (link_rank_first == link_rank_second) & (link_rank_first != 3'd7);
+
   // SPAN LIMIT
   // A component read back with a span of 4,095 sweeps is sent as a split plot
   // and goes on from empty sums.
@@ -350,7 +422,7 @@ module feature_store (
   assign incoming_age = proc_sweep - incoming_raw.first_sweep;
   assign held_age     = proc_sweep - held.first_sweep;
   assign split_next   = decide & (incoming_age == 12'hfff)
-                      & ((execute.code == OpSwitchLoad) | (execute.code == OpMerge));
+                      & ((execute.code == OpSwitchLoad) | (execute.code == OpMerge) | (execute.code == OpCombine));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -442,7 +514,7 @@ module feature_store (
   logic [12:0] add_first;
   logic [12:0] add_last;
   assign is_add   = kind_add | (switch_in & execute.add);
-  assign is_merge = kind_merge;
+  assign is_merge = kind_merge | kind_combine;
 
   // A component split here joins with empty sums.
   always_comb begin
@@ -593,7 +665,7 @@ module feature_store (
       held_addr  <= execute.root;
     end else if (kind_flush) begin
       held_valid <= 1'b0;
-    end else if (is_merge & incoming_wins) begin
+    end else if (kind_merge & incoming_wins) begin
       held_addr <= execute.root;
     end
   end
@@ -617,14 +689,14 @@ module feature_store (
     continue_first_azimuth = held.first_azimuth;
     continue_first_sweep   = held.first_sweep;
     continue_rank          = held.rank;
-    if (is_merge) begin
-      if (incoming_older) begin
-        continue_first_azimuth = incoming.first_azimuth;
-        continue_first_sweep   = incoming.first_sweep;
-      end
+    if (is_merge & incoming_older) begin
+      continue_first_azimuth = incoming.first_azimuth;
+      continue_first_sweep   = incoming.first_sweep;
+    end
+    if (kind_merge) begin
       if (incoming_wins) begin
         continue_rank = incoming.rank;
-      end else if (incoming.rank == held.rank) begin
+      end else if ((incoming.rank == held.rank) & (held.rank != 4'd7)) begin
         continue_rank = held.rank + 4'd1;
       end
     end
@@ -658,12 +730,16 @@ module feature_store (
   // RESULTS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      link_valid  <= 1'b0;
+      link_valid    <= 1'b0;
+      link_owed     <= 1'b0;
+      combine_valid <= 1'b0;
       add_valid   <= 1'b0;
       wb_valid    <= 1'b0;
       close_valid <= 1'b0;
     end else begin
-      link_valid  <= is_merge;
+      link_valid    <= kind_merge | kind_link;
+      link_owed     <= kind_link;
+      combine_valid <= kind_combine;
       add_valid   <= is_add;
       wb_valid    <= write_back;
       close_valid <= kind_close;
@@ -671,8 +747,14 @@ module feature_store (
   end
 
   always_ff @(posedge clk) begin
-    link_loser  <= incoming_wins ? held_addr : execute.root;
-    link_winner <= incoming_wins ? execute.root : held_addr;
+    if (kind_link) begin
+      link_loser  <= link_first_wins ? execute.other : execute.root;
+      link_winner <= link_win_root;
+    end else begin
+      link_loser  <= incoming_wins ? held_addr : execute.root;
+      link_winner <= incoming_wins ? execute.root : held_addr;
+    end
+    combine_label <= execute.root;
     link_next   <= execute.next;
     wb_addr     <= held_addr;
     wb_aging    <= held_age == 12'd4094;

@@ -38,6 +38,7 @@ module label_table (
   output logic        op_valid,
   output logic [2:0]  op_code,
   output logic [8:0]  op_root,
+  output logic [8:0]  op_other,
   output logic        op_check,
   output logic [12:0] op_start,
   output logic [12:0] op_end,
@@ -57,6 +58,9 @@ module label_table (
   input  logic [8:0]  link_loser,
   input  logic [8:0]  link_winner,
   input  logic        link_next,
+  input  logic        link_owed,
+  input  logic        combine_valid,
+  input  logic [8:0]  combine_label,
   input  logic        add_valid,
   input  logic        wb_valid,
   input  logic [8:0]  wb_addr,
@@ -72,12 +76,14 @@ module label_table (
   output logic [9:0]  labels_in_use
 );
 
+  localparam logic [2:0] OpLink        = 3'd0;
   localparam logic [2:0] OpSwitchLoad  = 3'd1;
   localparam logic [2:0] OpSwitchEmpty = 3'd2;
   localparam logic [2:0] OpMerge       = 3'd3;
   localparam logic [2:0] OpAdd         = 3'd4;
   localparam logic [2:0] OpClose       = 3'd5;
   localparam logic [2:0] OpFlush       = 3'd6;
+  localparam logic [2:0] OpCombine     = 3'd7;
 
   typedef enum logic [2:0] {
     StRun,
@@ -143,6 +149,8 @@ module label_table (
   logic       mq_merged_b;
   logic       mq_fresh_a;         // fresh bit of the head labels, kept current
   logic       mq_fresh_b;
+  logic       mq_follow_valid;
+  logic       mq_crowded;
 
   merge_queue u_merge_queue (
     .clk         (clk),
@@ -161,8 +169,10 @@ module label_table (
     .update_a    (mq_update_a),
     .update_b    (mq_update_b),
     .head_load   (mq_load),
-    .follow_a    (mq_follow_a),
-    .follow_b    (mq_follow_b)
+    .follow_a     (mq_follow_a),
+    .follow_b     (mq_follow_b),
+    .follow_valid (mq_follow_valid),
+    .crowded      (mq_crowded)
   );
 
   // AGING TABLE
@@ -321,6 +331,7 @@ module label_table (
   logic [4:0] win_valid;
   logic [2:0] win_code [5];
   logic [8:0] win_root [5];
+  logic [8:0] win_other [5];      // second root of a link
   logic [4:0] win_check;
   logic [4:0] win_epoch;          // held component an operation belongs to
   logic       issue_switch;
@@ -382,6 +393,18 @@ module label_table (
                         | cached(label) | in_window);
   endfunction
 
+  // A root named by a link in flight may still lose it, and its rank may
+  // still change, so nothing but the merge bits may be taken for it until the
+  // link has landed.
+  function automatic logic linking(input logic [8:0] label);
+    logic hit;
+    hit = 1'b0;
+    for (int w = 0; w < 5; w++) begin
+      hit = hit | (win_valid[w] & (win_code[w] == OpLink) & ((win_root[w] == label) | (win_other[w] == label)));
+    end
+    return hit;
+  endfunction
+
   // FIND STATE
   typedef enum logic [1:0] {
     FindRead,
@@ -418,6 +441,33 @@ module label_table (
 
   logic merge_candidate;
   logic merge_waits;
+  logic link_now;
+  logic follow_shares;
+  logic read_ok_link;
+  logic run_waits;
+  logic issue_link;
+
+  // COMBINE STATE
+  // A link leaves its loser owed, with its features still at its own address.
+  // A combine finds the loser's root, brings the root into the held registers
+  // and adds the loser's features to it.
+  typedef enum logic [1:0] {
+    CmbIdle,
+    CmbFind,
+    CmbReady,
+    CmbWait
+  } combine_state_t;
+
+  combine_state_t combine_state;
+  logic [511:0]   owed;
+  logic           owed_any;
+  logic           combine_pick_valid;
+  logic [8:0]     combine_pick;
+  logic [8:0]     combine_root;
+  logic           combine_root_merged;  // kept current
+  logic           combine_find;
+  logic           combine_issue;
+  logic [2:0]     link_settle;          // cycles until a link issued last is in the owed vector
   logic ma;
   logic mb;
   logic ra;
@@ -434,7 +484,15 @@ module label_table (
   // is still queued, so that it has no features yet. It waits for that add,
   // and the adds go ahead of it meanwhile.
   assign merge_waits     = (mq_fresh_a & ~member(mq_a)) | (mq_fresh_b & ~member(mq_b));
-  assign merge_candidate = (state == StRun) & mq_valid & ~merge_waits;
+  assign merge_candidate = (state == StRun) & mq_valid & ~merge_waits & ~linking(mq_a) & ~linking(mq_b);
+
+  // Under a backlog, two roots outside the held component are linked at once
+  // and combined later. A head that shares a label with the next merge takes
+  // the switch instead, so that the merges behind it find the held root.
+  assign follow_shares = mq_follow_valid & ((mq_follow_a == mq_a) | (mq_follow_a == mq_b)
+                                            | (mq_follow_b == mq_a) | (mq_follow_b == mq_b));
+  assign link_now      = mq_crowded & ~follow_shares;
+  assign run_waits     = linking(run_label[0]);
   assign look_second     = mq_b;
 
   assign merge_root   = ~mq_merged_a;
@@ -464,6 +522,7 @@ module label_table (
     read_ok_b = ~slot[2] & ~(switch_in_flight & (writeback_addr == mq_b)) & (~second_aging | split_ready);
     read_ok_l = ~slot[2] & (~run_aging | split_ready);
     read_ok_c = ~slot[2] & ~(switch_in_flight & (writeback_addr == close_candidate));
+    read_ok_link = ~slot[2] & ~(switch_in_flight & ((writeback_addr == mq_a) | (writeback_addr == mq_b)));
   end
 
   always_comb begin
@@ -472,6 +531,9 @@ module label_table (
     issue_root  = mq_b;
     issue_check = 1'b0;
     issue_add   = 1'b0;
+    issue_link  = 1'b0;
+    combine_find  = 1'b0;
+    combine_issue = 1'b0;
     mq_pop      = 1'b0;
     run_pop     = 1'b0;
     cache_set   = 1'b0;
@@ -502,6 +564,16 @@ module label_table (
           mq_pop      = 1'b1;
           cache_set   = 1'b1;
         end
+      end else if (ra & rb & (mq_a == mq_b)) begin
+        mq_pop = 1'b1;
+      end else if (ra & rb & link_now) begin
+        if (read_ok_link) begin
+          issue       = 1'b1;
+          issue_code  = OpLink;
+          issue_root  = mq_a;
+          issue_link  = 1'b1;
+          mq_pop      = 1'b1;
+        end
       end else if (ra & rb) begin
         // Hold the root of b and merge a into it. The run's label a is then
         // cached for the further merges and the add of its run.
@@ -516,7 +588,7 @@ module label_table (
         find_target = (~ma & ~ra) ? 2'd0 : 2'd1;
         find_label  = (~ma & ~ra) ? mq_a : mq_b;
       end
-    end else if ((state == StRun) & (run_count != 3'd0)) begin
+    end else if ((state == StRun) & (run_count != 3'd0) & ~run_waits) begin
       if (ml) begin
         if (rewrite_room) begin
           issue      = 1'b1;
@@ -547,6 +619,29 @@ module label_table (
         find_target = 2'd2;
         find_label  = run_label[0];
       end
+    end else if ((state == StRun) & (run_count == 3'd0) & (combine_state == CmbIdle) & combine_pick_valid) begin
+      combine_find = 1'b1;
+      find_start   = 1'b1;
+      find_target  = 2'd3;
+      find_label   = combine_pick;
+    end else if ((state == StRun) & (run_count == 3'd0) & (combine_state == CmbReady) & ~combine_root_merged
+                 & ~linking(combine_root)) begin
+      if (member(combine_root)) begin
+        if (~slot[2] & ~(switch_in_flight & (writeback_addr == combine_pick))
+            & (~aging_match(combine_pick) | split_ready)) begin
+          issue         = 1'b1;
+          issue_code    = OpCombine;
+          issue_root    = combine_pick;
+          issue_check   = aging_match(combine_pick);
+          combine_issue = 1'b1;
+        end
+      end else if (switch_ok & ~slot[2] & ~(switch_in_flight & (writeback_addr == combine_root))
+                   & (~aging_match(combine_root) | split_ready)) begin
+        issue       = 1'b1;
+        issue_code  = OpSwitchLoad;
+        issue_root  = combine_root;
+        issue_check = aging_match(combine_root);
+      end
     end else if ((state == StFlush) & switch_ok & ~slot[2]) begin
       if (held_view) begin
         issue      = 1'b1;
@@ -570,6 +665,7 @@ module label_table (
   assign op_add   = issue_add;
   assign op_code  = issue_code;
   assign op_root  = issue_root;
+  assign op_other = mq_b;
   assign op_check = issue_check;
   assign op_start = run_start[0];
   assign op_end   = run_stop[0];
@@ -600,18 +696,20 @@ module label_table (
     end else begin
       win_valid <= {win_valid[3:0], issue};
       slot      <= {slot[1:0], issue & ((issue_code == OpSwitchLoad) | (issue_code == OpSwitchEmpty)
-                                       | (issue_code == OpFlush))};
+                                       | (issue_code == OpFlush) | (issue_code == OpLink))};
     end
   end
 
   always_ff @(posedge clk) begin
     win_code[0]  <= issue_code;
     win_root[0]  <= issue_root;
+    win_other[0] <= mq_b;
     win_check[0] <= issue_check;
     win_epoch[0] <= issue_switch ? ~comp_epoch : comp_epoch;
     for (int w = 1; w < 5; w++) begin
       win_code[w]  <= win_code[w - 1];
       win_root[w]  <= win_root[w - 1];
+      win_other[w] <= win_other[w - 1];
       win_check[w] <= win_check[w - 1];
       win_epoch[w] <= win_epoch[w - 1];
     end
@@ -644,8 +742,8 @@ module label_table (
   // A link of the component that was just switched out only moves the
   // address of its pending write-back.
   assign issue_switch = issue & ((issue_code == OpSwitchLoad) | (issue_code == OpSwitchEmpty) | (issue_code == OpFlush));
-  assign current_link = link_valid & (win_epoch[4] == comp_epoch);
-  assign old_link     = link_valid & (win_epoch[4] != comp_epoch);
+  assign current_link = link_valid & ~link_owed & (win_epoch[4] == comp_epoch);
+  assign old_link     = link_valid & ~link_owed & (win_epoch[4] != comp_epoch);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -761,7 +859,7 @@ module label_table (
   assign find_compress = find_done & (find_hops >= 4'd2) & parent_free;
   assign find_member   = find_done & member(find_parent);
 
-  assign mq_update   = find_done & (find_kind != 2'd2);
+  assign mq_update   = find_done & ~find_kind[1];
   assign mq_update_a = (find_kind == 2'd0) ? find_parent : mq_a;
   assign mq_update_b = (find_kind == 2'd1) ? find_parent : mq_b;
   assign run_update       = find_done & (find_kind == 2'd2);
@@ -896,7 +994,8 @@ module label_table (
 
   assign end_of_sweep = (state == StRun) & list_closed & (sweep_number != proc_sweep)
                       & (add_count == list_count) & (run_count == 3'd0) & (read_pending == 3'b000)
-                      & ~(mq_valid & (mq_parity == proc_parity));
+                      & ~(mq_valid & (mq_parity == proc_parity))
+                      & ~owed_any & ~combine_pick_valid & (combine_state == CmbIdle) & (link_settle == 3'd0);
 
   assign book = (state == StWaitBatch) & batch_idle;
 
@@ -1139,6 +1238,91 @@ module label_table (
       in_use_count <= 10'd0;
     end else begin
       in_use_count <= in_use_count + {9'd0, alloc_valid} - {9'd0, free_valid};
+    end
+  end
+
+  // COMBINES
+  // Owed losers are taken in label order, one group of sixteen per cycle.
+  // Their finds and switches go after the merges and adds.
+  logic [4:0]   combine_group;
+  logic [15:0]  combine_bits;
+  logic [3:0]   combine_low;
+  logic [511:0] owed_hot;
+  logic [511:0] combined_hot;
+
+  assign owed_hot     = link_owed ? loser_hot : '0;
+  assign combined_hot = decode(combine_valid, combine_label);
+  assign combine_bits = owed[combine_group * 16 +: 16];
+
+  always_comb begin
+    combine_low = 4'd0;
+    for (int k = 15; k >= 0; k--) begin
+      if (combine_bits[k]) begin
+        combine_low = 4'(k);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      owed               <= '0;
+      owed_any           <= 1'b0;
+      combine_group      <= 5'd0;
+      combine_pick_valid <= 1'b0;
+      combine_pick       <= 9'd0;
+      combine_state      <= CmbIdle;
+      link_settle        <= 3'd0;
+    end else begin
+      owed     <= (owed | owed_hot) & ~combined_hot;
+      owed_any <= |owed;
+      if (issue & issue_link) begin
+        link_settle <= 3'd7;
+      end else if (link_settle != 3'd0) begin
+        link_settle <= link_settle - 3'd1;
+      end
+      if (~combine_pick_valid) begin
+        if (|combine_bits) begin
+          combine_pick_valid <= 1'b1;
+          combine_pick       <= {combine_group, combine_low};
+        end else begin
+          combine_group <= combine_group + 5'd1;
+        end
+      end else if (combine_valid & (combine_label == combine_pick)) begin
+        combine_pick_valid <= 1'b0;
+      end
+      case (combine_state)
+        CmbIdle: begin
+          if (combine_find & find_start) begin
+            combine_state <= CmbFind;
+          end
+        end
+        CmbFind: begin
+          if (find_done) begin
+            combine_state <= CmbReady;
+          end
+        end
+        CmbReady: begin
+          if (combine_issue) begin
+            combine_state <= CmbWait;
+          end else if (combine_root_merged) begin
+            combine_state <= CmbIdle;
+          end
+        end
+        default: begin
+          if (combine_valid & (combine_label == combine_pick)) begin
+            combine_state <= CmbIdle;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((combine_state == CmbFind) & find_done) begin
+      combine_root        <= find_parent;
+      combine_root_merged <= merged_next(1'b0, find_parent);
+    end else begin
+      combine_root_merged <= merged_next(combine_root_merged, combine_root);
     end
   end
 

@@ -23,10 +23,13 @@ module merge_queue (
   // Entry that becomes the head when head_load is high
   output logic       head_load,
   output logic [8:0] follow_a,
-  output logic [8:0] follow_b
+  output logic [8:0] follow_b,
+  output logic       follow_valid,
+  output logic       crowded            // at least Crowded entries held
 );
 
-  localparam int Depth = 16;
+  localparam int Depth   = 16;
+  localparam int Crowded = 4;
 
   logic [8:0] entry_a [Depth];
   logic [8:0] entry_b [Depth];
@@ -44,7 +47,9 @@ module merge_queue (
   logic       after_parity;
   logic       follow_written;     // push into the follow entry
 
-  assign full   = count == 5'(Depth);
+  assign full         = count == 5'(Depth);
+  assign follow_valid = head_valid & (count > 5'd1);
+  assign crowded      = count >= 5'(Crowded);
   assign accept = push & ~full;
   assign take   = pop & head_valid;
 
