@@ -389,24 +389,86 @@ module feature_store (
     end
   end
 
-  logic [2:0] link_rank_first;
-  logic [2:0] link_rank_second;
+  // LINK
+  // The root of higher rank wins, the first one on a tie. The decision is
+  // made in stage three from the captured ranks and registered, so that the
+  // rank write in the execute stage starts from flops. A link that executed
+  // up to four cycles before this one's execute stage is not yet seen by the
+  // label table's lookups nor by the rank reads, so a root it names is
+  // replaced by its result. Links issue at least two cycles apart, so that
+  // result is in place by stage three.
+  logic       last_valid;
+  logic [2:0] last_age;
+  logic [8:0] last_loser;
+  logic [8:0] last_winner;
+  logic [2:0] last_rank;
+  logic       last_recent;
+  logic [8:0] link_first;
+  logic [8:0] link_second;
+  logic [2:0] rank_first;
+  logic [2:0] rank_second;
+  logic       link_first_wins;
+  logic       link_made;
+  logic       link_distinct;      // registered decision of the link in execute
+  logic       link_raise;
+  logic [8:0] link_lose_root;
+  logic [2:0] link_rank;
+
+  assign last_recent = last_valid & (last_age <= 3'd2);
+
+  always_comb begin
+    link_first  = stage3.root;
+    link_second = stage3.other;
+    rank_first  = read1[63:61];
+    rank_second = read2[59:57];
+    if (last_recent & (stage3.root == last_loser)) begin
+      link_first = last_winner;
+      rank_first = last_rank;
+    end else if (last_recent & (stage3.root == last_winner)) begin
+      rank_first = last_rank;
+    end
+    if (last_recent & (stage3.other == last_loser)) begin
+      link_second = last_winner;
+      rank_second = last_rank;
+    end else if (last_recent & (stage3.other == last_winner)) begin
+      rank_second = last_rank;
+    end
+    link_first_wins = rank_first >= rank_second;
+  end
 
   always_ff @(posedge clk) begin
     if (stage3_link) begin
-      link_rank_first  <= read1[63:61];
-      link_rank_second <= read2[59:57];
+      link_distinct  <= link_first != link_second;
+      link_raise     <= (link_first != link_second) & (rank_first == rank_second) & (rank_first != 3'd7);
+      link_win_root  <= link_first_wins ? link_first : link_second;
+      link_lose_root <= link_first_wins ? link_second : link_first;
+      link_rank      <= link_first_wins ? rank_first : rank_second;
     end
   end
 
-  // LINK
-  // The root of higher rank wins, the first one on a tie.
-  logic link_first_wins;
+  assign link_made = kind_link & link_distinct;
+  assign bump      = kind_link & link_raise;
+  assign bump_rank = link_rank + 3'd1;
 
-  assign link_first_wins = link_rank_first >= link_rank_second;
-  assign link_win_root   = link_first_wins ? execute.root : execute.other;
-  assign bump_rank       = link_rank_first + 3'd1;
-  assign bump            = kind_link & (link_rank_first == link_rank_second) & (link_rank_first != 3'd7);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_valid <= 1'b0;
+      last_age   <= 3'd0;
+    end else if (link_made) begin
+      last_valid <= 1'b1;
+      last_age   <= 3'd0;
+    end else if (last_age != 3'd7) begin
+      last_age <= last_age + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (link_made) begin
+      last_loser  <= link_lose_root;
+      last_winner <= link_win_root;
+      last_rank   <= bump ? bump_rank : link_rank;
+    end
+  end
 
   // SPAN LIMIT
   // A component read back with a span of 4,095 sweeps is sent as a split plot
@@ -737,8 +799,8 @@ module feature_store (
       wb_valid    <= 1'b0;
       close_valid <= 1'b0;
     end else begin
-      link_valid    <= kind_merge | kind_link;
-      link_owed     <= kind_link;
+      link_valid    <= kind_merge | link_made;
+      link_owed     <= link_made;
       combine_valid <= kind_combine;
       add_valid   <= is_add;
       wb_valid    <= write_back;
@@ -748,7 +810,7 @@ module feature_store (
 
   always_ff @(posedge clk) begin
     if (kind_link) begin
-      link_loser  <= link_first_wins ? execute.other : execute.root;
+      link_loser  <= link_lose_root;
       link_winner <= link_win_root;
     end else begin
       link_loser  <= incoming_wins ? held_addr : execute.root;

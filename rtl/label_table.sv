@@ -394,15 +394,36 @@ module label_table (
   endfunction
 
   // A root named by a link in flight may still lose it, and its rank may
-  // still change, so nothing but the merge bits may be taken for it until the
-  // link has landed.
-  function automatic logic linking(input logic [8:0] label);
-    logic hit;
-    hit = 1'b0;
+  // still change. Only a further link may name it before the link has landed,
+  // and only if that link is the latest one in flight, whose result the
+  // feature store forwards.
+  logic [4:0] win_link;
+  logic [4:0] win_latest;         // latest link in flight, one-hot
+
+  always_comb begin
+    logic seen;
+    seen = 1'b0;
     for (int w = 0; w < 5; w++) begin
-      hit = hit | (win_valid[w] & (win_code[w] == OpLink) & ((win_root[w] == label) | (win_other[w] == label)));
+      win_link[w]   = win_valid[w] & (win_code[w] == OpLink);
+      win_latest[w] = win_link[w] & ~seen;
+      seen          = seen | win_link[w];
+    end
+  end
+
+  function automatic logic [4:0] link_hits(input logic [8:0] label);
+    logic [4:0] hit;
+    for (int w = 0; w < 5; w++) begin
+      hit[w] = win_link[w] & ((win_root[w] == label) | (win_other[w] == label));
     end
     return hit;
+  endfunction
+
+  function automatic logic linking(input logic [8:0] label);
+    return |link_hits(label);
+  endfunction
+
+  function automatic logic linking_earlier(input logic [8:0] label);
+    return |(link_hits(label) & ~win_latest);
   endfunction
 
   // FIND STATE
@@ -442,6 +463,9 @@ module label_table (
   logic merge_candidate;
   logic merge_waits;
   logic link_now;
+  logic merge_chained;            // the head names a root of the latest link in flight
+  logic chain_ok;
+  logic link_spaced;              // no link issued in the cycle before
   logic follow_shares;
   logic read_ok_link;
   logic run_waits;
@@ -484,14 +508,18 @@ module label_table (
   // is still queued, so that it has no features yet. It waits for that add,
   // and the adds go ahead of it meanwhile.
   assign merge_waits     = (mq_fresh_a & ~member(mq_a)) | (mq_fresh_b & ~member(mq_b));
-  assign merge_candidate = (state == StRun) & mq_valid & ~merge_waits & ~linking(mq_a) & ~linking(mq_b);
+  assign merge_chained   = linking(mq_a) | linking(mq_b);
+  assign merge_candidate = (state == StRun) & mq_valid & ~merge_waits & ~linking_earlier(mq_a)
+                         & ~linking_earlier(mq_b) & (~merge_chained | chain_ok);
 
   // Under a backlog, two roots outside the held component are linked at once
-  // and combined later. A head that shares a label with the next merge takes
-  // the switch instead, so that the merges behind it find the held root.
-  assign follow_shares = mq_follow_valid & ((mq_follow_a == mq_a) | (mq_follow_a == mq_b)
-                                            | (mq_follow_b == mq_a) | (mq_follow_b == mq_b));
+  // and combined later. A head whose first label the next merge shares, as in
+  // a run that bridges several components, takes the switch instead, so that
+  // the merges behind it go to the held root at one per cycle.
+  assign follow_shares = mq_follow_valid & (mq_follow_a == mq_a);
   assign link_now      = mq_crowded & ~follow_shares;
+  assign chain_ok      = link_now & merge_root & second_root & ~member(mq_a) & ~member(mq_b);
+  assign link_spaced   = ~win_link[0];
   assign run_waits     = linking(run_label[0]);
   assign look_second     = mq_b;
 
@@ -522,7 +550,8 @@ module label_table (
     read_ok_b = ~slot[2] & ~(switch_in_flight & (writeback_addr == mq_b)) & (~second_aging | split_ready);
     read_ok_l = ~slot[2] & (~run_aging | split_ready);
     read_ok_c = ~slot[2] & ~(switch_in_flight & (writeback_addr == close_candidate));
-    read_ok_link = ~slot[2] & ~(switch_in_flight & ((writeback_addr == mq_a) | (writeback_addr == mq_b)));
+    read_ok_link = ~slot[2] & link_spaced
+                 & ~(switch_in_flight & ((writeback_addr == mq_a) | (writeback_addr == mq_b)));
   end
 
   always_comb begin
@@ -545,6 +574,14 @@ module label_table (
     // Nothing issues while a checked load is in flight.
     if (check_in_window) begin
       find_start = 1'b0;
+    end else if (merge_candidate & merge_chained) begin
+      if (read_ok_link) begin
+        issue       = 1'b1;
+        issue_code  = OpLink;
+        issue_root  = mq_a;
+        issue_link  = 1'b1;
+        mq_pop      = 1'b1;
+      end
     end else if (merge_candidate) begin
       if (ma & mb) begin
         mq_pop = 1'b1;
