@@ -71,7 +71,8 @@
    "+test=centroid",
    "+test=status",
    "+test=bridge",
-   "+test=labels"
+   "+test=labels",
+   "+test=pairs"
   ]
  },
  "spec": "doc/plan.rst",

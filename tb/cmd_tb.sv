@@ -1768,9 +1768,51 @@ module cmd_tb;
     min_words = 8 * CELLS;
   endtask
 
-  // The pairs run is not among the bench's runs. It is a known miss of the RTL:
-  // merges that each need a switch of the held root come faster than the label
-  // table does them, so the merge queue fills.
+  // The revisits run is not among the bench's runs. It is a known miss of the
+  // RTL: a merge that names a component through a label linked earlier in the
+  // same burst needs a find, about five cycles, and such merges every ten beats
+  // among links every two beats fill the merge queue.
+  task automatic test_revisits();
+    sweep_c s;
+    watchdog_cycles = 200_000;
+    power_up();
+    gen_mean = 267;                // both thresholds 200
+    gen_square = 71289;
+    dma_mode = 1;
+    gen_rows = 4;
+    configure(2, 4, 1);
+    push(new_sweep(3000, 0));
+
+    // 51 groups of 20 bins: a U-shaped component whose ends hold a row of
+    // eight single-bin runs, then runs that join them in pairs, the U with the
+    // first and the last
+    s = new_sweep(5, 0);
+    for (int g = 0; g < 51; g++) put_run(s, 20 * g + 2, 20 * g + 16, 2500);
+    push(s);
+    s = new_sweep(9, 0);
+    for (int g = 0; g < 51; g++) begin
+      put_run(s, 20 * g + 2, 20 * g + 2, 2600);
+      put_run(s, 20 * g + 16, 20 * g + 16, 2600);
+    end
+    push(s);
+    s = new_sweep(13, 0);
+    for (int g = 0; g < 51; g++) for (int i = 0; i < 10; i++) put_run(s, 20 * g + 2 * i, 20 * g + 2 * i, 2800);
+    push(s);
+    s = new_sweep(17, 0);
+    for (int g = 0; g < 51; g++) for (int i = 0; i < 5; i++) put_run(s, 20 * g + 4 * i, 20 * g + 4 * i + 2, 3100);
+    push(s);
+    push(new_sweep(21, 0));
+    push(new_sweep(25, 0));
+    wait_idle(300);
+    status_check("after the revisits");
+    reg_check(REG_LABELS);
+    reg_expect(REG_PLOTS, 16'(plots_sent), " (PLOTS)");
+    min_plots = 4 * 51;
+    min_words = 3 * CELLS;
+  endtask
+
+  // Merges that each name two components outside the held one, one every two
+  // beats (pair joins).
   task automatic test_pairs();
     sweep_c s;
     watchdog_cycles = 200_000;
@@ -2385,21 +2427,34 @@ module cmd_tb;
     wait_idle(200);
     status_check("after a bridge in the first beats");
 
-    // merge_dropped: runs that each join two components, one every two beats
+    // merge_dropped: in each group of 20 bins a U-shaped component holds the
+    // ends of a row of eight single-bin runs. The last sweep joins them in
+    // pairs, one merge every two beats, and the fifth merge names the U again
+    // through its other end, after its link with the first pair has landed,
+    // so it needs a find.
     base = sweep_no;
     s = new_sweep(scan_az(4, 6), 5);
-    comb(s, 0, 300, 700);
+    for (int g = 0; g < 40; g++) put_run(s, 20 * g + 2, 20 * g + 16, 700);
     push(s);
     s = new_sweep(scan_az(5, 6), 5);
-    for (int j = 0; j < 150; j++) put_run(s, 4 * j, 4 * j + 2, 700);
+    for (int g = 0; g < 40; g++) begin
+      put_run(s, 20 * g + 2, 20 * g + 2, 700);
+      put_run(s, 20 * g + 16, 20 * g + 16, 700);
+    end
     push(s);
-    wait_sweep(base + 1);
+    s = new_sweep(scan_az(0, 6), 5);
+    for (int g = 0; g < 40; g++) for (int i = 0; i < 10; i++) put_run(s, 20 * g + 2 * i, 20 * g + 2 * i, 700);
+    push(s);
+    s = new_sweep(scan_az(1, 6), 5);
+    for (int g = 0; g < 40; g++) for (int i = 0; i < 5; i++) put_run(s, 20 * g + 4 * i, 20 * g + 4 * i + 2, 700);
+    push(s);
+    wait_sweep(base + 3);
     plot_ignore = 1;
-    for (int i = 0; i < 4; i++) push(new_sweep(scan_az(i, 6), 5));
+    for (int i = 2; i < 6; i++) push(new_sweep(scan_az(i, 6), 5));
     wait_idle(200);
     plot_ignore = 0;
     while (model.exp_plots.size() > 0) void'(model.exp_plots.pop_front());
-    model.set_flag(MERGE_DROPPED, cycle, "runs joining two components every two beats");
+    model.set_flag(MERGE_DROPPED, cycle, "merges that name a component linked earlier in the burst");
     status_check("after the pair joins");
     status_clear(MERGE_DROPPED);
     wait_idle(200);
@@ -2434,7 +2489,7 @@ module cmd_tb;
     $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
     if (test_name != "workload" && test_name != "resets" && test_name != "rows" && test_name != "stall" &&
         test_name != "offsets" && test_name != "runs" && test_name != "centroid" && test_name != "status" &&
-        test_name != "bridge" && test_name != "labels" && test_name != "pairs") begin
+        test_name != "bridge" && test_name != "labels" && test_name != "pairs" && test_name != "revisits") begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -2452,6 +2507,7 @@ module cmd_tb;
   initial if (is_test("bridge")) begin test_bridge(); finish_run(); end
   initial if (is_test("labels")) begin test_labels(); finish_run(); end
   initial if (is_test("pairs")) begin test_pairs(); finish_run(); end
+  initial if (is_test("revisits")) begin test_revisits(); finish_run(); end
 
   function automatic bit is_test(string name);
     string t = "workload";
