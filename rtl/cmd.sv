@@ -232,8 +232,6 @@ module cmd #(
   logic [8:0]     link_winner;
   logic           link_next;
   logic           link_owed;
-  logic           combine_valid;
-  logic [8:0]     combine_label;
   logic [8:0]     op_other;
   logic           add_valid;
   logic           wb_valid;
@@ -553,8 +551,6 @@ module cmd #(
     .link_winner              (link_winner),
     .link_next                (link_next),
     .link_owed                (link_owed),
-    .combine_valid            (combine_valid),
-    .combine_label            (combine_label),
     .add_valid                (add_valid),
     .wb_valid                 (wb_valid),
     .wb_addr                  (wb_addr),
@@ -594,8 +590,6 @@ module cmd #(
     .link_winner              (link_winner),
     .link_next                (link_next),
     .link_owed                (link_owed),
-    .combine_valid            (combine_valid),
-    .combine_label            (combine_label),
     .add_valid                (add_valid),
     .wb_valid                 (wb_valid),
     .wb_addr                  (wb_addr),

@@ -28,8 +28,6 @@ module feature_store (
   output logic [8:0]  link_winner,
   output logic        link_next,
   output logic        link_owed,        // the loser's features are still to be combined
-  output logic        combine_valid,
-  output logic [8:0]  combine_label,
   output logic        add_valid,
   output logic        wb_valid,
   output logic [8:0]  wb_addr,
@@ -794,14 +792,12 @@ module feature_store (
     if (!rst_n) begin
       link_valid    <= 1'b0;
       link_owed     <= 1'b0;
-      combine_valid <= 1'b0;
       add_valid   <= 1'b0;
       wb_valid    <= 1'b0;
       close_valid <= 1'b0;
     end else begin
       link_valid    <= kind_merge | link_made;
       link_owed     <= link_made;
-      combine_valid <= kind_combine;
       add_valid   <= is_add;
       wb_valid    <= write_back;
       close_valid <= kind_close;
@@ -816,7 +812,6 @@ module feature_store (
       link_loser  <= incoming_wins ? held_addr : execute.root;
       link_winner <= incoming_wins ? execute.root : held_addr;
     end
-    combine_label <= execute.root;
     link_next   <= execute.next;
     wb_addr     <= held_addr;
     wb_aging    <= held_age == 12'd4094;

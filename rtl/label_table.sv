@@ -59,8 +59,6 @@ module label_table (
   input  logic [8:0]  link_winner,
   input  logic        link_next,
   input  logic        link_owed,
-  input  logic        combine_valid,
-  input  logic [8:0]  combine_label,
   input  logic        add_valid,
   input  logic        wb_valid,
   input  logic [8:0]  wb_addr,
@@ -478,8 +476,7 @@ module label_table (
   typedef enum logic [1:0] {
     CmbIdle,
     CmbFind,
-    CmbReady,
-    CmbWait
+    CmbReady
   } combine_state_t;
 
   combine_state_t combine_state;
@@ -1286,9 +1283,10 @@ module label_table (
   logic [3:0]   combine_low;
   logic [511:0] owed_hot;
   logic [511:0] combined_hot;
+  logic         combine_issued;   // the picked label's combine issued in the cycle before
 
   assign owed_hot     = link_owed ? loser_hot : '0;
-  assign combined_hot = decode(combine_valid, combine_label);
+  assign combined_hot = decode(combine_issued, combine_pick);
   assign combine_bits = owed[combine_group * 16 +: 16];
 
   always_comb begin
@@ -1308,23 +1306,25 @@ module label_table (
       combine_pick_valid <= 1'b0;
       combine_pick       <= 9'd0;
       combine_state      <= CmbIdle;
+      combine_issued     <= 1'b0;
       link_settle        <= 3'd0;
     end else begin
-      owed     <= (owed | owed_hot) & ~combined_hot;
+      owed           <= (owed | owed_hot) & ~combined_hot;
+      combine_issued <= combine_issue;
       owed_any <= |owed;
       if (issue & issue_link) begin
         link_settle <= 3'd7;
       end else if (link_settle != 3'd0) begin
         link_settle <= link_settle - 3'd1;
       end
-      if (~combine_pick_valid) begin
+      if (~combine_pick_valid & ~combine_issued) begin
         if (|combine_bits) begin
           combine_pick_valid <= 1'b1;
           combine_pick       <= {combine_group, combine_low};
         end else begin
           combine_group <= combine_group + 5'd1;
         end
-      end else if (combine_valid & (combine_label == combine_pick)) begin
+      end else if (combine_issue) begin
         combine_pick_valid <= 1'b0;
       end
       case (combine_state)
@@ -1339,16 +1339,12 @@ module label_table (
           end
         end
         CmbReady: begin
-          if (combine_issue) begin
-            combine_state <= CmbWait;
-          end else if (combine_root_merged) begin
+          if (combine_issue | combine_root_merged) begin
             combine_state <= CmbIdle;
           end
         end
         default: begin
-          if (combine_valid & (combine_label == combine_pick)) begin
-            combine_state <= CmbIdle;
-          end
+          combine_state <= CmbIdle;
         end
       endcase
     end
