@@ -232,6 +232,8 @@ module cmd #(
   logic [8:0]     link_winner;
   logic           link_next;
   logic           link_owed;
+  logic [8:0]     link_flight [5];
+  logic [8:0]     link_winner_next;
   logic [8:0]     op_other;
   logic           add_valid;
   logic           wb_valid;
@@ -551,6 +553,8 @@ module cmd #(
     .link_winner              (link_winner),
     .link_next                (link_next),
     .link_owed                (link_owed),
+    .link_flight              (link_flight),
+    .link_winner_next         (link_winner_next),
     .add_valid                (add_valid),
     .wb_valid                 (wb_valid),
     .wb_addr                  (wb_addr),
@@ -590,6 +594,8 @@ module cmd #(
     .link_winner              (link_winner),
     .link_next                (link_next),
     .link_owed                (link_owed),
+    .link_flight              (link_flight),
+    .link_winner_next         (link_winner_next),
     .add_valid                (add_valid),
     .wb_valid                 (wb_valid),
     .wb_addr                  (wb_addr),

@@ -27,7 +27,9 @@ module feature_store (
   output logic [8:0]  link_loser,
   output logic [8:0]  link_winner,
   output logic        link_next,
+  output logic [8:0]  link_winner_next,
   output logic        link_owed,        // the loser's features are still to be combined
+  output logic [8:0]  link_flight [5],  // second roots of the stages, for the label table's checks
   output logic        add_valid,
   output logic        wb_valid,
   output logic [8:0]  wb_addr,
@@ -445,6 +447,15 @@ module feature_store (
   end
 
   assign link_made = kind_link & link_distinct;
+
+  // A link in the execute stage is checked by its decided roots, and one in
+  // the cycle after by its result.
+  assign link_flight[0] = stage1.other;
+  assign link_flight[1] = stage2.other;
+  assign link_flight[2] = stage3.other;
+  assign link_flight[3] = link_lose_root;
+  assign link_flight[4] = link_loser;
+  assign link_winner_next = link_win_root;
   assign bump      = kind_link & link_raise;
   assign bump_rank = link_rank + 3'd1;
 

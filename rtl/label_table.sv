@@ -58,7 +58,9 @@ module label_table (
   input  logic [8:0]  link_loser,
   input  logic [8:0]  link_winner,
   input  logic        link_next,
+  input  logic [8:0]  link_winner_next, // winner decided for the link in the execute stage
   input  logic        link_owed,
+  input  logic [8:0]  link_flight [5],
   input  logic        add_valid,
   input  logic        wb_valid,
   input  logic [8:0]  wb_addr,
@@ -329,7 +331,6 @@ module label_table (
   logic [4:0] win_valid;
   logic [2:0] win_code [5];
   logic [8:0] win_root [5];
-  logic [8:0] win_other [5];      // second root of a link
   logic [4:0] win_check;
   logic [4:0] win_epoch;          // held component an operation belongs to
   logic       issue_switch;
@@ -411,8 +412,10 @@ module label_table (
   function automatic logic [4:0] link_hits(input logic [8:0] label);
     logic [4:0] hit;
     for (int w = 0; w < 5; w++) begin
-      hit[w] = win_link[w] & ((win_root[w] == label) | (win_other[w] == label));
+      hit[w] = win_link[w] & ((win_root[w] == label) | (link_flight[w] == label));
     end
+    hit[3] = hit[3] | (win_link[3] & (link_winner_next == label));
+    hit[4] = hit[4] | (win_link[4] & (link_winner == label));
     return hit;
   endfunction
 
@@ -737,13 +740,11 @@ module label_table (
   always_ff @(posedge clk) begin
     win_code[0]  <= issue_code;
     win_root[0]  <= issue_root;
-    win_other[0] <= mq_b;
     win_check[0] <= issue_check;
     win_epoch[0] <= issue_switch ? ~comp_epoch : comp_epoch;
     for (int w = 1; w < 5; w++) begin
       win_code[w]  <= win_code[w - 1];
       win_root[w]  <= win_root[w - 1];
-      win_other[w] <= win_other[w - 1];
       win_check[w] <= win_check[w - 1];
       win_epoch[w] <= win_epoch[w - 1];
     end
