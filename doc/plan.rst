@@ -367,11 +367,32 @@ is skipped when a merge's link write or a root's last-active write takes
 
 A merge joins two roots. The root of lower rank goes under the other, and equal
 ranks put the merged label under the held root and raise its rank. The rank is
-kept with the root's features (4 bits). With union by rank a tree is at most 9
-levels deep, and the write-back keeps repeated finds short. The features of the
-root that the current run joins are held in registers while further components
-join it, so a run that bridges many components costs one read per joined
-component and one write at the end.
+kept with the root's features, in word 2 and again in word 1, and stops at 7. A
+root of rank 7 has at least 128 labels under it, so at most four exist, and a
+tree is at most 10 levels deep. The write-back keeps repeated finds short. The
+features of the root that the current run joins are held in registers while
+further components join it, so a run that bridges many components costs one read
+per joined component and one write at the end.
+
+A merge of two roots outside the held component costs a switch, about five
+cycles. When four or more merges are queued, such a merge is linked at once
+instead, unless the next merge shares its first label (a bridge, which the
+switch serves better):
+
+* The link reads both ranks in one cycle, one root's from ``u_feature1`` and the
+  other's from ``u_feature2``, puts the lower rank under the higher (the first
+  root on a tie), writes the link into ``u_parent`` and, on a tie, the raised
+  rank into both words. It takes two cycles and no switch.
+* The loser is marked *owed* in a 512-bit vector and keeps its features at its
+  own address. Adds and finds reach the winner through the link at once.
+* A combine takes the owed labels in label order, in cycles that merges and adds
+  leave free: a find to the loser's root, a switch to that root unless it is
+  held, and a read of the loser's features, which are added as a merge adds them
+  (older first azimuth, AM moved, span limit checked), without a link.
+* A link may name a root of the latest link still in flight. The feature store
+  forwards that link's result (loser, winner, new rank), so a chain of merges
+  two beats apart is linked at the same rate. Any other operation that names a
+  root of a link in flight waits until the link has landed.
 
 When two components merge, the merged first azimuth is that of the older
 component, the one whose first sweep is further back (larger
@@ -396,7 +417,8 @@ sweep.
   only once the walker has taken it. A released label can be offered again three
   cycles after its release.
 * Merge: the label goes under another root and stays in use, because runs of the
-  previous and current sweep still carry it.
+  previous and current sweep still carry it. A linked label also keeps its
+  features until they have been combined.
 * Release of merged labels: a label merged by a run of sweep ``t`` is released
   when the processing of sweep ``t + 1`` ends, whether the merge was done in the
   processing of ``t`` or, ahead of its adds, in that of ``t - 1``. By then
@@ -405,10 +427,10 @@ sweep.
 * Release at closure: a root that closes after sweep ``t`` is released when the
   processing of sweep ``t`` ends, once its features have been read for the plot.
 
-The processing of a sweep ends when all its runs have been added and all its
-merges done. It does not wait for the next sweep, so plots also leave during a
-pause of the samples. With sweeps back to back this is at most D cycles after the
-next sweep's first beat, with D given under *Budgets*. The number of runs dropped
+The processing of a sweep ends when all its runs have been added, all its merges
+done and no combine is owed. It does not wait for the next sweep, so plots also
+leave during a pause of the samples. With sweeps back to back this is at most D
+cycles after the next sweep's first beat, with D given under *Budgets*. The number of runs dropped
 by ``labels_full`` is exact for runs that end outside those first D cycles.
 
 Processing order
@@ -430,6 +452,13 @@ because an add after the merge takes its offset from the older first azimuth
 directly. A label taken in sweep ``t`` has no features until its first add, so a
 merge that names such a root waits at the head, and the adds go on until that one
 is done.
+
+A combine adds a loser's features after adds that went to the winner. The sums
+are the same as if the merge had come first, for the same reason. The loser's
+first azimuth is compared with the root's when they are combined, and AM of the
+younger is moved then. A root with owed losers never closes with them owed,
+because a processing ends only when no combine is owed, and a linked label is
+released no earlier than a merged one.
 
 When the processing of sweep ``t`` ends, every root that had a
 run in sweep ``t - 1`` and none in sweep ``t`` closes, and the closer reads its
@@ -482,28 +511,42 @@ of one address meet. Budgets count accesses in one sweep of 4,096 cycles.
        one processing longer.
      - 2,044 per list (512 writes, 508 walker reads, 512 reads and 512 rewrites)
    * - ``u_parent``
-     - Link writes at merges (up to one per cycle), last-active writes at a root's
-       write-back, find reads (one per hop), and a scan of 512 reads after each
-       processing that finds the closing roots. Priority in that order. A find's
-       root write-back yields to the first two and is then dropped.
+     - Link writes at merges and links (up to one per cycle), last-active writes
+       at a root's write-back, find reads (one per hop, also for combines), and a
+       scan of 512 reads after each processing that finds the closing roots.
+       Priority in that order. A find's root write-back yields to the first two
+       and is then dropped.
      - A scan entry rewritten while its read is in flight is ignored by the scan.
-     - About 2,100 (one run bridging 512 components: 511 link writes)
+     - About 2,600 (one run bridging 512 components: 511 link writes; 511
+       links and their combine finds)
    * - ``u_feature0`` to ``u_feature2``
-     - Same address in all three. Read one cycle after an operation issues,
+     - One address in all three, except for a link, which reads ``u_feature1``
+       at one root and ``u_feature2`` at the other and writes a raised rank into
+       both in its execute stage. Read one cycle after an operation issues,
        written back when it executes. The label table leaves the port free in the
-       cycle before a write-back, and holds reads of a root being written.
-     - A read of the root being written waits for the write.
+       cycle before a write-back or a link's execute stage, and holds reads of a
+       root being written.
+     - A read of the root being written waits for the write. A root named by a
+       link in flight is read only by a further link, which gets its rank
+       forwarded.
      - 1,024 for 512 runs to separate roots, 511 reads for one run bridging 512
-       components, 512 closure reads
+       components, 512 closure reads. A link takes one read and at most one
+       write, its combine one read and a switch (one write, one read) unless
+       the root is held.
 
-The processing of a sweep (all its adds and merges) ends at most D cycles after
-the next sweep's first beat. The largest D seen in simulation is 2,064 cycles,
-when 512 adds to different roots are still queued at the end of a sweep, which
-happens after a run every beat in the last 512 beats. An add to a root other than
-the held one takes a slot every 4 cycles, so D is about 12 cycles plus 4 for each
-such add left at the sweep end, plus about 4 for each find hop. Merges of the next
-sweep done meanwhile add their own cycles, about 2 for each merge into the held
-root.
+The processing of a sweep (all its adds, merges and combines) ends at most D
+cycles after the next sweep's first beat. Without links the largest D seen in
+simulation is 2,064 cycles, when 512 adds to different roots are still queued at
+the end of a sweep, which happens after a run every beat in the last 512 beats.
+An add to a root other than the held one takes a slot every 4 cycles, so D is
+about 12 cycles plus 4 for each such add left at the sweep end, plus about 4 for
+each find hop. Merges of the next sweep done meanwhile add their own cycles,
+about 2 for each merge into the held root and about 11 for each link, whose
+combine comes after the adds. The largest D seen with links is 2,426 cycles, in
+the bench's pairs run (256 adds and 123 combines left at the sweep end). Links
+occur only while four or more merges are queued and never for a bridge. In the
+bench no link issues outside the pairs run and the status run's merge burst, so
+D and the labels of the other runs are as without links.
 
 Patterns that lose runs
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -517,10 +560,14 @@ unit simulation of the plot extractor. The following do, and stay listed:
   sweep n+1 with 512 in its first 512: n+1's runs find no free label, because
   1,024 components are open at once. The closures after sweep n free labels at
   one per 8 cycles, so a further dense sweep loses 448 more.
-* Runs that each join two components, closer together than about five beats:
-  every such merge needs a switch of the held root, about five cycles, so the
-  16-deep merge queue fills and merges are dropped, whether the previous
-  processing has ended or not.
+* A merge that names a component through a label that lost a link earlier in
+  the burst, after that link has landed: it needs a find, about five cycles, and
+  such merges among links every two beats fill the merge queue. The revisits
+  run, kept out of the bench's runs, has a U-shaped component around four pair
+  joins in each of 51 groups of 20 bins and loses 55 of 255 merges. Deeper
+  nesting loses more. Merges of two roots outside the held component are
+  otherwise linked at one per two cycles, as fast as the walker can push them,
+  and chains and bridges run at that rate or faster.
 * A new label needed within the first D cycles while labels merged in the last
   processing are still held: one run lost after a bridge followed by dense sweeps.
 
