@@ -442,8 +442,9 @@ address answers ``no such register``, and a write there changes nothing.
    * - 6
      - ``merge_dropped``
      - The merge queue was full, so two components stayed apart. This happens
-       when merges that each need a root switch come faster than one every
-       five beats (plan, section *Patterns that lose runs*).
+       when merges that each need a find of a label linked earlier in the same
+       burst come every few beats among other merges (plan, section *Patterns
+       that lose runs*).
    * - 7
      - ``plot_dropped``
      - A plot found the plot queue full and was dropped.
@@ -716,9 +717,11 @@ and access schedules*.
        find later. A scan entry rewritten while the scan holds it is ignored by
        that scan, so its label is neither closed nor released there.
    * - ``u_feature0`` to ``u_feature2``: read and write-back
-     - All three share one address. The label table issues no read in the cycle
-       before a write-back, and holds a read of the root being written back until
-       the write is done.
+     - All three share one address, except for a link, which reads the ranks of
+       its two roots from ``u_feature1`` and ``u_feature2`` and writes a raised
+       rank into both. The label table issues no read in the cycle before a
+       write-back or a link's rank write, and holds a read of the root being
+       written back until the write is done.
 
 .. list-table:: Merges and closures
    :header-rows: 1
@@ -736,6 +739,11 @@ and access schedules*.
        processed sweep whose first add is still queued waits, and the adds go
        ahead of it until that add is done. A processing ends only when no merge
        of its own sweep is left in the queue.
+   * - Merges under a backlog
+     - With four or more merges queued, a merge of two roots outside the held
+       component is linked at once, and the features of the root that lost are
+       combined later, after the merges and adds. A processing ends only when no
+       combine is owed.
    * - Release at closure and release by the closure scan
      - The closure's release goes first, and the scan's waits.
    * - Load checked for the span limit and closures
