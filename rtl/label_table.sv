@@ -1312,7 +1312,7 @@ module label_table (
     end else begin
       owed           <= (owed | owed_hot) & ~combined_hot;
       combine_issued <= combine_issue;
-      owed_any <= |owed;
+      owed_any       <= |owed;
       if (issue & issue_link) begin
         link_settle <= 3'd7;
       end else if (link_settle != 3'd0) begin
