@@ -1812,7 +1812,8 @@ module cmd_tb;
   endtask
 
   // Merges that each name two components outside the held one, one every two
-  // beats (pair joins).
+  // or three beats: pair joins, joins that name the loser of the link just
+  // issued, and joins whose second root ranks higher.
   task automatic test_pairs();
     sweep_c s;
     watchdog_cycles = 200_000;
@@ -1833,14 +1834,49 @@ module cmd_tb;
     s = new_sweep(9, 0);
     for (int i = 0; i < 128; i++) put_run(s, 4 * i, 4 * i + 2, 3100);
     push(s);
+
+    // 80 groups of a single-bin run, a three-bin run and a single-bin run,
+    // then runs that join the middle one with the left and then with the
+    // right one, so that each second merge names the loser of the link
+    // just issued. Alongside, 85 groups of a single-bin run S and a pair: the
+    // pair is joined in the next sweep while S goes on, then runs join S with
+    // the pair, whose root has the higher rank although it comes second.
     push(new_sweep(13, 0));
-    push(new_sweep(17, 0));
-    wait_idle(300);
+    s = new_sweep(17, 0);
+    for (int u = 0; u < 80; u++) begin
+      put_run(s, 2048 + 8 * u, 2048 + 8 * u, 2500);
+      put_run(s, 2048 + 8 * u + 2, 2048 + 8 * u + 4, 2500);
+      put_run(s, 2048 + 8 * u + 6, 2048 + 8 * u + 6, 2500);
+    end
+    push(s);
+    s = new_sweep(21, 0);
+    for (int u = 0; u < 80; u++) begin
+      put_run(s, 2048 + 8 * u, 2048 + 8 * u + 2, 2700);
+      put_run(s, 2048 + 8 * u + 4, 2048 + 8 * u + 6, 2700);
+    end
+    for (int u = 0; u < 85; u++) begin
+      put_run(s, 4096 + 6 * u, 4096 + 6 * u, 2600);
+      put_run(s, 4096 + 6 * u + 2, 4096 + 6 * u + 2, 2600);
+      put_run(s, 4096 + 6 * u + 4, 4096 + 6 * u + 4, 2600);
+    end
+    push(s);
+    s = new_sweep(25, 0);
+    for (int u = 0; u < 85; u++) begin
+      put_run(s, 4096 + 6 * u, 4096 + 6 * u, 2800);
+      put_run(s, 4096 + 6 * u + 2, 4096 + 6 * u + 4, 2800);
+    end
+    push(s);
+    s = new_sweep(29, 0);
+    for (int u = 0; u < 85; u++) put_run(s, 4096 + 6 * u, 4096 + 6 * u + 2, 3000);
+    push(s);
+    push(new_sweep(33, 0));
+    // the last components close after the closure scan that follows sweep 33
+    wait_idle(1500);
     status_check("after the pair joins");
     reg_check(REG_LABELS);
     reg_expect(REG_PLOTS, 16'(plots_sent), " (PLOTS)");
-    min_plots = 384;
-    min_words = 2 * CELLS;
+    min_plots = 384 + 80 + 85;
+    min_words = 4 * CELLS;
   endtask
 
   // MERGE BURSTS
