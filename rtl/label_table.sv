@@ -1339,13 +1339,10 @@ module label_table (
             combine_state <= CmbReady;
           end
         end
-        CmbReady: begin
+        default: begin
           if (combine_issue | combine_root_merged) begin
             combine_state <= CmbIdle;
           end
-        end
-        default: begin
-          combine_state <= CmbIdle;
         end
       endcase
     end
