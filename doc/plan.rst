@@ -430,8 +430,9 @@ sweep.
 The processing of a sweep ends when all its runs have been added, all its merges
 done and no combine is owed. It does not wait for the next sweep, so plots also
 leave during a pause of the samples. With sweeps back to back this is at most D
-cycles after the next sweep's first beat, with D given under *Budgets*. The number of runs dropped
-by ``labels_full`` is exact for runs that end outside those first D cycles.
+cycles after the next sweep's first beat, with D given under *Budgets*. The number
+of runs dropped by ``labels_full`` is exact for runs that end outside those first D
+cycles.
 
 Processing order
 ~~~~~~~~~~~~~~~~

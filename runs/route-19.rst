@@ -85,3 +85,21 @@ Not run
 The run was still in detailed routing when this record was written, so routing,
 the ECO, the final stage, ``signoff`` and the own checks after global route have
 no figure from it.
+
+Trial b
+-------
+
+The RTL with the label table's links (commit a4c28b2 of the side branch, the
+same change as 0340c2a to 3d5da99 here) was taken through placement in its own
+folder at four threads (``make place``): synthesis 611 s, floorplan 216 s,
+global placement 1,367 s. ``signoff run --early`` on its global placement passed
+(sdc, constrained and exceptions). ``check-margins`` on its ``3_place.odb``::
+
+   FAIL setup: WNS 0.413 ns at the slow corner, 0.60 ns required after place
+   u_map_update.queue_word[0][68]$_DFFE_PP_/D (sg13g2_sdfrbpq_1)    7.99    7.58    0.41 (MET)
+
+The label table's worst endpoints read +0.56 ns (``run_start[0]``,
+``run_stop[0]``, ``offer_label[1]``), also under the margin. The map prefetch's
+head path, the worst endpoint of ``route-19``, is not among the five worst here,
+so the placement margin moves between endpoints from one synthesis to the next
+and is short on several paths, not on one.
