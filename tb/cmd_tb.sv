@@ -1693,19 +1693,24 @@ module cmd_tb;
     min_words = 8 * CELLS;
   endtask
 
-  // LABELS AND FINDS
-  // Starts from reset, so that the free-label queue offers the lowest labels
-  // and component Z (bins 3500) holds label 0 throughout.
-  task automatic test_labels();
-    sweep_c s;
+  // From reset with both thresholds at 200, R = 4 and K = 2
+  task automatic labels_start();
     watchdog_cycles = 200_000;
     power_up();
-    gen_mean = 267;                // both thresholds 200
+    gen_mean = 267;
     gen_square = 71289;
     dma_mode = 1;
     gen_rows = 4;
     configure(2, 4, 1);
     push(new_sweep(3000, 0));
+  endtask
+
+  // LABELS AND FINDS
+  // Starts from reset, so that the free-label queue offers the lowest labels
+  // and component Z (bins 3500) holds label 0 throughout.
+  task automatic test_labels();
+    sweep_c s;
+    labels_start();
 
     // X is two components joined at 1008, so its root has the higher rank.
     // At 1012 the run at 900 is added under Y's label before the run at 1990
@@ -1774,14 +1779,7 @@ module cmd_tb;
   // among links every two beats fill the merge queue.
   task automatic test_revisits();
     sweep_c s;
-    watchdog_cycles = 200_000;
-    power_up();
-    gen_mean = 267;                // both thresholds 200
-    gen_square = 71289;
-    dma_mode = 1;
-    gen_rows = 4;
-    configure(2, 4, 1);
-    push(new_sweep(3000, 0));
+    labels_start();
 
     // 51 groups of 20 bins: a U-shaped component whose ends hold a row of
     // eight single-bin runs, then runs that join them in pairs, the U with the
@@ -1816,14 +1814,7 @@ module cmd_tb;
   // issued, and joins whose second root ranks higher.
   task automatic test_pairs();
     sweep_c s;
-    watchdog_cycles = 200_000;
-    power_up();
-    gen_mean = 267;                // both thresholds 200
-    gen_square = 71289;
-    dma_mode = 1;
-    gen_rows = 4;
-    configure(2, 4, 1);
-    push(new_sweep(3000, 0));
+    labels_start();
 
     // 512 runs and labels in s, and 128 runs in s + 1 that each join a pair of
     // single-bin runs, one merge every other beat
