@@ -1,5 +1,5 @@
-route-19: first layout of the mended RTL, to global route
-==========================================================
+route-19: first layout of the mended RTL, to detailed routing
+=============================================================
 
 ``make signoff THREADS=12 FLOW_THREADS=12 RECORD=1`` on a clean clone of commit
 5cbab27. Against ``route-18`` the RTL changes in four places: the map prefetch
@@ -79,12 +79,27 @@ the cycle. After the tree the worst endpoint is
 ``u_map_prefetch.close_position[8]`` at +0.297 ns, the head position formed from
 ``mrd_data``.
 
+Routed before the ECO
+---------------------
+
+Detailed routing ended with no violation. ``check-margins`` on ``5_2_route.odb``
+(OpenRCX, scaled as sign-off scales it)::
+
+   FAIL setup: WNS -0.067 ns at the slow corner, 0.00 ns required after route
+   PASS hold: WNS 0.017 ns at the fast corner, 0.00 ns required after route
+
+Three endpoints miss: ``u_label_table.mq_fresh_b`` (-0.067 ns),
+``u_label_table.run_fresh[0]`` (-0.03 ns) and the azimuth divider's
+``remainder[30]`` (0.00 ns). The worst path starts at ``find_parent[3]`` and
+crosses three ``buf_1`` placement buffers of 1.41, 1.37 and 1.25 ns on long
+wires before the lookup of the fresh bit, which the label table has read since
+the merges of the next sweep stopped waiting for the previous processing.
+
 Not run
 -------
 
-The run was still in detailed routing when this record was written, so routing,
-the ECO, the final stage, ``signoff`` and the own checks after global route have
-no figure from it.
+The stop of the session ended the run in its ECO, so the ECO, the final stage,
+``signoff`` and the own checks have no figure from it.
 
 Trial b
 -------

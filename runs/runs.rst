@@ -475,12 +475,13 @@ placement parasitics unless the record says otherwise.
    * - ``route-19``
      - 5cbab27
      - full run at 5cbab27 (mended RTL), tree stage stopped (EST-0104),
-       from placement at 22435da; detailed routing when recorded
-     - +0.436 placed, +0.297 after the tree, +0.259 at global route
+       from placement at 22435da; stopped in its ECO
+     - +0.436 placed, +0.297 after the tree, +0.259 at global route, -0.067
+       routed before the ECO
      - see record
-     - +0.048 after the tree, +0.075 at global route
+     - +0.048 after the tree, +0.075 at global route, +0.017 routed
      - 0
-     - not run
+     - detailed routing: 0 violations
      - 210,668 cells, 13,973 flip-flops after synthesis
    * - ``corr-2``
      - ab18a6a
