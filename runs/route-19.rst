@@ -98,7 +98,7 @@ the merges of the next sweep stopped waiting for the previous processing.
 Not run
 -------
 
-The stop of the session ended the run in its ECO, so the ECO, the final stage,
+The run was stopped in its ECO, so the ECO, the final stage,
 ``signoff`` and the own checks have no figure from it.
 
 Trial b
