@@ -95,17 +95,28 @@ crosses three ``buf_1`` placement buffers of 1.41, 1.37 and 1.25 ns on long
 wires before the lookup of the fresh bit, which the label table has read since
 the merges of the next sweep stopped waiting for the previous processing.
 
+ECO
+---
+
+The timing ECO's first extraction read ``worst slack max -0.20`` and ``worst
+slack min 0.02`` (its own extraction and view of the clocks, not the margin
+check's). Its first round resized 44 drivers and buffered 21 for slew and
+capacitance, found 181 setup endpoints, resized 68 drivers (``RSZ-0062``: not all
+repaired, -0.033 ns estimated, ``u_map_prefetch.close_position[8]`` the worst),
+buffered 5 weak drivers and put in no hold cell; 210 cells and 321 nets were
+changed. The second round's extraction read ``worst slack max -0.01`` and
+``worst slack min 0.03``.
+
 Not run
 -------
 
-The run was stopped in its ECO, so the ECO, the final stage,
-``signoff`` and the own checks have no figure from it.
+The run was stopped in the ECO's second round, so the rest of the ECO, the final
+stage, ``signoff`` and the own checks have no figure from it.
 
 Trial b
 -------
 
-The RTL with the label table's links (commit a4c28b2 of the side branch, the
-same change as 0340c2a to 3d5da99 here) was taken through placement in its own
+The RTL of 3d5da99, with the label table's links, was taken through placement in its own
 folder at four threads (``make place``): synthesis 611 s, floorplan 216 s,
 global placement 1,367 s. ``signoff run --early`` on its global placement passed
 (sdc, constrained and exceptions). ``check-margins`` on its ``3_place.odb``::
