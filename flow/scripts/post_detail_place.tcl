@@ -31,7 +31,15 @@ set ::env(MATCH_CELL_FOOTPRINT) 0
 source flow/scripts/drive_procs.tcl
 mend_setup_drive_at place 0.65
 repair_timing_helper -setup -setup_margin 0.65 -max_iterations 400 -skip_buffering
+detailed_placement
+estimate_parasitics -placement
 
+# A second round on the legalized cells. On trial b's placement the first round
+# ended at +0.61 ns and legalizing its resized cells and driver buffers left
+# +0.41 ns at the map update's queue on mwr_ready. The second round took that
+# database back to +0.65 ns, moving cells 12 um at most, and a third changed nothing.
+mend_setup_drive_at place 0.65
+repair_timing_helper -setup -setup_margin 0.65 -max_iterations 400 -skip_buffering
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
