@@ -1809,6 +1809,70 @@ module cmd_tb;
     min_words = 3 * CELLS;
   endtask
 
+  // 100 nested U-shaped components U_j, each with its left arm beside a rank-1
+  // component X_j. The bases come every other sweep, the innermost last. In the
+  // last sweep the left arms are joined to the X_j, each by a run of its own or
+  // all by one bridge, and then one bridge crosses the right arms, so that every
+  // merge of that bridge names a label that lost earlier in the same sweep.
+  task automatic nested_us(bit one_bridge);
+    sweep_c s;
+    int k = 100;
+    int az = 5;
+    int sweeps = 2 * k + 4;
+    int right = 6 * k + 2;
+    labels_start();
+    watchdog_cycles = 1_000_000;
+    for (int t = 0; t < sweeps; t++) begin
+      s = new_sweep(az, 0);
+      az = (az >= 33) ? 5 : az + 4;
+      for (int j = 0; j < k; j++) begin
+        int left_arm = 6 * j + 4;
+        int right_arm = right + 2 * (k - 1 - j);
+        if (t == 2 * j) begin
+          put_run(s, left_arm, right_arm, 2500);
+        end else if (t > 2 * j && t < sweeps - 1) begin
+          put_run(s, left_arm, left_arm, 2500);
+          put_run(s, right_arm, right_arm, 2500);
+        end
+        if (t == sweeps - 4) begin
+          put_run(s, 6 * j, 6 * j, 2600);
+          put_run(s, 6 * j + 2, 6 * j + 2, 2600);
+        end
+        if (t == sweeps - 3) put_run(s, 6 * j, 6 * j + 2, 2700);
+        if (t == sweeps - 2) put_run(s, 6 * j, 6 * j, 2800);
+        if (t == sweeps - 1 && !one_bridge) put_run(s, 6 * j, 6 * j + 4, 3000);
+      end
+      if (t == sweeps - 1) begin
+        if (one_bridge) put_run(s, 0, 6 * k - 2, 3000);
+        put_run(s, right, right + 2 * (k - 1), 3000);
+      end
+      push(s);
+    end
+
+    // STATUS ahead of the closure, whose plots differ once a merge is lost
+    push(new_sweep(az, 0));
+    wait_sweep(sweep_no);
+    status_check("after the nested joins");
+    az = (az >= 33) ? 5 : az + 4;
+    push(new_sweep(az, 0));
+    wait_idle(1500);
+    status_check("at the end");
+    reg_check(REG_LABELS);
+    reg_expect(REG_PLOTS, 16'(plots_sent), " (PLOTS)");
+    min_plots = 1;
+    min_words = 96 * CELLS;
+  endtask
+
+  // Known miss: the right bridge's 99 merges each need a find and come one per beat
+  task automatic test_nesting();
+    nested_us(0);
+  endtask
+
+  // Known miss: as nesting in one component, where the right bridge links nothing but needs 99 finds
+  task automatic test_finds();
+    nested_us(1);
+  endtask
+
   // Merges that each name two components outside the held one, one every two
   // or three beats: pair joins, joins that name the loser of the link just
   // issued, and joins whose second root ranks higher.
@@ -2516,7 +2580,8 @@ module cmd_tb;
     $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
     if (test_name != "workload" && test_name != "resets" && test_name != "rows" && test_name != "stall" &&
         test_name != "offsets" && test_name != "runs" && test_name != "centroid" && test_name != "status" &&
-        test_name != "bridge" && test_name != "labels" && test_name != "pairs" && test_name != "revisits") begin
+        test_name != "bridge" && test_name != "labels" && test_name != "pairs" && test_name != "revisits" &&
+        test_name != "nesting" && test_name != "finds") begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -2535,6 +2600,8 @@ module cmd_tb;
   initial if (is_test("labels")) begin test_labels(); finish_run(); end
   initial if (is_test("pairs")) begin test_pairs(); finish_run(); end
   initial if (is_test("revisits")) begin test_revisits(); finish_run(); end
+  initial if (is_test("nesting")) begin test_nesting(); finish_run(); end
+  initial if (is_test("finds")) begin test_finds(); finish_run(); end
 
   function automatic bit is_test(string name);
     string t = "workload";
