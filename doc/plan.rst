@@ -561,14 +561,15 @@ unit simulation of the plot extractor. The following do, and stay listed:
   sweep n+1 with 512 in its first 512: n+1's runs find no free label, because
   1,024 components are open at once. The closures after sweep n free labels at
   one per 8 cycles, so a further dense sweep loses 448 more.
-* A merge that names a component through a label that lost a link earlier in
-  the burst, after that link has landed: it needs a find, about five cycles, and
-  such merges among links every two beats fill the merge queue. The revisits
-  run, kept out of the bench's runs, has a U-shaped component around four pair
-  joins in each of 51 groups of 20 bins and loses 55 of 255 merges. Deeper
-  nesting loses more. Merges of two roots outside the held component are
-  otherwise linked at one per two cycles, as fast as the walker can push them,
-  and chains and bridges run at that rate or faster.
+* A burst of merges that each need a find, one per beat. Each needs the single
+  port of ``u_parent`` for the find's read and, if it joins two components, for
+  the link's write, so they are served at one per two cycles at best, and more
+  than about 32 of them fill the 16-deep merge queue. Three runs kept out of the
+  bench's runs show it. ``revisits`` (a U-shaped component around pair joins, in
+  51 groups) loses 55 of 255 merges, ``nesting`` (a bridge over the right arms of
+  100 nested U-shaped components whose left arms lost a join earlier in the sweep)
+  76 of 299, and ``finds`` (the same within one component, where the bridge links
+  nothing) 71 of 398.
 * A new label needed within the first D cycles while labels merged in the last
   processing are still held: one run lost after a bridge followed by dense sweeps.
 
