@@ -441,10 +441,10 @@ address answers ``no such register``, and a write there changes nothing.
      - A run needed a new label and none was free. The run was dropped.
    * - 6
      - ``merge_dropped``
-     - The merge queue was full, so two components stayed apart. This happens
-       when merges that each need a find of a label linked earlier in the same
-       burst come every few beats among other merges (plan, section *Patterns
-       that lose runs*).
+     - The merge queue was full and a merge was dropped, so its two
+       components can stay apart. This happens when a burst of merges that each
+       need a find comes at one per beat (plan, section *Patterns that lose
+       runs*).
    * - 7
      - ``plot_dropped``
      - A plot found the plot queue full and was dropped.
