@@ -37,6 +37,17 @@ repair_timing_helper -setup -setup_margin 0.40 -max_iterations 400 -skip_bufferi
 # stage margin of +0.35 ns. Held to +0.38 ns, it puts the delay nearer the hold endpoint.
 source flow/scripts/hold_cells.tcl
 with_hold_cells_only repair_timing_helper -hold -setup_margin 0.38
+detailed_placement
 
+# A second round of both repairs on the legalized cells. On route-20's tree the
+# first round ended setup at +0.415 ns, and after its hold cells and legalizing
+# the label table's find_merged read +0.26 ns, while hold repair had left the scan
+# input of the update engine's mean_base[16] at -0.494 ns, behind 0.81 ns of clock
+# skew on a one-flop scan hop. The second round on that saved database took setup
+# to +0.38 ns and hold to +0.05 ns with 20 hold cells.
+estimate_parasitics -placement
+mend_setup_drive_at cts 0.40
+repair_timing_helper -setup -setup_margin 0.40 -max_iterations 400 -skip_buffering
+with_hold_cells_only repair_timing_helper -hold -setup_margin 0.38
 detailed_placement
 check_placement -verbose
