@@ -483,6 +483,18 @@ placement parasitics unless the record says otherwise.
      - 0
      - detailed routing: 0 violations
      - 210,668 cells, 13,973 flip-flops after synthesis
+   * - ``route-20``
+     - 3d5da99
+     - full run at 43a62b1 (mended RTL with the label table's links); ``signoff`` not reported when recorded
+     - +0.646 placed, +0.265 after the tree, +0.197 at global route, -0.130
+       before the ECO, +0.148 after it
+     - see record
+     - -0.495 after the tree, +0.031 at global route, +0.026 before the ECO,
+       +0.047 after it
+     - 0
+     - detailed routing: 0 violations
+     - 221,328 cells, 14,599 flip-flops after synthesis; correlation 0.453 ns
+       (median 0.163 ns, 24 over)
    * - ``corr-2``
      - ab18a6a
      - global route against routing on ``route-11``'s databases before the
@@ -553,6 +565,7 @@ Records
 * ``route-17``: ``route-17.rst``
 * ``route-18``: ``route-18.rst``, with ``route-18_layout.png``
 * ``route-19``: ``route-19.rst``
+* ``route-20``: ``route-20.rst``, with ``route-20_layout.png``
 * ``units-1``: ``units-1.rst``, on ``route-8``'s placement
 * ``views-1``: ``views-1.rst``
 * ``label-1a`` to ``label-1c``, ``label-1m``: ``label-1.rst``
