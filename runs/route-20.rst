@@ -160,4 +160,12 @@ Layout
 Sign-off
 --------
 
-The sign-off command had not reported when this record was written.
+The sign-off command had not ended when this record was written, so the run
+has no verdict. The items that had reported, in order, all passed: ``design``
+(14 of 14), ``size`` (2 of 2), ``bench`` (15 of 15; its note says the runs took
+80 s in all), ``structure`` (7 of 7), ``coverage`` (3 of 3), ``equiv`` (6 of 6,
+compared with ``scan_en`` and ``test_mode`` at 0), ``antenna`` (1 of 1),
+``gatesim`` (22 of 22, 1,445 s) and ``placement`` (3 of 3, 1,654 s). The rest,
+among them ``mutants``, ``slack``, ``drc``, ``lvs``, ``ir`` and ``record``, and
+the own checks that ``make signoff`` runs after the command (``rc-refit``,
+``check-current``, ``check-models``), have no figure from this run.
