@@ -103,7 +103,7 @@ reason = "scan chains are stitched after global placement"
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_node.bridge_request", "u_ring_node.collision_toggle", "u_control_registers.bridge_acknowledge", "u_clk_reset_seen.stage2"]
+from = ["u_ring_node.bridge_request", "u_ring_node.collision_toggle", "u_control_registers.bridge_acknowledge", "u_clk_reset_seen.synced"]
 reason = "register bridge handshake: request, collision toggle and the ring node's view of rst_n into clk, acknowledge into ring_clk, each through a two-flop sync_bit"
 
 [[crossing]]
