@@ -161,7 +161,7 @@ Sign-off
 --------
 
 The sign-off command had not ended when this record was written, so the run
-has no verdict. The items that had reported, in order, all passed: ``design``
+has no verdict. The first items to report passed: ``design``
 (14 of 14), ``size`` (2 of 2), ``bench`` (15 of 15; its note says the runs took
 80 s in all), ``structure`` (7 of 7), ``coverage`` (3 of 3), ``equiv`` (6 of 6,
 compared with ``scan_en`` and ``test_mode`` at 0), ``antenna`` (1 of 1),
@@ -174,8 +174,8 @@ This is the ring node's view of ``rst_n`` on its way back into ``clk`` through
 the ``sync_bit`` ``u_node_reset_sync``. The synchronizer entry of
 ``signoff/cmd.toml`` named it ``u_clk_reset_seen.stage2``, the flop inside the
 ``sync_bit``, where the command names the ``synced`` output. With the entry
-corrected (commit after this run), ``signoff run --only crossings`` on this run's
-build folder passed 7 of 7. So this run cannot end ``SIGNOFF PASS``. The rest,
+corrected (c60d258), ``signoff run --only crossings`` on this run's build
+folder passed 7 of 7. So this run cannot end ``SIGNOFF PASS``. The rest,
 among them ``mutants``, ``slack``, ``drc``, ``lvs``, ``ir`` and ``record``, and
 the own checks that ``make signoff`` runs after the command (``rc-refit``,
 ``check-current``, ``check-models``), have no figure from this run.
