@@ -485,7 +485,9 @@ placement parasitics unless the record says otherwise.
      - 210,668 cells, 13,973 flip-flops after synthesis
    * - ``route-20``
      - 3d5da99
-     - full run at 43a62b1 (mended RTL with the label table's links); ``signoff`` not reported when recorded
+     - full run at 43a62b1 (mended RTL with the label table's links);
+       ``signoff`` failed ``crossings`` on a misnamed entry (corrected in
+       c60d258) and had not ended when recorded
      - +0.646 placed, +0.265 after the tree, +0.197 at global route, -0.130
        before the ECO, +0.148 after it
      - see record
