@@ -148,8 +148,19 @@ flow-check-floorplan check-margins check-rc check-setup``, two threads each):
   ``route-18`` had one endpoint over. Why global route reads these paths
   better than routing does was not examined in this run.
 
-``rc-refit``, ``check-current`` and ``check-models`` run inside ``make
-signoff`` after the command and are reported under *Sign-off*.
+``rc-refit``, ``check-current`` and ``check-models`` ran after the sign-off
+command below, in its folder (``make -k own-checks``, which also ran the checks
+above again with the same results):
+
+* ``rc-refit``: passed; the fit on this run's extraction moves the estimate to
+  1.051, 1.018, 1.029 and 1.008 of extracted on Metal2 to Metal5 (from 1.111,
+  0.964, 0.964 and 0.589 with the stock values). The committed RC table stays
+  as it is.
+* ``check-current``: passed at the workload's power from the sign-off's grid
+  currents, 14.7% of the Metal1 limit on VDD and 14.3% on VSS, every via under
+  1.3%; signal nets 30.3% at ``clknet_8_250__leaf_clk_regs``.
+* ``check-models``: passed in both modes at every corner, worst 4.4 ps against
+  10 ps.
 
 Layout
 ------
@@ -160,22 +171,46 @@ Layout
 Sign-off
 --------
 
-The sign-off command had not ended when this record was written, so the run
-has no verdict. The first items to report passed: ``design``
-(14 of 14), ``size`` (2 of 2), ``bench`` (15 of 15; its note says the runs took
-80 s in all), ``structure`` (7 of 7), ``coverage`` (3 of 3), ``equiv`` (6 of 6,
-compared with ``scan_en`` and ``test_mode`` at 0), ``antenna`` (1 of 1),
-``gatesim`` (22 of 22, 1,445 s) and ``placement`` (3 of 3, 1,654 s). Then
-``crossings`` failed (5 of 7, 1,723 s) on one crossing that no entry named::
+The sign-off command of ``make signoff`` had not ended when the first version of
+this record was written, and it had failed ``crossings`` on one crossing that no
+entry named::
 
    func  u_clk_reset_seen.synced  ring_clk  u_control_registers.u_node_reset_sync.stage1  clk  UNLISTED
 
 This is the ring node's view of ``rst_n`` on its way back into ``clk`` through
 the ``sync_bit`` ``u_node_reset_sync``. The synchronizer entry of
 ``signoff/cmd.toml`` named it ``u_clk_reset_seen.stage2``, the flop inside the
-``sync_bit``, where the command names the ``synced`` output. With the entry
-corrected (c60d258), ``signoff run --only crossings`` on this run's build
-folder passed 7 of 7. So this run cannot end ``SIGNOFF PASS``. The rest,
-among them ``mutants``, ``slack``, ``drc``, ``lvs``, ``ir`` and ``record``, and
-the own checks that ``make signoff`` runs after the command (``rc-refit``,
-``check-current``, ``check-models``), have no figure from this run.
+``sync_bit``, where the command names the ``synced`` output; c60d258 corrects
+the entry. The stop ended that sign-off before its other items reported.
+
+The command was then run again in full on this run's build folder from a clone of
+beb3ac9, which holds the corrected entry (``signoff run signoff/cmd.toml -j 6
+--record``, 6,258 s). The flow scripts of beb3ac9 differ from 43a62b1 only in
+the tree stage, which this command does not run. Verdict::
+
+   SIGNOFF PASS cmd: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Figures of that run:
+
+* ``slack``: ``func`` setup +0.148 ns at the slow corner (``cell_stage[9]`` to
+  the update engine's ``mean_difference[17]``), hold +0.048 ns at the fast
+  corner (``mrd_data[18]`` to ``in_word[0][18]``); ``shift`` setup +1.202 ns,
+  hold +0.048 ns; met in both modes at every corner.
+* ``electrical``: no pin over at any corner; the worst slew is 0.585 against
+  0.595 ns at an address pin of ``u_feature2``.
+* ``clocks``: worst clock pin slew 81 ps at typical; port skew at most 0.149 ns.
+* ``rtl`` and ``equiv``: passed, 14,716 registers' next states proved equal.
+* ``bench``: 15 of 15; sweep period 4,096 cycles, map latency 14 cycles; the runs
+  took 78 s.
+* ``mutants``: 27 of 30 caught (90%), 16 of 20 in control logic (80%).
+* ``coverage``: lines 98.3%, branches 95.5%.
+* ``size``: 221,318 cells with buffers and ties, 104,520 without, 14,599
+  registers.
+* ``goals``: die 6.242 mm2, aspect 1.693.
+* ``power``: 100.09 mW on the workload at typical; ``ir``: 0.53 mV on VDD and
+  0.48 mV on VSS.
+* ``routing``: 0 violations, 0 opens, 0 shorts, 9.29 m of wire.
+* ``drc``: 590 KLayout rules, no violation (the kit's extra rules and density
+  not run); ``lvs``: passed, 874,216 instances compared.
+
+``--record`` wrote these figures to ``runs/signoff.csv``.

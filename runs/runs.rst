@@ -485,9 +485,9 @@ placement parasitics unless the record says otherwise.
      - 210,668 cells, 13,973 flip-flops after synthesis
    * - ``route-20``
      - 3d5da99
-     - full run at 43a62b1 (mended RTL with the label table's links);
-       ``signoff`` failed ``crossings`` on a misnamed entry (corrected in
-       c60d258) and had not ended when recorded
+     - full run at 43a62b1 (mended RTL with the label table's links); its
+       ``signoff`` failed ``crossings`` on a misnamed entry and was stopped;
+       ``signoff`` again at beb3ac9 (entry corrected): ``SIGNOFF PASS``
      - +0.646 placed, +0.265 after the tree, +0.197 at global route, -0.130
        before the ECO, +0.148 after it
      - see record
@@ -572,6 +572,6 @@ Records
 * ``views-1``: ``views-1.rst``
 * ``label-1a`` to ``label-1c``, ``label-1m``: ``label-1.rst``
 
-``signoff.csv`` holds ``route-16``'s main figures as ``signoff run --record``
-wrote them (``make signoff RECORD=1``). The command's record check holds later
-runs to them.
+``signoff.csv`` holds ``route-20``'s main figures as ``signoff run --record``
+wrote them (the sign-off at beb3ac9 in ``route-20.rst``). The command's record
+check holds later runs to them.

@@ -1,17 +1,17 @@
 name,figure,value
 cmd,bench_map_latency_cycles,14
 cmd,bench_sweep_cycles,4096
-cmd,cell_area_um2,1.91682e+06
+cmd,cell_area_um2,2.0566e+06
 cmd,core_area_um2,6.16527e+06
 cmd,die_area_um2,6.24186e+06
 cmd,die_aspect,1.69279
 cmd,excepted_endpoints,4780
 cmd,exceptions,12
-cmd,hold_slack_ns,0.050037
+cmd,hold_slack_ns,0.048214
 cmd,max_delays_ns,8.7
 cmd,period_ns,8.7
-cmd,power_mw,94.3682
-cmd,setup_slack_ns,0.114915
-cmd,synth_cells,206004
-cmd,timed_endpoints,63267
-cmd,wire_length_um,8.10812e+06
+cmd,power_mw,100.088
+cmd,setup_slack_ns,0.147593
+cmd,synth_cells,221318
+cmd,timed_endpoints,66947
+cmd,wire_length_um,9.2942e+06
