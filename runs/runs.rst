@@ -497,6 +497,19 @@ placement parasitics unless the record says otherwise.
      - detailed routing: 0 violations
      - 221,328 cells, 14,599 flip-flops after synthesis; correlation 0.453 ns
        (median 0.163 ns, 24 over)
+   * - ``route-21``
+     - 3d5da99
+     - full run at beb3ac9 (second repair round in the tree stage), from
+       ``route-20``'s placement; ``signoff`` running when recorded
+     - +0.646 placed, +0.415 after the tree, +0.178 at global route, -0.252
+       before the ECO, +0.124 after it
+     - see record
+     - +0.049 after the tree, +0.037 at global route, +0.033 before the ECO,
+       +0.051 after it
+     - 0
+     - detailed routing: 0 violations
+     - 221,328 cells, 14,599 flip-flops after synthesis; correlation 0.537 ns
+       (median 0.075 ns, 17 over)
    * - ``corr-2``
      - ab18a6a
      - global route against routing on ``route-11``'s databases before the
@@ -568,6 +581,7 @@ Records
 * ``route-18``: ``route-18.rst``, with ``route-18_layout.png``
 * ``route-19``: ``route-19.rst``
 * ``route-20``: ``route-20.rst``, with ``route-20_layout.png``
+* ``route-21``: ``route-21.rst``, with ``route-21_layout.png``
 * ``units-1``: ``units-1.rst``, on ``route-8``'s placement
 * ``views-1``: ``views-1.rst``
 * ``label-1a`` to ``label-1c``, ``label-1m``: ``label-1.rst``
