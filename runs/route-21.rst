@@ -175,7 +175,14 @@ scripts, while the run went on:
   passed and moves the estimate to 1.053, 1.012, 1.037 and 1.006 of extracted;
   the committed RC table stays as it is.
 
-``check-models`` and ``check-current`` had not reported when this record was written.
+* ``check-models``: passed in both modes at every corner, worst 4.5 ps against
+  10 ps.
+* ``check-current``: passed at the workload's power from this run's sign-off
+  grid currents, 15.3% of the Metal1 limit on VDD and 13.4% on VSS, every via
+  under 1.3%; signal nets 32.2% at ``clknet_8_250__leaf_clk_regs``.
+
+The own checks inside ``make signoff`` were still running when this record was
+written, so the figures above are those of the runs from the other folders.
 
 Layout
 ------
@@ -186,4 +193,37 @@ Layout
 Sign-off
 --------
 
-The sign-off command was running when this record was written.
+The sign-off command inside ``make signoff`` (``-j 8``, 4,058 s)::
+
+   SIGNOFF FAIL cmd (not signed off): 28 passed; failed: lvs; not applicable: frozen, rebuilt, levels, faults, record
+
+``lvs`` found one short, and its other 11 items passed::
+
+   fail shorts: 1 shorts: net50335 [_362585_/B (609.84, 697.41)] with net51266 [_362585_/C (609.84, 697.41)]
+
+The two nets are the B and C inputs of one ``nor3_1``, whose Metal1 pins are
+0.2 um apart. ``drc`` (590 KLayout rules) and ``routing``
+(0 shorts in the router's checker) passed, so the short is in a shape that
+neither the router nor the deck sees as a fault. Which shapes touch was not
+found in this run: in the DEF the two nets' Via1 land at (610.115, 697.225) and
+(610.525, 697.225), each inside its own pin, and their Metal2 and Metal3 wires
+near the cell are at least 0.2 um apart. ``route-20`` passed ``lvs`` with the
+same flow after the ECO.
+
+Figures of the other items:
+
+* ``slack``: ``func`` setup +0.124 ns at the slow corner (the merge queue's
+  ``head_b[6]`` to ``run_index[3][2]``), hold +0.051 ns at the fast corner; met
+  in both modes at every corner.
+* ``electrical``: no pin over at any corner; ``clocks``: worst clock pin slew
+  81 ps at typical.
+* ``rtl`` and ``equiv``: passed.
+* ``bench``: 15 of 15, the runs took 53 s; ``mutants``: 27 of 30 (90%) and 17 of
+  20 in control logic (85%), mutant 90 now proved equivalent; ``coverage``:
+  lines 98.3%, branches 95.5%.
+* ``power``: 100.13 mW on the workload; ``ir``: 0.51 mV on VDD.
+* ``drc``, ``routing``, ``antenna``, ``grid``, ``gatesim``, ``placement``:
+  passed; 9.30 m of wire.
+
+``--record`` wrote this run's figures to the clone's ``runs/signoff.csv``. The
+committed file keeps ``route-20``'s, since this run is not signed off.

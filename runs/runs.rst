@@ -500,7 +500,7 @@ placement parasitics unless the record says otherwise.
    * - ``route-21``
      - 3d5da99
      - full run at beb3ac9 (second repair round in the tree stage), from
-       ``route-20``'s placement; ``signoff`` running when recorded
+       ``route-20``'s placement; ``SIGNOFF FAIL`` on one ``lvs`` short
      - +0.646 placed, +0.415 after the tree, +0.178 at global route, -0.252
        before the ECO, +0.124 after it
      - see record
