@@ -201,14 +201,15 @@ The sign-off command inside ``make signoff`` (``-j 8``, 4,058 s)::
 
    fail shorts: 1 shorts: net50335 [_362585_/B (609.84, 697.41)] with net51266 [_362585_/C (609.84, 697.41)]
 
-The two nets are the B and C inputs of one ``nor3_1``, whose Metal1 pins are
-0.2 um apart. ``drc`` (590 KLayout rules) and ``routing``
-(0 shorts in the router's checker) passed, so the short is in a shape that
-neither the router nor the deck sees as a fault. Which shapes touch was not
-found in this run: in the DEF the two nets' Via1 land at (610.115, 697.225) and
-(610.525, 697.225), each inside its own pin, and their Metal2 and Metal3 wires
-near the cell are at least 0.2 um apart. ``route-20`` passed ``lvs`` with the
-same flow after the ECO.
+The two nets are the B and C inputs of one ``nor3_1``, whose Metal1 pins are 0.2
+um apart. ``drc`` (590 KLayout rules) and ``routing`` (0 shorts in the router's
+checker) passed, so the short is in a shape that neither the router nor the deck
+sees as a fault. Which shapes touch was not found in this run. In the GDS, read
+with KLayout over 2.6 by 2.2 um around that point, the two nets' Via1 land
+inside their own pins, and their Metal2 to Metal4 shapes stay at least 0.2 um
+apart, so the point may only be where the command names the pair (both nets
+reach this cell), and the short may lie elsewhere along the two nets.
+``route-20`` passed ``lvs`` with the same flow after the ECO.
 
 Figures of the other items:
 
