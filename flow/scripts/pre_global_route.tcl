@@ -26,7 +26,12 @@ set ::env(TNS_END_PERCENT) 100
 set ::env(MATCH_CELL_FOOTPRINT) 0
 set ::env(SETUP_SLACK_MARGIN) 0.25
 # The driver step of placement comes first (drive_procs.tcl); the incremental
-# global route that follows the repair routes its buffers.
+# global route that follows the repair routes its buffers. It works on paths under
+# 0.45 ns, the stage margin plus the 0.25 ns that a routed slack may differ from this
+# estimate, so that a path that meets the stage margin here and fails routed is seen.
+# In route-21 the worst routed endpoints (mq_fresh_b at -0.252 ns, scan_used[0] at
+# -0.098 ns) read +0.28 and +0.42 ns here, behind chains of buf_1 at 0.4 to 0.9 ns of
+# slew on the label lookups' selects, which the routed wires slowed by 0.5 ns.
 # Repair judges short nets on their Steiner trees (grt_estimate.tcl).
 source flow/scripts/drive_procs.tcl
 source flow/scripts/grt_estimate.tcl
@@ -34,7 +39,7 @@ if {[info commands ::repair_timing_stock] eq ""} {
     rename ::repair_timing_helper ::repair_timing_stock
     proc ::repair_timing_helper {args} {
         estimate_global_route_parasitics
-        mend_setup_drive_at grt 0.25
+        mend_setup_drive_at grt 0.45
         ::repair_timing_stock {*}$args -setup -max_iterations 400 -skip_buffering
     }
 }
