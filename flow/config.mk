@@ -109,6 +109,7 @@ export SETUP_SLACK_MARGIN = 0.0
 export SKIP_REPORT_METRICS = 1
 export PRE_GLOBAL_ROUTE_TCL = flow/scripts/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/scripts/post_global_route.tcl
+export PRE_DETAIL_ROUTE_TCL = flow/scripts/pre_detail_route.tcl
 # Hold is repaired again on the global routes. Detailed routing took up to 0.055 ns
 # of hold from the global route's +0.051 ns in route-15, so the margin is 0.08 ns.
 export GRT_HOLD_MARGIN = 0.08

@@ -32,7 +32,8 @@ PLACE_INPUTS = flow/scripts/post_detail_place.tcl flow/scripts/drive_procs.tcl
 CTS_INPUTS = flow/scripts/sram_inputs.tcl flow/scripts/post_cts.tcl flow/scripts/clock_balance.tcl \
 	flow/scripts/hold_cells.tcl flow/scripts/clock_fanout.tcl flow/scripts/drive_procs.tcl
 ROUTE_INPUTS = flow/scripts/pre_global_route.tcl flow/scripts/post_global_route.tcl flow/scripts/hold_cells.tcl \
-	flow/scripts/sram_hold.tcl flow/scripts/drive_procs.tcl flow/scripts/grt_estimate.tcl
+	flow/scripts/sram_hold.tcl flow/scripts/drive_procs.tcl flow/scripts/grt_estimate.tcl \
+	flow/scripts/pre_detail_route.tcl
 ECO_INPUTS = flow/scripts/route_eco.tcl flow/scripts/extract_spef.tcl flow/scripts/hold_cells.tcl \
 	flow/scripts/drive_procs.tcl
 FINAL_INPUTS =
