@@ -201,15 +201,31 @@ The sign-off command inside ``make signoff`` (``-j 8``, 4,058 s)::
 
    fail shorts: 1 shorts: net50335 [_362585_/B (609.84, 697.41)] with net51266 [_362585_/C (609.84, 697.41)]
 
-The two nets are the B and C inputs of one ``nor3_1``, whose Metal1 pins are 0.2
-um apart. ``drc`` (590 KLayout rules) and ``routing`` (0 shorts in the router's
-checker) passed, so the short is in a shape that neither the router nor the deck
-sees as a fault. Which shapes touch was not found in this run. In the GDS, read
-with KLayout over 2.6 by 2.2 um around that point, the two nets' Via1 land
-inside their own pins, and their Metal2 to Metal4 shapes stay at least 0.2 um
-apart, so the point may only be where the command names the pair (both nets
-reach this cell), and the short may lie elsewhere along the two nets.
-``route-20`` passed ``lvs`` with the same flow after the ECO.
+The two nets are the B and C inputs of one ``nor3_1``. Their Via1 accesses sit
+in line at y = 697.225 um, with the cuts at x 610.02 to 610.21 and 610.43 to
+610.62 um, exactly 0.22 um apart, the kit's minimum cut spacing. Their Metal1
+and Metal2 shapes stay 0.20 and 0.21 um apart. The layout extraction of
+sign-off reads Via1 to Via4 by growing each cut by 5 nm and closing gaps with a
+105 nm grow and shrink, which joins two such cuts into one contact: its
+extraction of this layout lists ``merge "i157631/C" "i157631/B"`` for this cell,
+and the same extraction of a clip with one via moved 5 nm keeps the pins apart.
+``drc`` (590 KLayout rules), ``routing`` (0 shorts in the router's checker)
+and a KLayout connectivity trace of ``6_final.gds`` keep the two nets apart. The
+wires are the same in ``5_2_route.odb`` and every later database, so detailed
+routing placed them, not the ECO. A scan of the routed database for cuts of two
+nets that this extraction joins found this pair only, and none in ``route-20``.
+
+From commit 534d8d5 the flow raises the cut spacing of Via1 to Via4 to
+0.23 um in the database before detailed routing (``flow/README.rst``,
+*Routing*). With that rule, the router's checker flags this pair and nothing
+else on ``route-21``'s routed database. ``flow/eco/route21_via_access.py``
+moves the C access 35 nm to the pin's centre on this run's routed databases
+(commit 534d8d5 or earlier). It stays outside the flow and CI, since later
+layouts are routed under the raised rule. On a copy of ``6_final.odb`` it
+changed only that net's wire, the router's checker with the raised rule then
+found no violation over 100 by 100 um around the cell, and the extraction of a
+clip with the move drawn in kept the two pins apart. The mended database was not
+taken through the final step or sign-off.
 
 Figures of the other items:
 
