@@ -145,10 +145,6 @@ module label_table (
   logic       mq_load;
   logic [8:0] mq_follow_a;
   logic [8:0] mq_follow_b;
-  logic [31:0] mq_follow_a_group;
-  logic [15:0] mq_follow_a_low;
-  logic [31:0] mq_follow_b_group;
-  logic [15:0] mq_follow_b_low;
   logic       mq_merged_a;        // merged bit of the head labels, kept current
   logic       mq_merged_b;
   logic       mq_fresh_a;         // fresh bit of the head labels, kept current
@@ -175,10 +171,6 @@ module label_table (
     .head_load   (mq_load),
     .follow_a     (mq_follow_a),
     .follow_b     (mq_follow_b),
-    .follow_a_group (mq_follow_a_group),
-    .follow_a_low   (mq_follow_a_low),
-    .follow_b_group (mq_follow_b_group),
-    .follow_b_low   (mq_follow_b_low),
     .follow_valid (mq_follow_valid),
     .crowded      (mq_crowded)
   );
@@ -973,10 +965,10 @@ module label_table (
       mq_fresh_a  <= (find_kind == 2'd0) ? update_fresh : fresh_next(mq_fresh_a, mq_a);
       mq_fresh_b  <= (find_kind == 2'd1) ? update_fresh : fresh_next(mq_fresh_b, mq_b);
     end else if (mq_load) begin
-      mq_merged_a <= merged_next(decoded_bit(merged, mq_follow_a_group, mq_follow_a_low), mq_follow_a);
-      mq_merged_b <= merged_next(decoded_bit(merged, mq_follow_b_group, mq_follow_b_low), mq_follow_b);
-      mq_fresh_a  <= fresh_next(decoded_bit(fresh, mq_follow_a_group, mq_follow_a_low), mq_follow_a);
-      mq_fresh_b  <= fresh_next(decoded_bit(fresh, mq_follow_b_group, mq_follow_b_low), mq_follow_b);
+      mq_merged_a <= merged_next(merged[mq_follow_a], mq_follow_a);
+      mq_merged_b <= merged_next(merged[mq_follow_b], mq_follow_b);
+      mq_fresh_a  <= fresh_next(fresh[mq_follow_a], mq_follow_a);
+      mq_fresh_b  <= fresh_next(fresh[mq_follow_b], mq_follow_b);
     end else begin
       mq_merged_a <= merged_next(mq_merged_a, mq_a);
       mq_merged_b <= merged_next(mq_merged_b, mq_b);
@@ -1440,8 +1432,6 @@ module label_table (
   logic       loaded_used;
   logic       loaded_fresh;
   logic       loaded_merged;
-  logic [31:0] scan_group;        // scan_delay[0][8:4], one-hot
-  logic [15:0] scan_low;          // scan_delay[0][3:0], one-hot
   logic       ahead_used;         // bits of scan_delay[1], looked up a cycle ahead
   logic       ahead_fresh;
   logic       ahead_merged;
@@ -1458,15 +1448,9 @@ module label_table (
   end
 
   always_ff @(posedge clk) begin
-    for (int g = 0; g < 32; g++) begin
-      scan_group[g] <= scan_pointer[8:4] == 5'(g);
-    end
-    for (int k = 0; k < 16; k++) begin
-      scan_low[k] <= scan_pointer[3:0] == 4'(k);
-    end
-    ahead_used    <= used_next(decoded_bit(in_use, scan_group, scan_low), scan_delay[0]);
-    ahead_fresh   <= fresh_next(decoded_bit(fresh, scan_group, scan_low), scan_delay[0]);
-    ahead_merged  <= merged_next(decoded_bit(merged, scan_group, scan_low), scan_delay[0]);
+    ahead_used    <= used_next(in_use[scan_delay[0]], scan_delay[0]);
+    ahead_fresh   <= fresh_next(fresh[scan_delay[0]], scan_delay[0]);
+    ahead_merged  <= merged_next(merged[scan_delay[0]], scan_delay[0]);
     scan_delay[0] <= scan_pointer[8:0];
     scan_delay[1] <= scan_delay[0];
     for (int e = 0; e < 3; e++) begin

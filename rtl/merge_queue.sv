@@ -24,10 +24,6 @@ module merge_queue (
   output logic       head_load,
   output logic [8:0] follow_a,
   output logic [8:0] follow_b,
-  output logic [31:0] follow_a_group,   // follow_a[8:4], one-hot
-  output logic [15:0] follow_a_low,     // follow_a[3:0], one-hot
-  output logic [31:0] follow_b_group,
-  output logic [15:0] follow_b_low,
   output logic       follow_valid,
   output logic       crowded            // at least Crowded entries held
 );
@@ -78,31 +74,15 @@ module merge_queue (
     end
   end
 
-  // The follow labels are also held decoded, so that their lookups in the
-  // label vectors start from flops of small fanout.
-  logic [8:0] load_a;
-  logic [8:0] load_b;
-
-  assign load_a = head_load ? after_a : push_a;
-  assign load_b = head_load ? after_b : push_b;
-
   always_ff @(posedge clk) begin
     if (head_load) begin
+      follow_a      <= after_a;
+      follow_b      <= after_b;
       follow_parity <= after_parity;
     end else if (follow_written) begin
+      follow_a      <= push_a;
+      follow_b      <= push_b;
       follow_parity <= push_parity;
-    end
-    if (head_load | follow_written) begin
-      follow_a <= load_a;
-      follow_b <= load_b;
-      for (int g = 0; g < 32; g++) begin
-        follow_a_group[g] <= load_a[8:4] == 5'(g);
-        follow_b_group[g] <= load_b[8:4] == 5'(g);
-      end
-      for (int k = 0; k < 16; k++) begin
-        follow_a_low[k] <= load_a[3:0] == 4'(k);
-        follow_b_low[k] <= load_b[3:0] == 4'(k);
-      end
     end
   end
 
