@@ -510,6 +510,18 @@ placement parasitics unless the record says otherwise.
      - detailed routing: 0 violations
      - 221,328 cells, 14,599 flip-flops after synthesis; correlation 0.537 ns
        (median 0.075 ns, 17 over)
+   * - ``route-22``
+     - e680355
+     - full run at 534d8d5 (decoded lookups, driver step at global route to
+       0.45 ns, 0.23 um cut spacing); stopped during the ECO, no sign-off
+     - +0.643 placed, +0.381 after the tree, +0.001 at global route, -0.365
+       before the ECO
+     - see record
+     - +0.050 after the tree, +0.077 at global route, +0.028 before the ECO
+     - 0
+     - detailed routing: 0 violations
+     - 218,326 cells, 14,746 flip-flops after synthesis; correlation 0.649 ns
+       (median 0.477 ns, 75 over)
    * - ``corr-2``
      - ab18a6a
      - global route against routing on ``route-11``'s databases before the
@@ -582,6 +594,7 @@ Records
 * ``route-19``: ``route-19.rst``
 * ``route-20``: ``route-20.rst``, with ``route-20_layout.png``
 * ``route-21``: ``route-21.rst``, with ``route-21_layout.png``
+* ``route-22``: ``route-22.rst``, with ``route-22_layout.png``
 * ``units-1``: ``units-1.rst``, on ``route-8``'s placement
 * ``views-1``: ``views-1.rst``
 * ``label-1a`` to ``label-1c``, ``label-1m``: ``label-1.rst``
