@@ -151,9 +151,29 @@ drives the parent SRAM's address.
 ECO
 ---
 
-The ECO was still running when the session ended. Its first round resized 48
-drivers and buffered 40 for slew and capacitance, buffered 9 weak drivers on
-setup paths, and changed 277 cells and rerouted 452 nets.
+The ECO was still running when the session ended. Its first round read -0.37 ns
+of setup and +0.03 ns of hold on its extraction, resized 48 drivers and
+buffered 40 for slew and capacitance, buffered 9 weak drivers on setup paths,
+and changed 277 cells and rerouted 452 nets. The second round read -0.06 ns and
++0.02 ns, changed 17 cells and 20 nets, and ended at +0.09 ns and +0.05 ns in
+its own estimate. The third round had not reported.
+
+Trial g
+-------
+
+The route stage again at 1217d21, which gives the SRAM clock pins their setup
+uncertainty during hold repair, on a copy of this run's folder from the tree
+on (``FLOW_THREADS=3``, same netlist and tree database). The driver step did the
+same as in the run (40 resized, 81 buffers), and hold repair started from the
+same 915 endpoints and put in 814 hold cells instead of 823. The incremental
+global route after it then stopped the stage::
+
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+so no global-route database and no margin figure came out. The overflow's place
+and size were not read; the run's own incremental route after 823 hold cells
+had passed. The incremental route runs without the congestion iterations of
+the first global route, and whether they would clear it was not tried.
 
 Layout
 ------
