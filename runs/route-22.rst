@@ -14,8 +14,9 @@ detailed routing keeps Via1 to Via4 cuts 0.23 um apart (534d8d5).
 
 Synthesis took 565 s, floorplan 170 s, global placement 1,086 s, placement
 427 s, the tree 658 s and global and detailed routing 8,372 s (detailed routing
-1:18:01 with the antenna repair). The session ended during the ECO, so the run
-has no final block and no sign-off verdict.
+1:18:01 with the antenna repair), the ECO 4,234 s and the final step 1,135 s.
+The run was stopped while it wrote the hand-off views, so the sign-off command
+inside it did not run and it has no verdict.
 
 Stages
 ------
@@ -151,12 +152,16 @@ drives the parent SRAM's address.
 ECO
 ---
 
-The ECO was still running when the session ended. Its first round read -0.37 ns
+The ECO took 4,234 s in three rounds. Its first round read -0.37 ns
 of setup and +0.03 ns of hold on its extraction, resized 48 drivers and
 buffered 40 for slew and capacitance, buffered 9 weak drivers on setup paths,
 and changed 277 cells and rerouted 452 nets. The second round read -0.06 ns and
 +0.02 ns, changed 17 cells and 20 nets, and ended at +0.09 ns and +0.05 ns in
-its own estimate. The third round had not reported.
+its own estimate; the third read +0.10 ns and +0.05 ns. ``check-margins`` on
+``5_route.odb``::
+
+   PASS setup: WNS 0.104 ns at the slow corner, 0.00 ns required after route
+   PASS hold: WNS 0.051 ns at the fast corner, 0.00 ns required after route
 
 Trial g
 -------
@@ -184,6 +189,6 @@ Layout
 Not run
 -------
 
-The final step, the hand-off views, the sign-off command and the own checks
-after the ECO (``scan-shift``, ``four-state``, ``check-current``,
+The hand-off views, the sign-off command (apart from the ``lvs`` item below) and
+the own checks after the ECO (``scan-shift``, ``four-state``, ``check-current``,
 ``check-models``, ``rc-refit``) did not run on this layout.

@@ -513,11 +513,12 @@ placement parasitics unless the record says otherwise.
    * - ``route-22``
      - e680355
      - full run at 534d8d5 (decoded lookups, driver step at global route to
-       0.45 ns, 0.23 um cut spacing); stopped during the ECO, no sign-off
+       0.45 ns, 0.23 um cut spacing); stopped after the final step, no sign-off
      - +0.643 placed, +0.381 after the tree, +0.001 at global route, -0.365
-       before the ECO
+       before the ECO, +0.104 after it
      - see record
-     - +0.050 after the tree, +0.077 at global route, +0.028 before the ECO
+     - +0.050 after the tree, +0.077 at global route, +0.028 before the ECO,
+       +0.051 after it
      - 0
      - detailed routing: 0 violations
      - 218,326 cells, 14,746 flip-flops after synthesis; correlation 0.649 ns
