@@ -189,6 +189,8 @@ Layout
 Not run
 -------
 
-The hand-off views, the sign-off command (apart from the ``lvs`` item below) and
-the own checks after the ECO (``scan-shift``, ``four-state``, ``check-current``,
-``check-models``, ``rc-refit``) did not run on this layout.
+The hand-off views, the sign-off command and the own checks after the ECO
+(``scan-shift``, ``four-state``, ``check-current``, ``check-models``,
+``rc-refit``) did not run on this layout. The sign-off's ``lvs`` item was started
+alone on ``6_final.gds`` and stopped during its extraction, before it reported,
+so whether the raised cut spacing clears the short is not shown.
