@@ -20,7 +20,11 @@ source flow/scripts/sram_hold.tcl
 with_sram_hold_margin [expr {$::env(GRT_SRAM_HOLD_MARGIN) - $::env(GRT_HOLD_MARGIN)}] \
     with_hold_cells_only repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -setup_margin 0.22
 detailed_placement
-global_route -end_incremental
+# The congestion after the hold cells is written out: in a route stage run at
+# 1217d21 on route-22's tree database this step stopped with GRT-0116 and left
+# no report of where.
+global_route -end_incremental \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold.rpt
 
 # Antennas are repaired again with 30% of margin on the ratio, because the global route's
 # estimate runs short of the detailed wires. On the place-2 database detailed routing
