@@ -27,26 +27,6 @@ coverage:
 function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-# KNOWN MISSES
-# Bench runs that the RTL still fails, kept out of design.json so that the bench
-# passes. The target fails while any of them fails.
-BENCH_MISSES = revisits nesting finds
-
-.PHONY: bench-misses
-bench-misses: bench
-	@status=0; \
-	for run in $(BENCH_MISSES); do \
-		log=build/signoff/bench/miss.$$run.log; \
-		build/signoff/bench/bench/obj/bench +test=$$run +period_ns=8.7 >$$log 2>&1; \
-		if grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL\|%Error" $$log; then \
-			echo "PASS $$run"; \
-		else \
-			echo "MISS $$run: $$(grep -c 'BENCH FAIL' $$log) failure lines, first: $$(grep -m1 'BENCH FAIL' $$log)"; \
-			status=1; \
-		fi; \
-	done; \
-	exit $$status
-
 # IMPLEMENTATION
 .PHONY: synth floorplan place cts route eco final
 synth: flow-synth

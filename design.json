@@ -72,7 +72,8 @@
    "+test=status",
    "+test=bridge",
    "+test=labels",
-   "+test=pairs"
+   "+test=pairs",
+   "+test=nesting"
   ]
  },
  "spec": "doc/plan.rst",

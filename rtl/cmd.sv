@@ -189,6 +189,7 @@ module cmd #(
   logic [8:0]     merge_b;
   logic           merge_parity;
   logic           merge_full;
+  logic [1:0]     merge_waiting;
   logic           sweep_start;
   logic [11:0]    sweep_number;
   logic [11:0]    sweep_start_azimuth;
@@ -481,6 +482,7 @@ module cmd #(
     .merge_b                  (merge_b),
     .merge_parity             (merge_parity),
     .merge_full               (merge_full),
+    .merge_waiting            (merge_waiting),
     .sweep_start              (sweep_start),
     .sweep_number             (sweep_number),
     .sweep_start_azimuth      (sweep_start_azimuth),
@@ -516,6 +518,7 @@ module cmd #(
     .merge_b                  (merge_b),
     .merge_parity             (merge_parity),
     .merge_full               (merge_full),
+    .merge_waiting            (merge_waiting),
     .sweep_start              (sweep_start),
     .sweep_number             (sweep_number),
     .sweep_start_azimuth      (sweep_start_azimuth),

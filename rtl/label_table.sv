@@ -14,6 +14,7 @@ module label_table (
   input  logic [8:0]  merge_b,
   input  logic        merge_parity,
   output logic        merge_full,
+  input  logic [1:0]  merge_waiting,      // merges spilled by the walker, by parity
 
   // SWEEP AND LIST STATE
   input  logic        sweep_start,
@@ -504,6 +505,8 @@ module label_table (
   logic read_ok_l;
   logic read_ok_c;
 
+  // A run's merges come ahead of its add, which then marks the merged root
+  // active. Spilled merges of the processed sweep therefore hold its adds.
   // A merge of the next sweep may meet a root whose first add of this sweep
   // is still queued, so that it has no features yet. It waits for that add,
   // and the adds go ahead of it meanwhile.
@@ -625,7 +628,7 @@ module label_table (
         find_target = (~ma & ~ra) ? 2'd0 : 2'd1;
         find_label  = (~ma & ~ra) ? mq_a : mq_b;
       end
-    end else if ((state == StRun) & (run_count != 3'd0) & ~run_waits) begin
+    end else if ((state == StRun) & (run_count != 3'd0) & ~run_waits & ~merge_waiting[proc_parity]) begin
       if (ml) begin
         if (rewrite_room) begin
           issue      = 1'b1;
@@ -1029,7 +1032,7 @@ module label_table (
 
   assign end_of_sweep = (state == StRun) & list_closed & (sweep_number != proc_sweep)
                       & (add_count == list_count) & (run_count == 3'd0) & (read_pending == 3'b000)
-                      & ~(mq_valid & (mq_parity == proc_parity))
+                      & ~(mq_valid & (mq_parity == proc_parity)) & ~merge_waiting[proc_parity]
                       & ~owed_any & ~combine_pick_valid & (combine_state == CmbIdle) & (link_settle == 3'd0);
 
   assign book = (state == StWaitBatch) & batch_idle;

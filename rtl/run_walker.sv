@@ -27,6 +27,7 @@ module run_walker (
   output logic [8:0]  merge_b,
   output logic        merge_parity,
   input  logic        merge_full,
+  output logic [1:0]  merge_waiting,      // spilled merges not yet queued, by parity
 
   // SWEEP AND LIST STATE
   output logic        sweep_start,
@@ -83,6 +84,8 @@ module run_walker (
   logic [8:0]  head_label;
   logic        head_valid;
 
+  logic [8:0]  head_index;         // list index of the head run
+
   assign head_label = fifo_label[0];
   assign head_valid = fifo_count != 3'd0;
 
@@ -136,7 +139,7 @@ module run_walker (
         merged_valid <= 1'b0;
       end else begin
         run_has <= run_has | overlap;
-        if (further & ~merge_full) begin
+        if (further) begin
           merged_valid <= 1'b1;
         end
       end
@@ -147,15 +150,54 @@ module run_walker (
     if (beat_valid & has_now) begin
       run_label <= label_now;
     end
-    if (merge_push) begin
+    if (beat_valid & further) begin
       merged_label <= head_label;
     end
   end
 
-  assign merge_push    = beat_valid & further & ~merge_full;
-  assign merge_a       = run_label;
-  assign merge_b       = head_label;
-  assign merge_parity  = cur_sel;
+  // MERGE SPILL
+  // A merge that finds the queue full, or finds earlier merges spilled, is
+  // marked against the head run's entry in the previous list instead of being
+  // queued. The run that brought it also overlaps the entry before, so the
+  // merge is later read back as the labels of those two entries, which joins
+  // the same components. A sweep marks each entry at most once and in rising
+  // order, and the marks are read back in that order, the older list first.
+  // The entries stay until the list is rewritten one sweep later, so a mark
+  // whose entry is rewritten first is dropped and flagged.
+  logic [511:0] spill [2];           // by list of the marked entries
+  logic [9:0]   spill_count [2];
+  logic [8:0]   spill_pointer [2];   // no mark lies below it
+  logic         spill_busy;
+  logic         spill_set;
+  logic         direct_push;
+
+  logic         fetch_active;
+  logic         fetch_list;
+  logic [8:0]   fetch_index;
+  logic         fetch_need_a;        // entry before the mark still to be read
+  logic         fetch_need_b;
+  logic         fetch_have_a;
+  logic [8:0]   fetch_a;
+  logic [8:0]   fetch_b;
+  logic [63:0]  fetch_word;
+  logic         fetch_push;
+  logic         fetch_lost;
+  logic         last_valid;          // label of the last mark read back
+  logic         last_list;
+  logic [8:0]   last_index;
+  logic [8:0]   last_label;
+  logic [1:0]   pushed_delay;        // a fetched merge is not yet at the queue head
+  logic [1:0]   fetch_pending;       // reads in flight
+  logic [1:0]   fetch_pending_a;     // of them, reads of the entry before the mark
+
+  assign spill_busy  = (spill_count[0] != 10'd0) | (spill_count[1] != 10'd0) | fetch_active;
+  assign direct_push = beat_valid & further & ~merge_full & ~spill_busy;
+  assign spill_set   = beat_valid & further & (merge_full | spill_busy);
+
+  assign merge_push    = direct_push | fetch_push;
+  assign merge_a       = fetch_push ? fetch_a : run_label;
+  assign merge_b       = fetch_push ? fetch_b : head_label;
+  assign merge_parity  = fetch_push ? ~fetch_list : cur_sel;
 
   // RUN END
   logic       finish;
@@ -283,12 +325,24 @@ module run_walker (
   assign walk_rd_use[0] = prefetch & ~prev_sel;
   assign walk_rd_use[1] = prefetch & prev_sel;
 
-  assign eng_wr_grant  = eng_wr_req & ~walk_wr_use[eng_wr_list] & ~walk_rd_use[eng_wr_list];
+  // Spill reads come after the walker's own accesses and before the engine's.
+  logic       fetch_read;
+  logic [8:0] fetch_address;
+  logic [1:0] fetch_use;
+
+  assign fetch_read    = fetch_active & (fetch_need_a | fetch_need_b) & ~boundary
+                       & ~walk_wr_use[fetch_list] & ~walk_rd_use[fetch_list];
+  assign fetch_address = fetch_need_a ? fetch_index - 9'd1 : fetch_index;
+  assign fetch_use[0]  = fetch_read & ~fetch_list;
+  assign fetch_use[1]  = fetch_read & fetch_list;
+
+  assign eng_wr_grant  = eng_wr_req & ~walk_wr_use[eng_wr_list] & ~walk_rd_use[eng_wr_list]
+                       & ~fetch_use[eng_wr_list];
   assign eng_wr_use[0] = eng_wr_grant & ~eng_wr_list;
   assign eng_wr_use[1] = eng_wr_grant & eng_wr_list;
 
   assign eng_rd_grant  = eng_rd_req & ~walk_wr_use[eng_rd_list] & ~walk_rd_use[eng_rd_list]
-                       & ~eng_wr_use[eng_rd_list];
+                       & ~fetch_use[eng_rd_list] & ~eng_wr_use[eng_rd_list];
   assign eng_rd_use[0] = eng_rd_grant & ~eng_rd_list;
   assign eng_rd_use[1] = eng_rd_grant & eng_rd_list;
 
@@ -308,9 +362,13 @@ module run_walker (
     end
   end
 
-  assign walk_read       = prefetch | (boundary & (head_count != 3'd0));
+  // Spill reads of the previous list can also find a label that its
+  // processing has not yet rewritten, so the label table checks them too.
+  // They never meet a prefetch, which uses the same macro.
+  assign walk_read       = prefetch | fetch_use[prev_sel] | (boundary & (head_count != 3'd0));
   assign walk_read_list  = boundary ? cur_sel : prev_sel;
-  assign walk_read_index = boundary ? {6'd0, head_count - 3'd1} : prefetch_index;
+  assign walk_read_index = boundary ? {6'd0, head_count - 3'd1}
+                         : (prefetch ? prefetch_index : fetch_address);
 
   // LIST MACROS
   logic [63:0] list_read_data [2];
@@ -323,7 +381,7 @@ module run_walker (
     logic [63:0] mask;
 
     always_comb begin
-      select  = walk_wr_use[l] | walk_rd_use[l] | eng_wr_use[l] | eng_rd_use[l];
+      select  = walk_wr_use[l] | walk_rd_use[l] | fetch_use[l] | eng_wr_use[l] | eng_rd_use[l];
       write   = walk_wr_use[l] | eng_wr_use[l];
       address = eng_rd_index;
       data    = write_word;
@@ -332,6 +390,8 @@ module run_walker (
         address = write_index;
       end else if (walk_rd_use[l]) begin
         address = prefetch_index;
+      end else if (fetch_use[l]) begin
+        address = fetch_address;
       end else if (eng_wr_use[l]) begin
         address = eng_wr_index;
         data    = {eng_wr_label, 55'd0};
@@ -490,6 +550,164 @@ module run_walker (
     end
   end
 
+  // HEAD INDEX
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_index <= 9'd0;
+    end else if (boundary) begin
+      head_index <= 9'd0;
+    end else if (pop) begin
+      head_index <= head_index + 9'd1;
+    end
+  end
+
+  // SPILL MARKS
+  // A walker write into an entry that a mark still needs, or a new sweep that
+  // finds marks left in the vector it is about to fill, drops the marks of
+  // that list.
+  logic       drain_list;
+  logic       fetch_start;
+  logic [1:0] spill_clear;
+  logic       spill_lost;
+  logic [8:0] write_next;
+  logic       write_hit;
+
+  assign drain_list  = (spill_count[cur_sel] != 10'd0) ? cur_sel : prev_sel;
+  assign fetch_start = ~fetch_active & (fetch_pending == 2'b00) & ~merge_full & ~boundary
+                     & (spill_count[drain_list] != 10'd0)
+                     & spill[drain_list][spill_pointer[drain_list]];
+  assign write_next  = write_index + 9'd1;
+  assign write_hit   = write_valid & (spill[write_list][write_index]
+                                      | ((write_index != 9'd511) & spill[write_list][write_next]));
+
+  always_comb begin
+    spill_clear = 2'b00;
+    if (write_hit) begin
+      spill_clear[write_list] = 1'b1;
+    end
+    if (boundary & (spill_count[cur_sel] != 10'd0)) begin
+      spill_clear[cur_sel] = 1'b1;
+    end
+  end
+
+  assign spill_lost = spill_clear != 2'b00;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      spill[0]         <= '0;
+      spill[1]         <= '0;
+      spill_count[0]   <= 10'd0;
+      spill_count[1]   <= 10'd0;
+      spill_pointer[0] <= 9'd0;
+      spill_pointer[1] <= 9'd0;
+    end else begin
+      for (int l = 0; l < 2; l++) begin
+        if (spill_clear[l]) begin
+          spill[l]       <= '0;
+          spill_count[l] <= 10'd0;
+        end else begin
+          if (spill_set & (prev_sel == l[0])) begin
+            spill[l][head_index] <= 1'b1;
+          end
+          if (fetch_start & (drain_list == l[0])) begin
+            spill[l][spill_pointer[l]] <= 1'b0;
+          end
+          spill_count[l] <= spill_count[l] + {9'd0, spill_set & (prev_sel == l[0])}
+                          - {9'd0, fetch_start & (drain_list == l[0])};
+        end
+        if (boundary & (cur_sel == l[0])) begin
+          spill_pointer[l] <= 9'd0;
+        end else if ((spill_count[l] != 10'd0) & ~spill[l][spill_pointer[l]]) begin
+          spill_pointer[l] <= spill_pointer[l] + 9'd1;
+        end
+      end
+    end
+  end
+
+  // SPILL READ-BACK
+  // One mark at a time, started only while the queue has room, so that the
+  // merge finds room when its labels arrive: nothing else pushes meanwhile.
+  logic       fetch_hit;
+  logic       last_fits;
+
+  assign last_fits  = last_valid & (last_list == drain_list)
+                    & (last_index == spill_pointer[drain_list] - 9'd1);
+  assign fetch_hit  = fetch_active & write_valid & (write_list == fetch_list)
+                    & ((fetch_need_a & (write_next == fetch_index)) | (fetch_need_b & (write_index == fetch_index)));
+  assign fetch_lost = fetch_hit;
+  assign fetch_push = fetch_active & ~fetch_lost & fetch_have_a & fetch_pending[1] & ~fetch_pending_a[1];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_active    <= 1'b0;
+      fetch_pending   <= 2'b00;
+      fetch_pending_a <= 2'b00;
+      last_valid      <= 1'b0;
+      pushed_delay    <= 2'b00;
+    end else begin
+      fetch_pending   <= {fetch_pending[0], fetch_read};
+      fetch_pending_a <= {fetch_pending_a[0], fetch_read & fetch_need_a};
+      pushed_delay    <= {pushed_delay[0], fetch_push};
+      if (fetch_start) begin
+        fetch_active <= 1'b1;
+      end else if (fetch_push | fetch_lost) begin
+        fetch_active <= 1'b0;
+      end
+      if (fetch_push) begin
+        last_valid <= 1'b1;
+      end else if (boundary | (write_valid & (write_list == last_list) & (write_index == last_index))) begin
+        last_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch_start) begin
+      fetch_list   <= drain_list;
+      fetch_index  <= spill_pointer[drain_list];
+      fetch_need_a <= ~last_fits;
+      fetch_need_b <= 1'b1;
+      fetch_have_a <= last_fits;
+      fetch_a      <= last_label;
+    end else begin
+      if (fetch_read) begin
+        if (fetch_need_a) begin
+          fetch_need_a <= 1'b0;
+        end else begin
+          fetch_need_b <= 1'b0;
+        end
+      end
+      if (fetch_pending_a[1]) begin
+        fetch_a      <= fetch_word[63:55];
+        fetch_have_a <= 1'b1;
+      end
+    end
+    if (fetch_push) begin
+      last_list  <= fetch_list;
+      last_index <= fetch_index;
+      last_label <= fetch_b;
+    end
+  end
+
+  assign fetch_word = fetch_list ? list_read_data[1] : list_read_data[0];
+  assign fetch_b    = fetch_word[63:55];
+
+  // Merges of a parity count as waiting until a fetched one is at the queue
+  // head, two cycles after its push.
+  logic       pushed_parity;
+
+  always_ff @(posedge clk) begin
+    if (fetch_push) begin
+      pushed_parity <= ~fetch_list;
+    end
+  end
+
+  for (genvar q = 0; q < 2; q++) begin : g_waiting
+    assign merge_waiting[q] = (spill_count[1 - q] != 10'd0)
+                            | (fetch_active & (fetch_list != q[0]))
+                            | ((pushed_delay != 2'b00) & (pushed_parity == q[0]));
+  end
+
   // FLAGS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -497,7 +715,7 @@ module run_walker (
       merge_dropped <= 1'b0;
     end else begin
       labels_full   <= finish & ~has_now & ~alloc_ready;
-      merge_dropped <= beat_valid & further & merge_full;
+      merge_dropped <= spill_lost | fetch_lost;
     end
   end
 

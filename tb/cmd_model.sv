@@ -175,6 +175,7 @@ package cmd_model_pkg;
   typedef struct {
     record_t rec;
     bit      saturated;
+    bit      azimuth_free;  // over a full turn, where the centroid is not defined
     longint  group;    // sweep after which the component closed
   } expect_plot_t;
 
@@ -200,6 +201,8 @@ package cmd_model_pkg;
     longint first_sweep;
     longint last_sweep;
     int     first_az;
+    longint travel_first;   // azimuth travelled up to the first sweep
+    longint travel_last;
     longint a;
     longint rm;
     longint am;
@@ -255,6 +258,7 @@ package cmd_model_pkg;
     bit     last;
     int     offset;
     int     cur_az;
+    longint az_travel;      // azimuth travelled since the first sweep, not wrapped
     longint sweep_index;
     longint sweep_t0;
     int     scan_index;
@@ -463,6 +467,7 @@ package cmd_model_pkg;
       beat_idx = 0;
       in_sweep = 1;
       cur_az = a;
+      if (have_prev) az_travel += step;
       mapped = 0;
       last = 0;
       if (!started) begin
@@ -856,6 +861,7 @@ package cmd_model_pkg;
       if (r.stop > comps[root].range_last) comps[root].range_last = r.stop;
       comps[root].runs++;
       comps[root].last_sweep = sweep_index;
+      comps[root].travel_last = az_travel;
     endfunction
 
     // Joins root y into root x; the older first sweep gives the reference.
@@ -872,6 +878,7 @@ package cmd_model_pkg;
       m.range_last = (p.range_last > q.range_last) ? p.range_last : q.range_last;
       m.runs = p.runs + q.runs;
       m.last_sweep = (p.last_sweep > q.last_sweep) ? p.last_sweep : q.last_sweep;
+      m.travel_last = (p.travel_last > q.travel_last) ? p.travel_last : q.travel_last;
       comps[x] = m;
       parent[y] = x;
       comps.delete(y);
@@ -924,6 +931,7 @@ package cmd_model_pkg;
           in_use++;
           if (in_use > max_in_use) max_in_use = in_use;
           comps[first] = '{first_sweep: sweep_index, last_sweep: sweep_index, first_az: cur_az,
+                           travel_first: az_travel, travel_last: az_travel,
                            a: 0, rm: 0, am: 0, range_first: 8191, range_last: 0, runs: 0};
           live[first] = 1;
         end
@@ -972,6 +980,7 @@ package cmd_model_pkg;
         hazard("component reached the span limit, which the model does not follow");
       e.rec = record_t'(f);
       e.saturated = sat;
+      e.azimuth_free = c.travel_last - c.travel_first >= 4096;
       e.group = sweep_index;
       exp_plots.push_back(e);
       live.delete(l);

@@ -423,6 +423,7 @@ module cmd_tb;
   bit     plot_drop_allowed = 0;
   bit     plot_ignore = 0;
   int     plots_ignored;
+  int     plots_azimuth_free;
 
   function automatic void plot_reset();
     plots_sent = 0;
@@ -430,6 +431,7 @@ module cmd_tb;
 
   function automatic bit plot_match(record_t seen, expect_plot_t e);
     record_t mask = e.saturated ? {96'hFFFF_FFFF_FFFF_FFFF_FFFF_FFFF, 32'h0} : '1;
+    if (e.azimuth_free) mask[31:16] = 16'h0;
     return (seen & mask) == (e.rec & mask);
   endfunction
 
@@ -453,6 +455,7 @@ module cmd_tb;
                  model.exp_plots[0].group);
       return;
     end
+    if (model.exp_plots[hit].azimuth_free) plots_azimuth_free++;
     if (model.exp_plots[hit].group != model.exp_plots[0].group) begin
       if (plot_drop_allowed) begin
         longint g = model.exp_plots[hit].group;
@@ -1695,7 +1698,7 @@ module cmd_tb;
 
   // From reset with both thresholds at 200, R = 4 and K = 2
   task automatic labels_start();
-    watchdog_cycles = 200_000;
+    watchdog_cycles = cycle + 200_000;
     power_up();
     gen_mean = 267;
     gen_square = 71289;
@@ -1773,10 +1776,10 @@ module cmd_tb;
     min_words = 8 * CELLS;
   endtask
 
-  // The revisits run is not among the bench's runs. It is a known miss of the
-  // RTL: a merge that names a component through a label linked earlier in the
-  // same burst needs a find, about five cycles, and such merges every ten beats
-  // among links every two beats fill the merge queue.
+  // A merge that names a component through a label linked earlier in the
+  // same burst needs a find, about five cycles, and such merges every ten
+  // beats among links every two beats fill the merge queue, so that most of
+  // the burst is spilled.
   task automatic test_revisits();
     sweep_c s;
     labels_start();
@@ -1821,7 +1824,7 @@ module cmd_tb;
     int sweeps = 2 * k + 4;
     int right = 6 * k + 2;
     labels_start();
-    watchdog_cycles = 1_000_000;
+    watchdog_cycles = cycle + 1_000_000;
     for (int t = 0; t < sweeps; t++) begin
       s = new_sweep(az, 0);
       az = (az >= 33) ? 5 : az + 4;
@@ -1863,12 +1866,12 @@ module cmd_tb;
     min_words = 96 * CELLS;
   endtask
 
-  // Known miss: the right bridge's 99 merges each need a find and come one per beat
+  // The right bridge's 99 merges each need a find and come one per beat
   task automatic test_nesting();
     nested_us(0);
   endtask
 
-  // Known miss: as nesting in one component, where the right bridge links nothing but needs 99 finds
+  // As nesting in one component, where the right bridge links nothing but needs 99 finds
   task automatic test_finds();
     nested_us(1);
   endtask
@@ -2518,11 +2521,11 @@ module cmd_tb;
     wait_idle(200);
     status_check("after a bridge in the first beats");
 
-    // merge_dropped: in each group of 20 bins a U-shaped component holds the
+    // no merge_dropped: in each group of 20 bins a U-shaped component holds the
     // ends of a row of eight single-bin runs. The last sweep joins them in
     // pairs, one merge every two beats, and the fifth merge names the U again
     // through its other end, after its link with the first pair has landed,
-    // so it needs a find.
+    // so it needs a find. The burst outruns the merge queue.
     base = sweep_no;
     s = new_sweep(scan_az(4, 6), 5);
     for (int g = 0; g < 40; g++) put_run(s, 20 * g + 2, 20 * g + 16, 700);
@@ -2539,16 +2542,9 @@ module cmd_tb;
     s = new_sweep(scan_az(1, 6), 5);
     for (int g = 0; g < 40; g++) for (int i = 0; i < 5; i++) put_run(s, 20 * g + 4 * i, 20 * g + 4 * i + 2, 700);
     push(s);
-    wait_sweep(base + 3);
-    plot_ignore = 1;
     for (int i = 2; i < 6; i++) push(new_sweep(scan_az(i, 6), 5));
     wait_idle(200);
-    plot_ignore = 0;
-    while (model.exp_plots.size() > 0) void'(model.exp_plots.pop_front());
-    model.set_flag(MERGE_DROPPED, cycle, "merges that name a component linked earlier in the burst");
     status_check("after the pair joins");
-    status_clear(MERGE_DROPPED);
-    wait_idle(200);
     status_check("at the end");
     reg_check(REG_LABELS);
     reg_expect(REG_PLOTS, 16'(plots_sent), " (PLOTS)");
@@ -2580,8 +2576,8 @@ module cmd_tb;
     $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
     if (test_name != "workload" && test_name != "resets" && test_name != "rows" && test_name != "stall" &&
         test_name != "offsets" && test_name != "runs" && test_name != "centroid" && test_name != "status" &&
-        test_name != "bridge" && test_name != "labels" && test_name != "pairs" && test_name != "revisits" &&
-        test_name != "nesting" && test_name != "finds") begin
+        test_name != "bridge" && test_name != "labels" && test_name != "pairs" &&
+        test_name != "nesting") begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -2598,10 +2594,8 @@ module cmd_tb;
   initial if (is_test("status")) begin test_status(); finish_run(); end
   initial if (is_test("bridge")) begin test_bridge(); finish_run(); end
   initial if (is_test("labels")) begin test_labels(); finish_run(); end
-  initial if (is_test("pairs")) begin test_pairs(); finish_run(); end
-  initial if (is_test("revisits")) begin test_revisits(); finish_run(); end
-  initial if (is_test("nesting")) begin test_nesting(); finish_run(); end
-  initial if (is_test("finds")) begin test_finds(); finish_run(); end
+  initial if (is_test("pairs")) begin test_pairs(); test_revisits(); finish_run(); end
+  initial if (is_test("nesting")) begin test_nesting(); test_finds(); finish_run(); end
 
   function automatic bit is_test(string name);
     string t = "workload";
@@ -2628,6 +2622,7 @@ module cmd_tb;
     $display("plots: %0d compared (%0d saturated, %0d dropped, %0d not judged), runs %0d kept, %0d over the limit, %0d without a label, %0d merges",
              plots_compared, plots_saturated, plots_dropped, plots_ignored, model.runs_kept, model.runs_lost,
              model.runs_no_label, model.merges_total);
+    $display("plots over a full turn of azimuth, centroid azimuth not compared: %0d", plots_azimuth_free);
     $display("ring: %0d frames forwarded (%0d bytes checked), %0d dropped", frames_forwarded,
              ring_bytes_checked, frames_dropped);
     $display("sweeps: %0d, most runs in a sweep %0d, most labels in use %0d",
