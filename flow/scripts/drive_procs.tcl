@@ -55,11 +55,16 @@ proc strengthen_drivers {drivers buffer prefix} {
 }
 
 # Every cell output on a path whose setup slack is under margin (ns), with a slew
-# over slew (ns), as a {name {pin net}} dict for strengthen_drivers
+# over slew (ns), as a {name {pin net}} dict for strengthen_drivers.
+# Up to eight paths are read at each endpoint. In route-22 the worst routed paths
+# to the label table's run_stop and follow_b_group flops went through a nor4_2 on
+# 245 um, mostly Metal5, and a nand4_1 on 130 um, which cost 1.46 ns routed, but at
+# global route other paths to those endpoints were worse, so the one path read at
+# each endpoint never reached those gates.
 proc slow_setup_drivers {margin slew} {
     set drivers [dict create]
     foreach end [find_timing_paths -path_delay max -slack_max $margin \
-                     -group_path_count 1000 -endpoint_path_count 1] {
+                     -group_path_count 8000 -endpoint_path_count 8 -unique_paths_to_endpoint] {
         foreach pin [[$end path] pins] {
             if {[get_property $pin direction] ne "output" || [get_property $pin is_hierarchical]} { continue }
             if {[get_property $pin slew_max] <= $slew} { continue }

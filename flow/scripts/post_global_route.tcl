@@ -20,11 +20,18 @@ source flow/scripts/sram_hold.tcl
 with_sram_hold_margin [expr {$::env(GRT_SRAM_HOLD_MARGIN) - $::env(GRT_HOLD_MARGIN)}] \
     with_hold_cells_only repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -setup_margin 0.22
 detailed_placement
-# The congestion after the hold cells is written out: in a route stage run at
-# 1217d21 on route-22's tree database this step stopped with GRT-0116 and left
-# no report of where.
-global_route -end_incremental \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold.rpt
+# In a route stage run at 1217d21 on route-22's tree database, this incremental
+# route stopped with GRT-0116 (congestion) after 814 hold cells had gone in, and the
+# run ended there. If it stops so again, every net is routed again, with the rip-up
+# iterations that the incremental route does not have, and the run stops only if
+# that route overflows too.
+if {[catch {global_route -end_incremental \
+                -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold.rpt} message]} {
+    puts "Incremental global route after hold repair: $message"
+    puts "Global route of every net again"
+    global_route -congestion_iterations 100 -verbose \
+        -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold_full.rpt
+}
 
 # Antennas are repaired again with 30% of margin on the ratio, because the global route's
 # estimate runs short of the detailed wires. On the place-2 database detailed routing
