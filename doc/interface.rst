@@ -441,10 +441,10 @@ address answers ``no such register``, and a write there changes nothing.
      - A run needed a new label and none was free. The run was dropped.
    * - 6
      - ``merge_dropped``
-     - The merge queue was full and a merge was dropped, so its two
-       components can stay apart. This happens when a burst of merges that each
-       need a find comes at one per beat (plan, section *Patterns that lose
-       runs*).
+     - A merge was dropped, so its two components can stay apart. This
+       happens only when a spilled merge is still waiting when the walker
+       rewrites the run-list entry that it is read back from, one sweep after it
+       was spilled.
    * - 7
      - ``plot_dropped``
      - A plot found the plot queue full and was dropped.
@@ -703,12 +703,14 @@ and access schedules*.
    * - ``u_map_lo``, ``u_map_hi``: close read and word placement
      - A word is never placed in a cycle of a close read or of a threshold read.
        Outcomes are as under *Map streams*.
-   * - ``u_run_list0``, ``u_run_list1``: four users
-     - Priority: walker write, walker read, label rewrite (masked write of bits
-       63:55), feature-store read. The others wait. The feature store reads a run
-       only after its write. A walker read of an entry before its rewrite is
-       detected, and the merged labels due for release at the end of that
-       processing are then kept one processing longer.
+   * - ``u_run_list0``, ``u_run_list1``: five users
+     - Priority: walker write, walker read, spill read, label rewrite (masked
+       write of bits 63:55), feature-store read. The others wait. The feature
+       store reads a run only after its write. A walker read or spill read of an
+       entry before its rewrite is detected, and the merged labels due for
+       release at the end of that processing are then kept one processing
+       longer. A walker write into an entry that a spilled merge still has to
+       read drops the spilled merges of that list with ``merge_dropped``.
    * - ``u_parent``: merges, finds and the closure scan
      - Priority: link write of a merge, last-active write of a root's
        write-back, root write-back of a find, find read, closure-scan read. Reads
@@ -737,8 +739,9 @@ and access schedules*.
      - A merge is done when it reaches the head of the merge queue, ahead of the
        adds of the running processing. One that names a label taken in the
        processed sweep whose first add is still queued waits, and the adds go
-       ahead of it until that add is done. A processing ends only when no merge
-       of its own sweep is left in the queue.
+       ahead of it until that add is done. While merges of the processed sweep
+       are spilled, its adds wait. A processing ends only when no merge of its
+       own sweep is left in the queue or spilled.
    * - Merges under a backlog
      - With four or more merges queued, a merge of two roots outside the held
        component is linked at once, and the features of the root that lost are
@@ -770,7 +773,8 @@ and access schedules*.
      - The run is dropped with ``labels_full``.
    * - Merge and a full merge queue
      - The queue is full when it held 16 merges at the start of the cycle. The
-       merge is dropped with ``merge_dropped``.
+       merge is spilled, as is every later merge until the spilled ones have
+       been read back into the queue. A sweep can spill all its merges.
    * - Plot and a full plot queue
      - The plot is dropped with ``plot_dropped``.
    * - Plots that close after the same sweep

@@ -445,6 +445,30 @@ label's root, and adds the run's sums to the root's features. Merges from the
 walker wait in a 16-deep queue and are done ahead of the adds. A merge pushed into
 an empty queue reaches its head two cycles later.
 
+A burst of merges can outrun the queue, since merges that need finds or links take
+two to five cycles each and can come one per beat. A merge that finds the queue
+full is spilled instead, and so is every later merge until the spilled ones have
+been read back:
+
+* Each merge comes from a run of the previous sweep that the current run overlaps
+  after its first. That previous run brings no other merge in the sweep, so one
+  mark per entry of the previous list (512 bits for each list) holds every merge
+  of a sweep.
+* The run that brought the merge also overlaps the entry before the marked one, so
+  the merge is read back as the labels of those two entries. This joins the same
+  components as the labels that the walker saw. The marks are read back in
+  rising order, the older list first, by one or two run-list reads each, and each
+  goes into the queue once it has room.
+* While merges of the processed sweep are spilled, its adds wait, so that a run's
+  merges still come ahead of its add, which marks the merged root active. Its
+  processing also waits for them.
+* The walker rewrites the previous list one sweep after the merge was spilled. A
+  mark whose entries are rewritten before it is read back is dropped with
+  ``merge_dropped``, and so are the other marks of that list. The entry before the
+  mark is rewritten at the earliest one sweep less a beat after the merge came, so
+  this needs a merge to wait about as long as a whole sweep, far longer than the
+  processing bound D below. No bench run sets ``merge_dropped``.
+
 The merges of sweep ``t + 1`` do not wait for the processing of sweep ``t`` to
 end. They are done as they reach the head, ahead of the remaining adds of ``t``.
 Their roots all have runs in ``t``, so the sums come out the same as if the merges
@@ -504,13 +528,15 @@ of one address meet. Budgets count accesses in one sweep of 4,096 cycles.
    * - ``u_run_list0``, ``u_run_list1``
      - The walker writes each kept run once, in the cycle after its end beat,
        into the current list, and reads the previous list ahead at up to one word
-       per cycle. The feature store reads runs back and rewrites their root label
-       (masked write of bits 63:55). Priority: walker write, walker read, label
-       rewrite, feature-store read.
+       per cycle. Spilled merges are read back from the list of the previous
+       runs. The feature store reads runs back and rewrites their root label
+       (masked write of bits 63:55). Priority: walker write, walker read, spill
+       read, label rewrite, feature-store read.
      - The feature store reads a run only after its write. A walker read of an
        entry before its rewrite is detected, and the merged labels are then kept
        one processing longer.
-     - 2,044 per list (512 writes, 508 walker reads, 512 reads and 512 rewrites)
+     - 3,066 per list (512 writes, 508 walker reads, 1,022 spill reads, 512
+       reads and 512 rewrites)
    * - ``u_parent``
      - Link writes at merges and links (up to one per cycle), last-active writes
        at a root's write-back, find reads (one per hop, also for combines), and a
@@ -545,9 +571,12 @@ each find hop. Merges of the next sweep done meanwhile add their own cycles,
 about 2 for each merge into the held root and about 11 for each link, whose
 combine comes after the adds. The largest D seen with links is 2,426 cycles, in
 the bench's pairs run (256 adds and 123 combines left at the sweep end). Links
-occur only while four or more merges are queued and never for a bridge. In the
-bench no link issues outside the pairs run and the status run's merge burst, so
-D and the labels of the other runs are as without links.
+occur only while four or more merges are queued and never for a bridge. These
+figures were taken before merges could be spilled and before the merge bursts
+``revisits``, ``nesting`` and ``finds`` joined the bench's pairs and nesting runs.
+Then no link issued outside the pairs run and the status run's merge burst, so D
+and the labels of the other runs were as without links. D has not been measured
+since. A spilled merge adds about four cycles for its read-back.
 
 Patterns that lose runs
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -561,15 +590,6 @@ unit simulation of the plot extractor. The following do, and stay listed:
   sweep n+1 with 512 in its first 512: n+1's runs find no free label, because
   1,024 components are open at once. The closures after sweep n free labels at
   one per 8 cycles, so a further dense sweep loses 448 more.
-* A burst of merges that each need a find, one per beat. Each needs the single
-  port of ``u_parent`` for the find's read and, if it joins two components, for
-  the link's write, so they are served at one per two cycles at best, and more
-  than about 32 of them fill the 16-deep merge queue. Three runs kept out of the
-  bench's runs show it. ``revisits`` (a U-shaped component around pair joins, in
-  51 groups) loses 55 of 255 merges, ``nesting`` (a bridge over the right arms of
-  100 nested U-shaped components whose left arms lost a join earlier in the sweep)
-  76 of 299, and ``finds`` (the same within one component, where the bridge links
-  nothing) 71 of 398.
 * A new label needed within the first D cycles while labels merged in the last
   processing are still held: one run lost after a bridge followed by dense sweeps.
 
