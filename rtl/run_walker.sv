@@ -167,6 +167,7 @@ module run_walker (
   logic [511:0] spill [2];           // by list of the marked entries
   logic [9:0]   spill_count [2];
   logic [8:0]   spill_pointer [2];   // no mark lies below it
+  logic [1:0]   spill_found;         // the pointer is at a mark
   logic         spill_busy;
   logic         spill_set;
   logic         direct_push;
@@ -564,21 +565,32 @@ module run_walker (
   // SPILL MARKS
   // A walker write into an entry that a mark still needs, or a new sweep that
   // finds marks left in the vector it is about to fill, drops the marks of
-  // that list.
+  // that list. The write is checked in the cycle of its keep, so that the
+  // marks go before any read that could follow the write.
   logic       drain_list;
   logic       fetch_start;
   logic [1:0] spill_clear;
   logic       spill_lost;
   logic [8:0] write_next;
+  logic [8:0] keep_next;
+  logic       keep_hit;
   logic       write_hit;
 
   assign drain_list  = (spill_count[cur_sel] != 10'd0) ? cur_sel : prev_sel;
   assign fetch_start = ~fetch_active & (fetch_pending == 2'b00) & ~merge_full & ~boundary
-                     & (spill_count[drain_list] != 10'd0)
-                     & spill[drain_list][spill_pointer[drain_list]];
+                     & spill_found[drain_list];
   assign write_next  = write_index + 9'd1;
-  assign write_hit   = write_valid & (spill[write_list][write_index]
-                                      | ((write_index != 9'd511) & spill[write_list][write_next]));
+  assign keep_next   = cur_count[8:0] + 9'd1;
+  assign keep_hit    = keep & (spill[cur_sel][cur_count[8:0]]
+                               | ((cur_count[8:0] != 9'd511) & spill[cur_sel][keep_next]));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_hit <= 1'b0;
+    end else begin
+      write_hit <= keep_hit;
+    end
+  end
 
   always_comb begin
     spill_clear = 2'b00;
@@ -600,6 +612,7 @@ module run_walker (
       spill_count[1]   <= 10'd0;
       spill_pointer[0] <= 9'd0;
       spill_pointer[1] <= 9'd0;
+      spill_found      <= 2'b00;
     end else begin
       for (int l = 0; l < 2; l++) begin
         if (spill_clear[l]) begin
@@ -615,10 +628,18 @@ module run_walker (
           spill_count[l] <= spill_count[l] + {9'd0, spill_set & (prev_sel == l[0])}
                           - {9'd0, fetch_start & (drain_list == l[0])};
         end
+        // The scan looks at one entry per cycle and stops at a mark.
         if (boundary & (cur_sel == l[0])) begin
           spill_pointer[l] <= 9'd0;
-        end else if ((spill_count[l] != 10'd0) & ~spill[l][spill_pointer[l]]) begin
-          spill_pointer[l] <= spill_pointer[l] + 9'd1;
+          spill_found[l]   <= 1'b0;
+        end else if (spill_clear[l] | (fetch_start & (drain_list == l[0]))) begin
+          spill_found[l] <= 1'b0;
+        end else if (~spill_found[l] & (spill_count[l] != 10'd0)) begin
+          if (spill[l][spill_pointer[l]]) begin
+            spill_found[l] <= 1'b1;
+          end else begin
+            spill_pointer[l] <= spill_pointer[l] + 9'd1;
+          end
         end
       end
     end
@@ -693,7 +714,10 @@ module run_walker (
   assign fetch_b    = fetch_word[63:55];
 
   // Merges of a parity count as waiting until a fetched one is at the queue
-  // head, two cycles after its push.
+  // head, two cycles after its push. The flags are registered for the label
+  // table's timing. A spilled merge's run is added at least four cycles after
+  // the spill, and its sweep's processing ends no earlier than two cycles
+  // after the sweep's last beat, so the cycle of delay is never seen.
   logic       pushed_parity;
 
   always_ff @(posedge clk) begin
@@ -702,10 +726,16 @@ module run_walker (
     end
   end
 
-  for (genvar q = 0; q < 2; q++) begin : g_waiting
-    assign merge_waiting[q] = (spill_count[1 - q] != 10'd0)
-                            | (fetch_active & (fetch_list != q[0]))
-                            | ((pushed_delay != 2'b00) & (pushed_parity == q[0]));
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      merge_waiting <= 2'b00;
+    end else begin
+      for (int q = 0; q < 2; q++) begin
+        merge_waiting[q] <= (spill_count[1 - q] != 10'd0)
+                          | (fetch_active & (fetch_list != q[0]))
+                          | ((pushed_delay != 2'b00) & (pushed_parity == q[0]));
+      end
+    end
   end
 
   // FLAGS
