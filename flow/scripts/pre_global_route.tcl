@@ -9,8 +9,13 @@
 # clear it. 0.25 on Metal3 and 0.15 above routed its tree database without overflow,
 # but overflowed by 41 at the same mouth in route-10, so the channel is now 160 um
 # (macro_place.tcl).
+# With the walker's spill marks (1a3b2cb) the first global route overflowed by 17,
+# 12 of it on Metal3, at the west mouth of the channel between u_run_list1 and
+# u_feature2 (x 2,448 to 2,477 um, y 1,274 to 1,418 um), and 30 rip-up iterations
+# did not clear it. On the same tree database 0.20 on Metal3 left 4 and 0.15 left
+# none, with Metal3 at 56% and Metal5 at 12% of their tracks.
 set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.25
+set_global_routing_layer_adjustment Metal3 0.15
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
 # Repair after global route works on every failing endpoint, aims at
