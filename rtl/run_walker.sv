@@ -385,8 +385,6 @@ module run_walker (
       select  = walk_wr_use[l] | walk_rd_use[l] | fetch_use[l] | eng_wr_use[l] | eng_rd_use[l];
       write   = walk_wr_use[l] | eng_wr_use[l];
       address = eng_rd_index;
-      data    = write_word;
-      mask    = {64{1'b1}};
       if (walk_wr_use[l]) begin
         address = write_index;
       end else if (walk_rd_use[l]) begin
@@ -395,10 +393,13 @@ module run_walker (
         address = fetch_address;
       end else if (eng_wr_use[l]) begin
         address = eng_wr_index;
-        data    = {eng_wr_label, 55'd0};
-        mask    = {{9{1'b1}}, 55'd0};
       end
     end
+
+    // Data and mask follow the walker's write alone, which comes from flops. Any
+    // other write is the engine's label rewrite, and a read ignores both.
+    assign data = walk_wr_use[l] ? write_word : {eng_wr_label, 55'd0};
+    assign mask = walk_wr_use[l] ? {64{1'b1}} : {{9{1'b1}}, 55'd0};
 
     if (l == 0) begin : g_list0
       sram_512x64 u_run_list0 (
