@@ -15,12 +15,23 @@
 
 if {![info exists ::grt_short_net_um]} { set ::grt_short_net_um 30.0 }
 
+# The Steiner estimate still reads short nets low: on route-23's databases the
+# median of its capacitance over the extracted one was 0.907 under 10 um of
+# half-perimeter and 0.843 from 10 to 30 um, in one net of twenty. Their wire
+# capacitance is therefore raised by this factor.
+if {![info exists ::grt_short_net_cap_scale]} { set ::grt_short_net_cap_scale 1.14 }
+
 proc estimate_global_route_parasitics {} {
     estimate_parasitics -global_routing
     set block [ord::get_db_block]
     set limit [expr {round($::grt_short_net_um * [$block getDbUnitsPerMicron])}]
     set count 0
     set missed 0
+    set scene [sta::cmd_scene]
+    set resistance [est::wire_signal_resistance $scene]
+    set capacitance [est::wire_signal_capacitance $scene]
+    est::set_h_wire_signal_rc_cmd $scene $resistance [expr {$capacitance * $::grt_short_net_cap_scale}]
+    est::set_v_wire_signal_rc_cmd $scene $resistance [expr {$capacitance * $::grt_short_net_cap_scale}]
     est::set_parasitics_src placement
     foreach net [$block getNets] {
         if {[$net getSigType] ne "SIGNAL"} continue
@@ -32,6 +43,8 @@ proc estimate_global_route_parasitics {} {
         incr count
     }
     est::set_parasitics_src global_routing
+    est::set_h_wire_signal_rc_cmd $scene $resistance $capacitance
+    est::set_v_wire_signal_rc_cmd $scene $resistance $capacitance
     # The delay calculator keeps its results until told that the parasitics changed
     sta::delays_invalid
     puts "global-route parasitics: $count signal nets under $::grt_short_net_um um estimated on their Steiner trees"
