@@ -1780,7 +1780,7 @@ module cmd_tb;
   // same burst needs a find, about five cycles, and such merges every ten
   // beats among links every two beats fill the merge queue, so that most of
   // the burst is spilled.
-  task automatic test_revisits();
+  task automatic revisits_at(int base);
     sweep_c s;
     labels_start();
 
@@ -1788,19 +1788,19 @@ module cmd_tb;
     // eight single-bin runs, then runs that join them in pairs, the U with the
     // first and the last
     s = new_sweep(5, 0);
-    for (int g = 0; g < 51; g++) put_run(s, 20 * g + 2, 20 * g + 16, 2500);
+    for (int g = 0; g < 51; g++) put_run(s, base + 20 * g + 2, base + 20 * g + 16, 2500);
     push(s);
     s = new_sweep(9, 0);
     for (int g = 0; g < 51; g++) begin
-      put_run(s, 20 * g + 2, 20 * g + 2, 2600);
-      put_run(s, 20 * g + 16, 20 * g + 16, 2600);
+      put_run(s, base + 20 * g + 2, base + 20 * g + 2, 2600);
+      put_run(s, base + 20 * g + 16, base + 20 * g + 16, 2600);
     end
     push(s);
     s = new_sweep(13, 0);
-    for (int g = 0; g < 51; g++) for (int i = 0; i < 10; i++) put_run(s, 20 * g + 2 * i, 20 * g + 2 * i, 2800);
+    for (int g = 0; g < 51; g++) for (int i = 0; i < 10; i++) put_run(s, base + 20 * g + 2 * i, base + 20 * g + 2 * i, 2800);
     push(s);
     s = new_sweep(17, 0);
-    for (int g = 0; g < 51; g++) for (int i = 0; i < 5; i++) put_run(s, 20 * g + 4 * i, 20 * g + 4 * i + 2, 3100);
+    for (int g = 0; g < 51; g++) for (int i = 0; i < 5; i++) put_run(s, base + 20 * g + 4 * i, base + 20 * g + 4 * i + 2, 3100);
     push(s);
     push(new_sweep(21, 0));
     push(new_sweep(25, 0));
@@ -1810,6 +1810,16 @@ module cmd_tb;
     reg_expect(REG_PLOTS, 16'(plots_sent), " (PLOTS)");
     min_plots = 4 * 51;
     min_words = 3 * CELLS;
+  endtask
+
+  task automatic test_revisits();
+    revisits_at(0);
+  endtask
+
+  // The same at the end of the sweep, so that merges are still spilled when the
+  // next sweep starts
+  task automatic test_late_revisits();
+    revisits_at(8192 - 20 * 51);
   endtask
 
   // 100 nested U-shaped components U_j, each with its left arm beside a rank-1
@@ -2594,7 +2604,7 @@ module cmd_tb;
   initial if (is_test("status")) begin test_status(); finish_run(); end
   initial if (is_test("bridge")) begin test_bridge(); finish_run(); end
   initial if (is_test("labels")) begin test_labels(); finish_run(); end
-  initial if (is_test("pairs")) begin test_pairs(); test_revisits(); finish_run(); end
+  initial if (is_test("pairs")) begin test_pairs(); test_revisits(); test_late_revisits(); finish_run(); end
   initial if (is_test("nesting")) begin test_nesting(); test_finds(); finish_run(); end
 
   function automatic bit is_test(string name);
