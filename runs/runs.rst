@@ -523,6 +523,19 @@ placement parasitics unless the record says otherwise.
      - detailed routing: 0 violations
      - 218,326 cells, 14,746 flip-flops after synthesis; correlation 0.649 ns
        (median 0.477 ns, 75 over)
+   * - ``route-23``
+     - 1a3b2cb
+     - full run at be287b2 (merge spill, driver step on eight paths per
+       endpoint, Metal3 adjustment 0.15); routed,
+       ECO running at the time of the last record
+     - +0.650 placed, +0.414 after the tree, +0.179 at global route, -0.148
+       before the ECO
+     - see record
+     - +0.043 after the tree, +0.077 at global route, -0.002 before the ECO
+     - 0
+     - detailed routing: 0 violations
+     - 243,391 cells, 15,723 flip-flops after synthesis; correlation
+       0.560 ns (median 0.151 ns, 27 over)
    * - ``corr-2``
      - ab18a6a
      - global route against routing on ``route-11``'s databases before the
@@ -597,6 +610,7 @@ Records
 * ``route-21``: ``route-21.rst``, with ``route-21_layout.png``
 * ``route-22``: ``route-22.rst``, with ``route-22_layout.png``
 * ``g``: ``route-22.rst``, *Trial g*
+* ``route-23``: ``route-23.rst``
 * ``units-1``: ``units-1.rst``, on ``route-8``'s placement
 * ``views-1``: ``views-1.rst``
 * ``label-1a`` to ``label-1c``, ``label-1m``: ``label-1.rst``
