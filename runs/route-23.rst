@@ -144,8 +144,15 @@ does not reach 0.368 ns, the figure the correlation is listed with.
 Timing ECO
 ----------
 
-The ECO's first round read -0.61 ns of setup (the map update's queue behind
-``mwr_ready``) and -0.27 ns of hold (the output ``mrd_ready``) in its own view,
-which reads the constraints once, before any parasitics. It resized 41 drivers,
-buffered 78 and routed 1,262 nets again. The run was still in the ECO when this
-record was last written, and the final step and the sign-off had not run.
+The ECO took 4,158 s in three rounds. Its first round read -0.61 ns of setup (the
+map update's queue behind ``mwr_ready``) and -0.27 ns of hold (the output
+``mrd_ready``) in its own view, which reads the constraints once, before any
+parasitics, and its rounds changed 1,020, 247 and 66 cells and routed 1,262, 416
+and 148 nets again. ``check-margins`` on ``5_route``::
+
+   PASS setup: WNS 0.100 ns at the slow corner, 0.00 ns required after route
+   PASS hold: WNS 0.035 ns at the fast corner, 0.00 ns required after route
+
+(``route-22``: +0.104 and +0.051 ns.) The final step then ran; the hand-off views
+and the sign-off were still running when this record was last written, so the
+run has no verdict here.

@@ -526,12 +526,13 @@ placement parasitics unless the record says otherwise.
    * - ``route-23``
      - 1a3b2cb
      - full run at be287b2 (merge spill, driver step on eight paths per
-       endpoint, Metal3 adjustment 0.15); routed,
-       ECO running at the time of the last record
+       endpoint, Metal3 adjustment 0.15); through the final step, sign-off
+       running at the time of the last record
      - +0.650 placed, +0.414 after the tree, +0.179 at global route, -0.148
-       before the ECO
+       before the ECO, +0.100 after it
      - see record
-     - +0.043 after the tree, +0.077 at global route, -0.002 before the ECO
+     - +0.043 after the tree, +0.077 at global route, -0.002 before the ECO,
+       +0.035 after it
      - 0
      - detailed routing: 0 violations
      - 243,391 cells, 15,723 flip-flops after synthesis; correlation
