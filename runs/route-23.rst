@@ -156,3 +156,16 @@ and 148 nets again. ``check-margins`` on ``5_route``::
 (``route-22``: +0.104 and +0.051 ns.) The final step then ran; the hand-off views
 and the sign-off were still running when this record was last written, so the
 run has no verdict here.
+
+Layout
+------
+
+``route-23_layout.png`` is the signal routing of ``5_route.odb``, after the ECO
+(``make flow-report-layout REPORT_DB=...``).
+
+Not run
+-------
+
+The own checks after the ECO (``scan-shift``, ``four-state``, ``check-current``,
+``check-models``) did not run on this layout, and the sign-off command had not
+reported when this record was last written.

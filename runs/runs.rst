@@ -611,7 +611,7 @@ Records
 * ``route-21``: ``route-21.rst``, with ``route-21_layout.png``
 * ``route-22``: ``route-22.rst``, with ``route-22_layout.png``
 * ``g``: ``route-22.rst``, *Trial g*
-* ``route-23``: ``route-23.rst``
+* ``route-23``: ``route-23.rst``, with ``route-23_layout.png``
 * ``units-1``: ``units-1.rst``, on ``route-8``'s placement
 * ``views-1``: ``views-1.rst``
 * ``label-1a`` to ``label-1c``, ``label-1m``: ``label-1.rst``
