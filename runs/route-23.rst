@@ -153,9 +153,34 @@ and 148 nets again. ``check-margins`` on ``5_route``::
    PASS setup: WNS 0.100 ns at the slow corner, 0.00 ns required after route
    PASS hold: WNS 0.035 ns at the fast corner, 0.00 ns required after route
 
-(``route-22``: +0.104 and +0.051 ns.) The final step then ran; the hand-off views
-and the sign-off were still running when this record was last written, so the
-run has no verdict here.
+(``route-22``: +0.104 and +0.051 ns.) The final step then ran (743 s), and the
+hand-off views were written.
+
+Sign-off
+--------
+
+When this record was last written, these items had passed::
+
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 48 s
+   PASS  structure    7 of 7 items passed, 59 s
+   PASS  bench        16 of 16 items passed, 101 s
+   PASS  placement    3 of 3 items passed, 150 s
+   PASS  equiv        6 of 6 items passed, 216 s
+   PASS  crossings    7 of 7 items passed, 244 s
+   PASS  coverage     3 of 3 items passed, 290 s
+   PASS  grid         7 of 7 items passed, 539 s
+   PASS  mutants      2 of 2 items passed, 984 s
+   PASS  antenna      1 of 1 items passed, 1058 s
+   PASS  parasitics   3 of 3 items passed, 1221 s
+   PASS  electrical   19 of 19 items passed, 1221 s
+   PASS  slack        36 of 36 items passed, 1226 s
+   PASS  corners      12 of 12 items passed, 1228 s
+
+and none had failed. The others (among them ``lvs``, ``drc``, ``routing``,
+``gatesim``, ``rtl``, ``power`` and ``ir``) had not reported, and the run was
+stopped there, so it has no verdict, and whether the 0.23 um cut spacing clears
+``route-21``'s kind of ``lvs`` short is still not shown.
 
 Layout
 ------
@@ -166,6 +191,6 @@ Layout
 Not run
 -------
 
-The own checks after the ECO (``scan-shift``, ``four-state``, ``check-current``,
-``check-models``) did not run on this layout, and the sign-off command had not
-reported when this record was last written.
+The own checks after the sign-off (``scan-shift``, ``four-state``,
+``check-current``, ``check-models``) did not run on this layout, nor did the
+sign-off items listed above as not reported.
