@@ -159,7 +159,7 @@ hand-off views were written.
 Sign-off
 --------
 
-When this record was last written, these items had passed::
+When this record was last written, these items had reported::
 
    PASS  design       14 of 14 items passed, 2 s
    PASS  size         2 of 2 items passed, 48 s
@@ -176,11 +176,20 @@ When this record was last written, these items had passed::
    PASS  electrical   19 of 19 items passed, 1221 s
    PASS  slack        36 of 36 items passed, 1226 s
    PASS  corners      12 of 12 items passed, 1228 s
+   FAIL  lvs          12 of 13 items passed, 1874 s
+           fail pending/shorts: nothing fails under the pending row cmd:lvs:shorts: remove the row
+   PASS  macros       15 of 15 items passed, 2039 s
+   PASS  exceptions   3 of 3 items passed, 2094 s
+   PASS  constrained  19 of 19 items passed, 2094 s
+   PASS  clocks       16 of 16 items passed, 2095 s
+   PASS  sdc          21 of 21 items passed, 2095 s
+   PASS  power        4 of 4 items passed, 2206 s
 
-and none had failed. The others (among them ``lvs``, ``drc``, ``routing``,
-``gatesim``, ``rtl``, ``power`` and ``ir``) had not reported, and the run was
-stopped there, so it has no verdict, and whether the 0.23 um cut spacing clears
-``route-21``'s kind of ``lvs`` short is still not shown.
+``lvs`` found no short: with Via1 to Via4 cuts 0.23 um apart, the joined cuts of
+``route-21`` do not occur, and its one failure is the pending row for that short,
+which no longer fails. The row is removed from ``signoff/pending`` after the run.
+The other items (among them ``drc``, ``routing``, ``gatesim``, ``rtl`` and
+``ir``) had not reported, and the run was stopped there, so it has no verdict.
 
 Layout
 ------

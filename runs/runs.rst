@@ -526,8 +526,9 @@ placement parasitics unless the record says otherwise.
    * - ``route-23``
      - 1a3b2cb
      - full run at be287b2 (merge spill, driver step on eight paths per
-       endpoint, Metal3 adjustment 0.15); stopped in its sign-off after 15
-       items had passed and none failed; no verdict
+       endpoint, Metal3 adjustment 0.15); stopped in its sign-off after 21
+       items had passed and ``lvs`` had failed only on a stale pending row;
+       no verdict
      - +0.650 placed, +0.414 after the tree, +0.179 at global route, -0.148
        before the ECO, +0.100 after it
      - see record
