@@ -44,7 +44,7 @@ early: flow-global-place
 
 # CONTINUOUS INTEGRATION
 .PHONY: test
-test: check-setup function flow-ci early
+test: check-setup check-antenna-cases function flow-ci early
 
 # SIGN-OFF
 # From a clean checkout to GDS and the hand-off views, then the command and the
@@ -52,7 +52,7 @@ test: check-setup function flow-ci early
 # even after another has failed. RECORD=1 also writes the run's main figures to
 # runs/signoff.csv (signoff run --record), which the command's record check reads.
 OWN_CHECKS = check-setup scan-shift four-state flow-check-floorplan check-margins rc-refit check-rc check-current \
-	check-models
+	check-models check-antenna
 
 .PHONY: signoff own-checks rc-refit
 signoff: flow-views

@@ -198,3 +198,68 @@ check-own-cases:
 		grep -q "^FAIL $$expect" $$log || { echo "FAIL $$name: no '$$expect' failure, exit $$status"; tail -3 $$log; exit 1; }; \
 		echo "$$name: $$(grep -m1 "^FAIL $$expect" $$log)"; \
 	done
+
+# STRICT ANTENNA RATIO
+# The kit's antenna deck counts a net as protected once any diffusion joins it, at
+# whatever metal layer, and sign-off's antenna item reads neither the metal nor the
+# gates inside the SRAMs. This check runs a copy of the kit's deck, made at run time
+# in the check's folder, in which a diffusion (a diode or a driver) protects a gate
+# only from the metal layer that joins the two, on the whole GDS with the SRAMs'
+# inner layout. Every marker fails it. The deck's report is kept while the GDS and
+# the deck are unchanged, since a run takes over half an hour at full size.
+ANTENNA_GDS ?= $(CHECKS_RESULTS)/6_final.gds
+ANTENNA_TOP ?= cmd
+ANTENNA_OUT ?= $(CHECKS_OUT)/antenna
+ANTENNA_THREADS ?= 4
+ANTENNA_KIT_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_DECK = $(ANTENNA_OUT)/strict_antenna.drc
+ANTENNA_REPORT = $(ANTENNA_OUT)/antenna.lyrdb
+
+.PHONY: check-antenna
+check-antenna:
+	@mkdir -p $(ANTENNA_OUT)
+	@test -f $(ANTENNA_GDS) || { echo "FAIL input: no GDS $(ANTENNA_GDS)"; exit 1; }
+	@test -f $(ANTENNA_KIT_DIR)/antenna.drc || { echo "FAIL input: no antenna deck in $(ANTENNA_KIT_DIR)"; exit 1; }
+	@sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+		-e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_KIT_DIR)'|" $(ANTENNA_KIT_DIR)/antenna.drc >$(ANTENNA_DECK)
+	@changed=$$(diff $(ANTENNA_KIT_DIR)/antenna.drc $(ANTENNA_DECK) | grep -c '^>'); \
+		test "$$changed" = 4 || { echo "FAIL input: the kit's deck took $$changed of the 4 changed lines"; exit 1; }
+	@stamp=$$(cat $(ANTENNA_GDS) $(ANTENNA_DECK) | sha256sum | cut -d' ' -f1); \
+	if [ -f $(ANTENNA_OUT)/antenna.sha256 ] && [ "$$(cat $(ANTENNA_OUT)/antenna.sha256)" = "$$stamp" ] \
+		&& [ -f $(ANTENNA_REPORT) ]; then echo "INFO antenna: report of the same GDS and deck kept"; \
+	else rm -f $(ANTENNA_REPORT) $(ANTENNA_OUT)/antenna.sha256; \
+		klayout -b -r $(ANTENNA_DECK) -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=$(ANTENNA_TOP) \
+			-rd report=$(abspath $(ANTENNA_REPORT)) -rd threads=$(ANTENNA_THREADS) >$(ANTENNA_OUT)/deck.log 2>&1 \
+			|| { echo "FAIL input: the deck stopped, exit $$?"; tail -3 $(ANTENNA_OUT)/deck.log; exit 1; }; \
+		echo $$stamp >$(ANTENNA_OUT)/antenna.sha256; \
+	fi
+	@python3 flow/scripts/antenna_report.py $(ANTENNA_REPORT) $(ANTENNA_OUT)/deck.log >$(ANTENNA_OUT)/antenna.log 2>&1; \
+	$(call checks_verdict,$(ANTENNA_OUT)/antenna.log)
+
+# The check's own cases: small layouts that tests/antenna/draw_case.py draws. Each
+# tests/cases/antenna_*.env names a variant and the rule that must fail on it; the
+# variant with a diode that Metal1 joins must pass.
+ANTENNA_CASES ?= $(sort $(wildcard tests/cases/antenna_*.env))
+ANTENNA_CASES_OUT = $(CHECKS_OUT)/antenna_cases
+
+.PHONY: check-antenna-cases
+check-antenna-cases:
+	@mkdir -p $(ANTENNA_CASES_OUT)
+	@test -n "$(ANTENNA_CASES)" || { echo "FAIL no antenna case under tests/cases"; exit 1; }
+	@for case in $(ANTENNA_CASES) pass:diode_on_metal1; do \
+		if [ $${case%%:*} = pass ]; then name=antenna_$${case#*:}; variant=$${case#*:}; expect=; \
+		else name=$$(basename $$case .env); variant=$$(sed -n 's/^ANTENNA_CASE=//p' $$case); \
+			expect=$$(sed -n 's/^# expect: //p' $$case); \
+			test -n "$$expect" -a -n "$$variant" || { echo "FAIL $$name names no variant or expected failure"; exit 1; }; fi; \
+		out=$(ANTENNA_CASES_OUT)/$$name; log=$$out.log; mkdir -p $$out; \
+		klayout -b -r tests/antenna/draw_case.py -rd variant=$$variant -rd out=$$out/case.gds >$$log 2>&1 \
+			|| { echo "FAIL $$name: the case was not drawn"; tail -3 $$log; exit 1; }; \
+		$(MAKE) --no-print-directory check-antenna ANTENNA_GDS=$$out/case.gds ANTENNA_TOP=antenna_case \
+			ANTENNA_OUT=$$out ANTENNA_THREADS=1 >>$$log 2>&1; status=$$?; \
+		if [ -z "$$expect" ]; then \
+			[ $$status -eq 0 ] && grep -q "^PASS" $$log || { echo "FAIL $$name: the check did not pass"; tail -3 $$log; exit 1; }; \
+			echo "$$name: $$(grep -m1 '^PASS' $$log)"; continue; fi; \
+		if [ $$status -eq 0 ]; then echo "FAIL $$name: the check passed"; exit 1; fi; \
+		grep -q "^FAIL $$expect" $$log || { echo "FAIL $$name: no '$$expect' failure, exit $$status"; tail -3 $$log; exit 1; }; \
+		echo "$$name: $$(grep -m1 "^FAIL $$expect" $$log)"; \
+	done

@@ -19,6 +19,10 @@ global_route -start_incremental
 source flow/scripts/sram_hold.tcl
 with_sram_hold_margin [expr {$::env(GRT_SRAM_HOLD_MARGIN) - $::env(GRT_HOLD_MARGIN)}] \
     with_hold_cells_only repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -setup_margin 0.22
+# Hold cells in front of an SRAM input leave its diode on their own input's net
+source flow/scripts/macro_diodes.tcl
+place_macro_diodes grt_hold_diode
+global_connect
 detailed_placement
 # In a route stage run at 1217d21 on route-22's tree database, this incremental
 # route stopped with GRT-0116 (congestion) after 814 hold cells had gone in, and the

@@ -8,6 +8,7 @@
 # is routed. Buffers are therefore resized in the round after the one that added them.
 source flow/scripts/hold_cells.tcl
 source flow/scripts/drive_procs.tcl
+source flow/scripts/macro_diodes.tcl
 set ::block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(CMD_SDC_FILE)
@@ -256,27 +257,6 @@ proc legalize_and_route {before} {
     check_antennas -report_file $::env(REPORTS_DIR)/5_3_eco_antennas.log
 }
 
-# The resizer counts antenna diodes as fanout, and sign-off does not, so the diodes
-# leave their nets while slew, capacitance and fanout are repaired, and join the
-# same nets again after it. Otherwise it splits nets that only their diodes take
-# over the fanout limit, with buffers that it sees with no wire (eco-1).
-proc repair_design_without_diodes {args} {
-    set held {}
-    foreach inst [$::block getInsts] {
-        if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} { continue }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                lappend held $iterm $net
-                $iterm disconnect
-            }
-        }
-    }
-    puts "Timing ECO: [expr {[llength $held] / 2}] diode pins held apart during repair_design"
-    repair_design {*}$args
-    foreach {iterm net} $held { $iterm connect $net }
-}
-
 # ROUND 1
 # Slew, capacitance and fanout, then setup and hold
 extract_and_read 5_3_eco1
@@ -284,11 +264,13 @@ set before [snapshot]
 global_route -start_incremental
 mend_clock_slew
 mend_electrical 1
-repair_design_without_diodes -slew_margin 10 -cap_margin 10
+repair_design_without_diodes repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -max_iterations 200 -skip_pin_swap
 mend_setup_drive 1
 with_hold_cells_only repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_iterations 200
 with_hold_cells_only mend_hold 1
+place_macro_diodes eco1_diode
+global_connect
 legalize_and_route $before
 
 # ROUNDS 2 AND 3
@@ -304,7 +286,7 @@ foreach round {2 3} {
     set before [snapshot]
     global_route -start_incremental
     mend_electrical $round
-    if {$round == 2} { repair_design_without_diodes -slew_margin 10 -cap_margin 10 }
+    if {$round == 2} { repair_design_without_diodes repair_design -slew_margin 10 -cap_margin 10 }
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -max_iterations 200 -skip_pin_swap \
         -skip_buffering -skip_gate_cloning -skip_buffer_removal
     if {$round == 2} { mend_setup_drive $round }
@@ -313,5 +295,7 @@ foreach round {2 3} {
     puts "Timing ECO: after round $round"
     report_worst_slack -max
     report_worst_slack -min
+    place_macro_diodes eco${round}_diode
+    global_connect
     legalize_and_route $before
 }
