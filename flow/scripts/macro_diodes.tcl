@@ -10,9 +10,10 @@
 # its cell; the router then joins the diode to the pin through the short wire
 # between them, well below the layers that the long wires take.
 # place_macro_diodes adds only what is missing: a pin whose net has no diode within
-# reach of it gets one. Repairs that split a net behind such a pin (hold cells in
-# front of an SRAM, buffers after one) leave the old diode on the other side, so the
-# global route stage and each round of the timing ECO run it again.
+# reach of it gets one. It runs after the hold cells of global route
+# (post_global_route.tcl). Repairs that split a net behind such a pin (hold cells in
+# front of an SRAM, buffers after one) leave the old diode on the other side, so
+# each round of the timing ECO runs it again.
 # The caller legalizes the new diodes (detailed_placement) and routes them.
 
 set ::macro_diode_master sg13g2_antennanp

@@ -19,9 +19,14 @@ global_route -start_incremental
 source flow/scripts/sram_hold.tcl
 with_sram_hold_margin [expr {$::env(GRT_SRAM_HOLD_MARGIN) - $::env(GRT_HOLD_MARGIN)}] \
     with_hold_cells_only repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -setup_margin 0.22
-# Hold cells in front of an SRAM input leave its diode on their own input's net
+# Diodes at the SRAMs' inputs and behind their outputs (macro_diodes.tcl), after the
+# hold cells, which stand in front of SRAM inputs, and after the stage's
+# repair_design. That counts a diode as fanout, and sign-off does not: the nets of
+# the SRAMs' bit masks, eight pins to a buffer, would reach the limit with their
+# diodes and be split into longer buffer chains. The incremental route below
+# routes them.
 source flow/scripts/macro_diodes.tcl
-place_macro_diodes grt_hold_diode
+place_macro_diodes grt_diode
 global_connect
 detailed_placement
 # In a route stage run at 1217d21 on route-22's tree database, this incremental

@@ -18,14 +18,6 @@ set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.15
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
-# Diodes at the SRAMs' inputs and behind their outputs (macro_diodes.tcl), legalized
-# before the first global route. Each SRAM output drives one gate, so with its diode
-# no net reaches the fanout limit that repair_design keeps.
-source flow/scripts/macro_diodes.tcl
-place_macro_diodes grt_diode
-global_connect
-detailed_placement
-
 # Repair after global route works on every failing endpoint, aims at
 # the stage margin of +0.20 ns and stops after 400 iterations, as after the tree
 # (post_cts.tcl), and without buffering, as after placement (post_detail_place.tcl).
