@@ -15,11 +15,12 @@ checks_verdict = status=$$?; grep -E "^(PASS|FAIL|INFO)" $(1); \
 # STAGE MARGINS
 # STAGE_DBS holds stage=database pairs. By default every stage database of the variant
 # that exists is judged, the routed block both before the timing ECO (5_2_route) and
-# after it. The routed ones are extracted again for each corner, because the flow's
+# after it. The global route stage is the database that detailed routing starts from,
+# 5_1_grt_sized once the resizing before detailed routing has written it. The routed ones are extracted again for each corner, because the flow's
 # final SPEF is nominal.
 STAGE_DBS ?= $(if $(wildcard $(CHECKS_RESULTS)/3_place.odb),place=$(CHECKS_RESULTS)/3_place.odb) \
 	$(if $(wildcard $(CHECKS_RESULTS)/4_cts.odb),cts=$(CHECKS_RESULTS)/4_cts.odb) \
-	$(if $(wildcard $(CHECKS_RESULTS)/5_1_grt.odb),grt=$(CHECKS_RESULTS)/5_1_grt.odb) \
+	$(if $(wildcard $(CHECKS_RESULTS)/5_1_grt_sized.odb),grt=$(CHECKS_RESULTS)/5_1_grt_sized.odb,$(if $(wildcard $(CHECKS_RESULTS)/5_1_grt.odb),grt=$(CHECKS_RESULTS)/5_1_grt.odb)) \
 	$(if $(wildcard $(CHECKS_RESULTS)/5_2_route.odb),route=$(CHECKS_RESULTS)/5_2_route.odb) \
 	$(if $(wildcard $(CHECKS_RESULTS)/6_final.odb),route=$(CHECKS_RESULTS)/6_final.odb,$(if $(wildcard $(CHECKS_RESULTS)/5_route.odb),route=$(CHECKS_RESULTS)/5_route.odb))
 RC_FILE ?= $(firstword $(wildcard flow/layer_rc.tcl) build/platform/ihp-sg13g2/setRC.tcl)
@@ -41,7 +42,7 @@ check-margins:
 # is the one before the timing ECO, which holds the global-routed netlist.
 RC_DB_STAGE ?= 5_2_route
 RC_DB ?= $(CHECKS_RESULTS)/$(RC_DB_STAGE).odb
-RC_GRT_DB ?= $(CHECKS_RESULTS)/5_1_grt.odb
+RC_GRT_DB ?= $(firstword $(wildcard $(CHECKS_RESULTS)/5_1_grt_sized.odb) $(CHECKS_RESULTS)/5_1_grt.odb)
 RC_OUT_DIR = $(CHECKS_OUT)/rc
 RC_SPEF = $(RC_OUT_DIR)/$(basename $(notdir $(RC_DB))).spef
 RC_EXTRACTED = $(RC_OUT_DIR)/$(basename $(notdir $(RC_DB))).nets.tsv

@@ -33,7 +33,7 @@ CTS_INPUTS = flow/scripts/sram_inputs.tcl flow/scripts/post_cts.tcl flow/scripts
 	flow/scripts/hold_cells.tcl flow/scripts/clock_fanout.tcl flow/scripts/drive_procs.tcl
 ROUTE_INPUTS = flow/scripts/pre_global_route.tcl flow/scripts/post_global_route.tcl flow/scripts/hold_cells.tcl \
 	flow/scripts/sram_hold.tcl flow/scripts/drive_procs.tcl flow/scripts/grt_estimate.tcl \
-	flow/scripts/pre_detail_route.tcl flow/scripts/macro_diodes.tcl
+	flow/scripts/pre_detail_route.tcl flow/scripts/macro_diodes.tcl flow/scripts/grt_layers.tcl
 ECO_INPUTS = flow/scripts/route_eco.tcl flow/scripts/extract_spef.tcl flow/scripts/hold_cells.tcl \
 	flow/scripts/drive_procs.tcl flow/scripts/macro_diodes.tcl
 FINAL_INPUTS =

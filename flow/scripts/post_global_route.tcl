@@ -24,7 +24,8 @@ with_sram_hold_margin [expr {$::env(GRT_SRAM_HOLD_MARGIN) - $::env(GRT_HOLD_MARG
 # repair_design. That counts a diode as fanout, and sign-off does not: the nets of
 # the SRAMs' bit masks, eight pins to a buffer, would reach the limit with their
 # diodes and be split into longer buffer chains. The incremental route below
-# routes them.
+# routes them, and setup is repaired on them at the start of detailed routing
+# (pre_detail_route.tcl).
 source flow/scripts/macro_diodes.tcl
 place_macro_diodes grt_diode
 global_connect

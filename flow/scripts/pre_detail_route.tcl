@@ -22,3 +22,35 @@ foreach name {Via1 Via2 Via3 Via4} {
     $layer setSpacing $cut_spacing
 }
 puts "Cut spacing: Via1 to Via4 at [ord::dbu_to_microns $cut_spacing] um"
+
+# SETUP WITH THE SRAM DIODES
+# The diodes of global route (post_global_route.tcl) load the buffer chains of the
+# SRAMs' bit masks, eight to a buffer: on the global route of 92a0556, u_feature1's
+# A_BM[53] to A_BM[60] read -0.474 ns behind 13 buf_1, and resizing on that
+# database took the block to +0.254 ns. Resizing in the session that put the diodes
+# in stops with EST-0104 (inconsistent parasitics state), so it is done here, on
+# the loaded database, before detailed routing: setup by resizing alone, to the
+# stage margin of +0.20 ns plus the 0.05 ns of legalization, then legalization and
+# an incremental global route of the moved cells' nets. The result is written as
+# 5_1_grt_sized.odb, the global-routed database that the router starts from, which
+# check-margins and check-rc read as the global route stage.
+source $::env(LAYER_PARASITICS_FILE)
+source $::env(FASTROUTE_TCL)
+source flow/scripts/grt_layers.tcl
+source flow/scripts/grt_estimate.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set ::clock_tree_built 1
+read_sdc $::env(CMD_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_global_route_parasitics
+report_worst_slack -max
+repair_timing -setup -setup_margin 0.25 -max_iterations 400 -skip_buffering -skip_buffer_removal \
+    -skip_gate_cloning -skip_pin_swap
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_global_route_parasitics
+report_worst_slack -max
+report_worst_slack -min
+write_db $::env(RESULTS_DIR)/5_1_grt_sized.odb
+

@@ -14,9 +14,7 @@
 # u_feature2 (x 2,448 to 2,477 um, y 1,274 to 1,418 um), and 30 rip-up iterations
 # did not clear it. On the same tree database 0.20 on Metal3 left 4 and 0.15 left
 # none, with Metal3 at 56% and Metal5 at 12% of their tracks.
-set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.15
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+source flow/scripts/grt_layers.tcl
 
 # Repair after global route works on every failing endpoint, aims at
 # the stage margin of +0.20 ns and stops after 400 iterations, as after the tree
