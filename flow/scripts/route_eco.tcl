@@ -250,6 +250,12 @@ proc legalize_and_route {before} {
 
     set route_args [list -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -verbose 1]
     detailed_route {*}$route_args
+    # The strict antenna check (check-antenna) reads some gates a little above the
+    # ratio that check_antennas computes: in route-24, a gate of
+    # u_map_update.queue_word[0][76] at 200.32 on Metal2 and one of _342812_ at 200.05
+    # on Metal3, against 200, where check_antennas passed. Nets within 10% of the
+    # limit get their diodes too.
+    if {[repair_antennas -ratio_margin 10]} { detailed_route {*}$route_args }
     for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
         if {![repair_antennas]} { break }
         detailed_route {*}$route_args
