@@ -538,6 +538,21 @@ placement parasitics unless the record says otherwise.
      - detailed routing: 0 violations
      - 243,391 cells, 15,723 flip-flops after synthesis; correlation
        0.560 ns (median 0.151 ns, 27 over)
+   * - ``route-24``
+     - 6dac221
+     - full run at 92a0556 (a diode at each SRAM input and behind each SRAM
+       output, after global route's hold cells; short nets' estimate of
+       dd76c5d); ``SIGNOFF PASS``; ``check-antenna`` 2 inputs at 200.32 and
+       200.05
+     - +0.651 placed, +0.369 after the tree, -0.474 at global route, -0.144
+       before the ECO, +0.105 after it
+     - see record
+     - +0.050 after the tree, +0.073 at global route, +0.020 before the ECO,
+       +0.052 after it
+     - 0
+     - detailed routing: 0 violations
+     - 240,938 cells after synthesis; correlation 0.749 ns (median 0.111 ns,
+       38 over)
    * - ``corr-2``
      - ab18a6a
      - global route against routing on ``route-11``'s databases before the
@@ -613,10 +628,11 @@ Records
 * ``route-22``: ``route-22.rst``, with ``route-22_layout.png``
 * ``g``: ``route-22.rst``, *Trial g*
 * ``route-23``: ``route-23.rst``, with ``route-23_layout.png``
+* ``route-24``: ``route-24.rst``, with ``route-24_layout.png``
 * ``units-1``: ``units-1.rst``, on ``route-8``'s placement
 * ``views-1``: ``views-1.rst``
 * ``label-1a`` to ``label-1c``, ``label-1m``: ``label-1.rst``
 
-``signoff.csv`` holds ``route-20``'s main figures as ``signoff run --record``
-wrote them (the sign-off at beb3ac9 in ``route-20.rst``). The command's record
-check holds later runs to them.
+``signoff.csv`` holds ``route-24``'s main figures as ``signoff run --record``
+wrote them (``make signoff RECORD=1`` at 92a0556, ``route-24.rst``), in place of
+``route-20``'s. The command's record check holds later runs to them.

@@ -74,14 +74,14 @@ def main(report, log):
         return 0
     for rule in sorted(markers):
         worst = max((ratio for ratio, _, _ in markers[rule] if ratio is not None), default=None)
-        figure = f", largest cumulative ratio {worst:.0f}" if worst is not None else ""
-        print(f"FAIL {rule}: {len(markers[rule])} gates{figure}")
+        figure = f", largest cumulative ratio {worst:.2f}" if worst is not None else ""
+        print(f"FAIL {rule}: {len(markers[rule])} gate shapes{figure}")
     shown = 0
     for rule in sorted(markers):
         for ratio, cell, where in sorted(markers[rule], key=lambda m: -(m[0] or 0)):
             if shown == SHOWN:
                 break
-            figure = f"{ratio:.0f}" if ratio is not None else "-"
+            figure = f"{ratio:.2f}" if ratio is not None else "-"
             print(f"marker {rule} ratio {figure} in cell {cell} at ({where})")
             shown += 1
     total = sum(len(found) for found in markers.values())
