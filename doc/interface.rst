@@ -442,9 +442,10 @@ address answers ``no such register``, and a write there changes nothing.
    * - 6
      - ``merge_dropped``
      - A merge was dropped, so its two components can stay apart. This
-       happens only when a spilled merge is still waiting when the walker
-       rewrites the run-list entry that it is read back from, one sweep after it
-       was spilled.
+       happens only when the runs of a sweep and the merges that it spilled need
+       more than the 512 words of its run list (three spilled merges share a
+       word), or when a spilled merge is still waiting as its list's next sweep
+       begins.
    * - 7
      - ``plot_dropped``
      - A plot found the plot queue full and was dropped.
@@ -704,13 +705,16 @@ and access schedules*.
      - A word is never placed in a cycle of a close read or of a threshold read.
        Outcomes are as under *Map streams*.
    * - ``u_run_list0``, ``u_run_list1``: five users
-     - Priority: walker write, walker read, spill read, label rewrite (masked
-       write of bits 63:55), feature-store read. The others wait. The feature
-       store reads a run only after its write. A walker read or spill read of an
-       entry before its rewrite is detected, and the merged labels due for
-       release at the end of that processing are then kept one processing
-       longer. A walker write into an entry that a spilled merge still has to
-       read drops the spilled merges of that list with ``merge_dropped``.
+     - Priority: walker write, walker read, spill write, spill read, label
+       rewrite (masked write of bits 63:55), feature-store read. The others
+       wait, and a label rewrite also waits while a spilled merge waits to be
+       written into that list. The feature store reads a run only after its
+       write. A walker read of an entry before its rewrite is detected, and the
+       merged labels due for release at the end of that processing are then
+       kept one processing longer. Runs fill a list from entry 0 and spilled
+       merges from entry 511 down. A run written into an entry that holds
+       spilled merges drops the spilled merges of that list with
+       ``merge_dropped``.
    * - ``u_parent``: merges, finds and the closure scan
      - Priority: link write of a merge, last-active write of a root's
        write-back, root write-back of a find, find read, closure-scan read. Reads
@@ -774,7 +778,11 @@ and access schedules*.
    * - Merge and a full merge queue
      - The queue is full when it held 16 merges at the start of the cycle. The
        merge is spilled, as is every later merge until the spilled ones have
-       been read back into the queue. A sweep can spill all its merges.
+       been read back into the queue. A spilled merge is written as its two
+       labels into the current run list, and the spilled merges are read back
+       newest first, those of the older list first. A sweep can spill all its
+       merges, and none is lost while its runs and a third of its spilled merges
+       fit in 512 entries.
    * - Plot and a full plot queue
      - The plot is dropped with ``plot_dropped``.
    * - Plots that close after the same sweep

@@ -450,24 +450,25 @@ two to five cycles each and can come one per beat. A merge that finds the queue
 full is spilled instead, and so is every later merge until the spilled ones have
 been read back:
 
-* Each merge comes from a run of the previous sweep that the current run overlaps
-  after its first. That previous run brings no other merge in the sweep, so one
-  mark per entry of the previous list (512 bits for each list) holds every merge
-  of a sweep.
-* The run that brought the merge also overlaps the entry before the marked one, so
-  the merge is read back as the labels of those two entries. This joins the same
-  components as the labels that the walker saw. The marks are read back in
-  rising order, the older list first, by one or two run-list reads each, and each
-  goes into the queue once it has room.
+* A spilled merge is written into the current list as the two labels that the
+  walker saw, three merges to a word, from entry 511 down, while the runs of the
+  sweep fill the list from entry 0. A 4-deep queue holds it until the list's port
+  is free. A beat that spills ends no run, except the last beat of the spilling
+  run, so that queue never holds more than two merges.
+* The spilled merges are read back newest first, those of the older list first,
+  by one run-list read each, into a 4-deep buffer ahead of the merge queue. A
+  read is issued only with room in that buffer.
 * While merges of the processed sweep are spilled, its adds wait, so that a run's
   merges still come ahead of its add, which marks the merged root active. Its
   processing also waits for them.
-* The walker rewrites the previous list one sweep after the merge was spilled. A
-  mark whose entries are rewritten before it is read back is dropped with
-  ``merge_dropped``, and so are the other marks of that list. The entry before the
-  mark is rewritten at the earliest one sweep less a beat after the merge came, so
-  this needs a merge to wait about as long as a whole sweep, far longer than the
-  processing bound D below. No bench run sets ``merge_dropped``.
+* A list keeps its spilled merges until the sweep after next begins to fill it,
+  and they are all read back before the processing of their sweep ends, at most
+  D cycles after the next sweep's first beat. A merge is lost, with
+  ``merge_dropped``, only when a sweep's runs and its spilled merges need more
+  than the list's 512 words. The words of spilled merges are free again only
+  once all of them have been read back, so a sweep of n runs has room for
+  3 (512 - n) merges spilled in one burst. The most that a bench run holds is 200
+  merges beside 255 runs, against room for 771.
 
 The merges of sweep ``t + 1`` do not wait for the processing of sweep ``t`` to
 end. They are done as they reach the head, ahead of the remaining adds of ``t``.
@@ -528,15 +529,16 @@ of one address meet. Budgets count accesses in one sweep of 4,096 cycles.
    * - ``u_run_list0``, ``u_run_list1``
      - The walker writes each kept run once, in the cycle after its end beat,
        into the current list, and reads the previous list ahead at up to one word
-       per cycle. Spilled merges are read back from the list of the previous
-       runs. The feature store reads runs back and rewrites their root label
-       (masked write of bits 63:55). Priority: walker write, walker read, spill
+       per cycle. Spilled merges are written into the current list from entry
+       511 down, one masked write each, and read back from either list. The
+       feature store reads runs back and rewrites their root label (masked write
+       of bits 63:55). Priority: walker write, walker read, spill write, spill
        read, label rewrite, feature-store read.
      - The feature store reads a run only after its write. A walker read of an
        entry before its rewrite is detected, and the merged labels are then kept
        one processing longer.
-     - 3,066 per list (512 writes, 508 walker reads, 1,022 spill reads, 512
-       reads and 512 rewrites)
+     - 3,066 per list (512 writes, 508 walker reads, 511 spill writes, 511
+       spill reads, 512 reads and 512 rewrites)
    * - ``u_parent``
      - Link writes at merges and links (up to one per cycle), last-active writes
        at a root's write-back, find reads (one per hop, also for combines), and a
@@ -562,21 +564,46 @@ of one address meet. Budgets count accesses in one sweep of 4,096 cycles.
        the root is held.
 
 The processing of a sweep (all its adds, merges and combines) ends at most D
-cycles after the next sweep's first beat. Without links the largest D seen in
-simulation is 2,064 cycles, when 512 adds to different roots are still queued at
-the end of a sweep, which happens after a run every beat in the last 512 beats.
-An add to a root other than the held one takes a slot every 4 cycles, so D is
-about 12 cycles plus 4 for each such add left at the sweep end, plus about 4 for
-each find hop. Merges of the next sweep done meanwhile add their own cycles,
-about 2 for each merge into the held root and about 11 for each link, whose
-combine comes after the adds. The largest D seen with links is 2,426 cycles, in
-the bench's pairs run (256 adds and 123 combines left at the sweep end). Links
-occur only while four or more merges are queued and never for a bridge. These
-figures were taken before merges could be spilled and before the merge bursts
-``revisits``, ``nesting`` and ``finds`` joined the bench's pairs and nesting runs.
-Then no link issued outside the pairs run and the status run's merge burst, so D
-and the labels of the other runs were as without links. D has not been measured
-since. A spilled merge adds about four cycles for its read-back.
+cycles after the next sweep's first beat. An add to a root other than the held
+one takes a slot every 4 cycles, so D is about 12 cycles plus 4 for each such add
+left at the sweep end, plus about 4 for each find hop. Merges of the next sweep
+done meanwhile add their own cycles, about 2 for each merge into the held root and
+about 11 for each link, whose combine comes after the adds. Links occur only while
+four or more merges are queued and never for a bridge. A spilled merge is pushed
+back into the queue only while at most one merge waits there, so that a burst read
+back from the list is merged into held roots instead of being linked.
+
+We measure D with ``make processing-bound``, which runs every bench run with a
+probe on the walker and the label table and takes the largest D over sweeps that
+follow each other back to back:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 64
+
+   * - Bench run
+     - Largest D
+     - Load at the sweep end
+   * - ``pairs``
+     - 2,832
+     - the late burst of 255 merges from beat 3,584, with up to 200 merges
+       spilled at once beside 255 runs
+   * - ``labels``
+     - 1,640
+     - merge bursts of the label scenarios
+   * - ``status``
+     - 1,283
+     - the bridge in the first beats, with up to 155 merges spilled beside 200
+       runs
+   * - ``runs``
+     - 645
+     - dense runs in the last beats
+   * - others
+     - 5 or less
+     - no burst near a sweep end (the bridge run has no sweeps back to back)
+
+With the spilled merges pushed whenever the queue had room, the late burst was
+linked and combined and took 3,938 cycles.
 
 Patterns that lose runs
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -189,6 +189,7 @@ module cmd #(
   logic [8:0]     merge_b;
   logic           merge_parity;
   logic           merge_full;
+  logic           merge_backlog;
   logic [1:0]     merge_waiting;
   logic           sweep_start;
   logic [11:0]    sweep_number;
@@ -482,6 +483,7 @@ module cmd #(
     .merge_b                  (merge_b),
     .merge_parity             (merge_parity),
     .merge_full               (merge_full),
+    .merge_backlog            (merge_backlog),
     .merge_waiting            (merge_waiting),
     .sweep_start              (sweep_start),
     .sweep_number             (sweep_number),
@@ -518,6 +520,7 @@ module cmd #(
     .merge_b                  (merge_b),
     .merge_parity             (merge_parity),
     .merge_full               (merge_full),
+    .merge_backlog            (merge_backlog),
     .merge_waiting            (merge_waiting),
     .sweep_start              (sweep_start),
     .sweep_number             (sweep_number),

@@ -14,6 +14,7 @@ module label_table (
   input  logic [8:0]  merge_b,
   input  logic        merge_parity,
   output logic        merge_full,
+  output logic        merge_backlog,     // two or more merges queued
   input  logic [1:0]  merge_waiting,      // merges spilled by the walker, by parity
 
   // SWEEP AND LIST STATE
@@ -521,6 +522,7 @@ module label_table (
   // the merges behind it go to the held root at one per cycle.
   assign follow_shares = mq_follow_valid & (mq_follow_a == mq_a);
   assign link_now      = mq_crowded & ~follow_shares;
+  assign merge_backlog = mq_follow_valid;
   assign chain_ok      = link_now & merge_root & second_root & ~member(mq_a) & ~member(mq_b);
   assign link_spaced   = ~win_link[0];
   assign run_waits     = linking(run_label[0]);

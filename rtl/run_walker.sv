@@ -27,6 +27,7 @@ module run_walker (
   output logic [8:0]  merge_b,
   output logic        merge_parity,
   input  logic        merge_full,
+  input  logic        merge_backlog,
   output logic [1:0]  merge_waiting,      // spilled merges not yet queued, by parity
 
   // SWEEP AND LIST STATE
@@ -83,8 +84,6 @@ module run_walker (
 
   logic [8:0]  head_label;
   logic        head_valid;
-
-  logic [8:0]  head_index;         // list index of the head run
 
   assign head_label = fifo_label[0];
   assign head_valid = fifo_count != 3'd0;
@@ -157,48 +156,59 @@ module run_walker (
 
   // MERGE SPILL
   // A merge that finds the queue full, or finds earlier merges spilled, is
-  // marked against the head run's entry in the previous list instead of being
-  // queued. The run that brought it also overlaps the entry before, so the
-  // merge is later read back as the labels of those two entries, which joins
-  // the same components. A sweep marks each entry at most once and in rising
-  // order, and the marks are read back in that order, the older list first.
-  // The entries stay until the list is rewritten one sweep later, so a mark
-  // whose entry is rewritten first is dropped and flagged.
-  logic [511:0] spill [2];           // by list of the marked entries
-  logic [9:0]   spill_count [2];
-  logic [8:0]   spill_pointer [2];   // no mark lies below it
-  logic [1:0]   spill_found;         // the pointer is at a mark
-  logic         spill_busy;
-  logic         spill_set;
-  logic         direct_push;
+  // written as a label pair into the top of the current list, three pairs to
+  // a word, while the runs of the sweep fill the list from the bottom. The
+  // pairs are read back in their order, from the older list first, and queued
+  // as room allows. A list keeps its pairs until the sweep after next starts
+  // to fill it, so a pair is lost only when the runs and the pairs of one
+  // sweep need more than the 512 words of its list.
+  localparam int WriteDepth = 4;
+  localparam int ReadDepth  = 4;
 
-  logic         fetch_active;
-  logic         fetch_list;
-  logic [8:0]   fetch_index;
-  logic         fetch_need_a;        // entry before the mark still to be read
-  logic         fetch_need_b;
-  logic         fetch_have_a;
-  logic [8:0]   fetch_a;
-  logic [8:0]   fetch_b;
-  logic [63:0]  fetch_word;
-  logic         fetch_push;
-  logic         fetch_lost;
-  logic         last_valid;          // label of the last mark read back
-  logic         last_list;
-  logic [8:0]   last_index;
-  logic [8:0]   last_label;
-  logic [1:0]   pushed_delay;        // a fetched merge is not yet at the queue head
-  logic [1:0]   fetch_pending;       // reads in flight
-  logic [1:0]   fetch_pending_a;     // of them, reads of the entry before the mark
+  logic [9:0]  put_word  [2];        // next pair written, counted from the top
+  logic [1:0]  put_slot  [2];
+  logic [9:0]  take_word [2];        // next pair read back
+  logic [1:0]  take_slot [2];
+  logic [1:0]  stack_any;
+  logic [1:0]  stack_clear;
+  logic        spill_busy;
+  logic        spill_set;
+  logic        spill_lost;
+  logic        direct_push;
 
-  assign spill_busy  = (spill_count[0] != 10'd0) | (spill_count[1] != 10'd0) | fetch_active;
+  logic        pend_list  [WriteDepth];
+  logic [8:0]  pend_a     [WriteDepth];
+  logic [8:0]  pend_b     [WriteDepth];
+  logic [2:0]  pend_count;
+  logic        pend_write;
+  logic [1:0]  pend_use;
+  logic        pend_room;
+
+  logic        back_list  [ReadDepth];
+  logic [8:0]  back_a     [ReadDepth];
+  logic [8:0]  back_b     [ReadDepth];
+  logic [2:0]  back_count;
+  logic [1:0]  back_flight;          // reads issued and not yet returned
+  logic        back_read;
+  logic [1:0]  back_use;
+  logic        back_list_read;       // list of the read issued
+  logic        fetch_push;
+  logic [8:0]  push_address [2];
+  logic [8:0]  pop_address  [2];
+  logic [1:0]  pend_hold;          // a pair waits for the list
+
+  assign stack_any[0] = (put_word[0] != take_word[0]) | (put_slot[0] != take_slot[0]);
+  assign stack_any[1] = (put_word[1] != take_word[1]) | (put_slot[1] != take_slot[1]);
+
+  assign spill_busy  = (stack_any != 2'b00) | (pend_count != 3'd0) | (back_count != 3'd0)
+                     | (back_flight != 2'd0);
   assign direct_push = beat_valid & further & ~merge_full & ~spill_busy;
   assign spill_set   = beat_valid & further & (merge_full | spill_busy);
 
   assign merge_push    = direct_push | fetch_push;
-  assign merge_a       = fetch_push ? fetch_a : run_label;
-  assign merge_b       = fetch_push ? fetch_b : head_label;
-  assign merge_parity  = fetch_push ? ~fetch_list : cur_sel;
+  assign merge_a       = fetch_push ? back_a[0] : run_label;
+  assign merge_b       = fetch_push ? back_b[0] : head_label;
+  assign merge_parity  = fetch_push ? back_list[0] : cur_sel;
 
   // RUN END
   logic       finish;
@@ -326,24 +336,32 @@ module run_walker (
   assign walk_rd_use[0] = prefetch & ~prev_sel;
   assign walk_rd_use[1] = prefetch & prev_sel;
 
-  // Spill reads come after the walker's own accesses and before the engine's.
-  logic       fetch_read;
-  logic [8:0] fetch_address;
-  logic [1:0] fetch_use;
+  // Pair writes and reads come after the walker's own accesses and before the
+  // engine's. A pair write takes the port before a pair read.
+  logic [1:0] spill_use;
 
-  assign fetch_read    = fetch_active & (fetch_need_a | fetch_need_b) & ~boundary
-                       & ~walk_wr_use[fetch_list] & ~walk_rd_use[fetch_list];
-  assign fetch_address = fetch_need_a ? fetch_index - 9'd1 : fetch_index;
-  assign fetch_use[0]  = fetch_read & ~fetch_list;
-  assign fetch_use[1]  = fetch_read & fetch_list;
+  assign pend_write  = (pend_count != 3'd0) & ~walk_wr_use[pend_list[0]] & ~walk_rd_use[pend_list[0]]
+                     & pend_room;
+  assign pend_use[0] = pend_write & ~pend_list[0];
+  assign pend_use[1] = pend_write & pend_list[0];
+
+  assign back_list_read = stack_any[prev_sel] ? prev_sel : cur_sel;
+  assign back_read      = ~boundary & stack_any[back_list_read] & ~stack_clear[back_list_read]
+                        & ({1'b0, back_count} + {2'd0, back_flight} < 4'(ReadDepth))
+                        & ~walk_wr_use[back_list_read] & ~walk_rd_use[back_list_read]
+                        & ~pend_use[back_list_read];
+  assign back_use[0]    = back_read & ~back_list_read;
+  assign back_use[1]    = back_read & back_list_read;
+
+  assign spill_use = pend_use | back_use;
 
   assign eng_wr_grant  = eng_wr_req & ~walk_wr_use[eng_wr_list] & ~walk_rd_use[eng_wr_list]
-                       & ~fetch_use[eng_wr_list];
+                       & ~spill_use[eng_wr_list] & ~pend_hold[eng_wr_list];
   assign eng_wr_use[0] = eng_wr_grant & ~eng_wr_list;
   assign eng_wr_use[1] = eng_wr_grant & eng_wr_list;
 
   assign eng_rd_grant  = eng_rd_req & ~walk_wr_use[eng_rd_list] & ~walk_rd_use[eng_rd_list]
-                       & ~fetch_use[eng_rd_list] & ~eng_wr_use[eng_rd_list];
+                       & ~spill_use[eng_rd_list] & ~eng_wr_use[eng_rd_list];
   assign eng_rd_use[0] = eng_rd_grant & ~eng_rd_list;
   assign eng_rd_use[1] = eng_rd_grant & eng_rd_list;
 
@@ -363,13 +381,9 @@ module run_walker (
     end
   end
 
-  // Spill reads of the previous list can also find a label that its
-  // processing has not yet rewritten, so the label table checks them too.
-  // They never meet a prefetch, which uses the same macro.
-  assign walk_read       = prefetch | fetch_use[prev_sel] | (boundary & (head_count != 3'd0));
+  assign walk_read       = prefetch | (boundary & (head_count != 3'd0));
   assign walk_read_list  = boundary ? cur_sel : prev_sel;
-  assign walk_read_index = boundary ? {6'd0, head_count - 3'd1}
-                         : (prefetch ? prefetch_index : fetch_address);
+  assign walk_read_index = boundary ? {6'd0, head_count - 3'd1} : prefetch_index;
 
   // LIST MACROS
   logic [63:0] list_read_data [2];
@@ -381,25 +395,33 @@ module run_walker (
     logic [63:0] data;
     logic [63:0] mask;
 
+    logic [53:0] slot_mask;
+
     always_comb begin
-      select  = walk_wr_use[l] | walk_rd_use[l] | fetch_use[l] | eng_wr_use[l] | eng_rd_use[l];
-      write   = walk_wr_use[l] | eng_wr_use[l];
+      select  = walk_wr_use[l] | walk_rd_use[l] | spill_use[l] | eng_wr_use[l] | eng_rd_use[l];
+      write   = walk_wr_use[l] | pend_use[l] | eng_wr_use[l];
       address = eng_rd_index;
       if (walk_wr_use[l]) begin
         address = write_index;
       end else if (walk_rd_use[l]) begin
         address = prefetch_index;
-      end else if (fetch_use[l]) begin
-        address = fetch_address;
+      end else if (pend_use[l]) begin
+        address = push_address[l];
+      end else if (back_use[l]) begin
+        address = pop_address[l];
       end else if (eng_wr_use[l]) begin
         address = eng_wr_index;
       end
     end
 
-    // Data and mask follow the walker's write alone, which comes from flops. Any
-    // other write is the engine's label rewrite, and a read ignores both.
-    assign data = walk_wr_use[l] ? write_word : {eng_wr_label, 55'd0};
-    assign mask = walk_wr_use[l] ? {64{1'b1}} : {{9{1'b1}}, 55'd0};
+    // Data and mask come from flops. While a pair waits for this list the
+    // engine does not write it, so any write other than the walker's is then
+    // the pair's, and otherwise the engine's label rewrite. A read ignores both.
+    assign slot_mask = {{18{pend_hold[l] & (put_slot[l] == 2'd2)}}, {18{pend_hold[l] & (put_slot[l] == 2'd1)}},
+                        {18{pend_hold[l] & (put_slot[l] == 2'd0)}}};
+
+    assign data = walk_wr_use[l] ? write_word : {eng_wr_label, 1'b0, {3{pend_a[0], pend_b[0]}}};
+    assign mask = walk_wr_use[l] ? {64{1'b1}} : {{9{~pend_hold[l]}}, 1'b0, slot_mask};
 
     if (l == 0) begin : g_list0
       sram_512x64 u_run_list0 (
@@ -552,178 +574,195 @@ module run_walker (
     end
   end
 
-  // HEAD INDEX
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      head_index <= 9'd0;
-    end else if (boundary) begin
-      head_index <= 9'd0;
-    end else if (pop) begin
-      head_index <= head_index + 9'd1;
-    end
+  // SPILL STACKS
+  // A run written onto a word of pairs, or a list that its next sweep starts
+  // to fill while it still holds pairs, drops the pairs of that list. Both
+  // pointers return to the top once the last pair has been read.
+  logic [9:0] run_top    [2];       // words taken by runs of the list's sweep
+  logic [9:0] stack_low  [2];       // lowest word that holds a pair
+  logic [1:0] stack_room;
+  logic [1:0] run_over;
+  logic [9:0] take_word_next [2];
+  logic [1:0] take_slot_next [2];
+  logic [1:0] take_last;
+
+  for (genvar l = 0; l < 2; l++) begin : g_stack
+    assign run_top[l]        = written[l] + {9'd0, write_valid & (write_list == l)};
+    assign push_address[l]   = ~put_word[l][8:0];
+    assign pop_address[l]    = ~take_word[l][8:0];
+    assign stack_low[l]      = (put_slot[l] == 2'd0) ? 10'd512 - put_word[l] : 10'd511 - put_word[l];
+    assign stack_room[l]     = (put_word[l] < 10'd512) & ({1'b0, push_address[l]} >= run_top[l]);
+    assign run_over[l]       = write_valid & (write_list == l) & stack_any[l] & ({1'b0, write_index} >= stack_low[l]);
+    assign stack_clear[l]    = run_over[l] | (boundary & (prev_sel == l) & stack_any[l]);
+    assign pend_hold[l]      = (pend_count != 3'd0) & (pend_list[0] == l);
+    assign take_word_next[l] = take_word[l] + {9'd0, take_slot[l] == 2'd2};
+    assign take_slot_next[l] = (take_slot[l] == 2'd2) ? 2'd0 : take_slot[l] + 2'd1;
+    assign take_last[l]      = (take_word_next[l] == put_word[l]) & (take_slot_next[l] == put_slot[l]);
   end
-
-  // SPILL MARKS
-  // A walker write into an entry that a mark still needs, or a new sweep that
-  // finds marks left in the vector it is about to fill, drops the marks of
-  // that list. The write is checked in the cycle of its keep, so that the
-  // marks go before any read that could follow the write.
-  logic       drain_list;
-  logic       fetch_start;
-  logic [1:0] spill_clear;
-  logic       spill_lost;
-  logic [8:0] write_next;
-  logic [8:0] keep_next;
-  logic       keep_hit;
-  logic       write_hit;
-
-  assign drain_list  = (spill_count[cur_sel] != 10'd0) ? cur_sel : prev_sel;
-  assign fetch_start = ~fetch_active & (fetch_pending == 2'b00) & ~merge_full & ~boundary
-                     & spill_found[drain_list];
-  assign write_next  = write_index + 9'd1;
-  assign keep_next   = cur_count[8:0] + 9'd1;
-  assign keep_hit    = keep & (spill[cur_sel][cur_count[8:0]]
-                               | ((cur_count[8:0] != 9'd511) & spill[cur_sel][keep_next]));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_hit <= 1'b0;
-    end else begin
-      write_hit <= keep_hit;
-    end
-  end
-
-  always_comb begin
-    spill_clear = 2'b00;
-    if (write_hit) begin
-      spill_clear[write_list] = 1'b1;
-    end
-    if (boundary & (spill_count[cur_sel] != 10'd0)) begin
-      spill_clear[cur_sel] = 1'b1;
-    end
-  end
-
-  assign spill_lost = spill_clear != 2'b00;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      spill[0]         <= '0;
-      spill[1]         <= '0;
-      spill_count[0]   <= 10'd0;
-      spill_count[1]   <= 10'd0;
-      spill_pointer[0] <= 9'd0;
-      spill_pointer[1] <= 9'd0;
-      spill_found      <= 2'b00;
+      put_word[0]  <= 10'd0;
+      put_word[1]  <= 10'd0;
+      put_slot[0]  <= 2'd0;
+      put_slot[1]  <= 2'd0;
+      take_word[0] <= 10'd0;
+      take_word[1] <= 10'd0;
+      take_slot[0] <= 2'd0;
+      take_slot[1] <= 2'd0;
     end else begin
       for (int l = 0; l < 2; l++) begin
-        if (spill_clear[l]) begin
-          spill[l]       <= '0;
-          spill_count[l] <= 10'd0;
-        end else begin
-          if (spill_set & (prev_sel == l[0])) begin
-            spill[l][head_index] <= 1'b1;
-          end
-          if (fetch_start & (drain_list == l[0])) begin
-            spill[l][spill_pointer[l]] <= 1'b0;
-          end
-          spill_count[l] <= spill_count[l] + {9'd0, spill_set & (prev_sel == l[0])}
-                          - {9'd0, fetch_start & (drain_list == l[0])};
+        if (stack_clear[l] | (back_use[l] & take_last[l])) begin
+          put_word[l]  <= 10'd0;
+          put_slot[l]  <= 2'd0;
+          take_word[l] <= 10'd0;
+          take_slot[l] <= 2'd0;
+        end else if (pend_use[l]) begin
+          put_word[l] <= put_word[l] + {9'd0, put_slot[l] == 2'd2};
+          put_slot[l] <= (put_slot[l] == 2'd2) ? 2'd0 : put_slot[l] + 2'd1;
+        end else if (back_use[l]) begin
+          take_word[l] <= take_word_next[l];
+          take_slot[l] <= take_slot_next[l];
         end
-        // The scan looks at one entry per cycle and stops at a mark.
-        if (boundary & (cur_sel == l[0])) begin
-          spill_pointer[l] <= 9'd0;
-          spill_found[l]   <= 1'b0;
-        end else if (spill_clear[l] | (fetch_start & (drain_list == l[0]))) begin
-          spill_found[l] <= 1'b0;
-        end else if (~spill_found[l] & (spill_count[l] != 10'd0)) begin
-          if (spill[l][spill_pointer[l]]) begin
-            spill_found[l] <= 1'b1;
-          end else begin
-            spill_pointer[l] <= spill_pointer[l] + 9'd1;
-          end
-        end
+      end
+    end
+  end
+
+  // SPILL WRITES
+  // The queue ahead of the list port holds at most two pairs: a beat that
+  // spills ends no run, except the last beat of the spilling run.
+  logic       pend_take;
+  logic       pend_accept;
+  logic       pend_drop;
+  logic [2:0] pend_after;
+
+  assign pend_room   = stack_room[pend_list[0]];
+  assign pend_drop   = (pend_count != 3'd0) & ~pend_room;
+  assign pend_take   = pend_write | pend_drop;
+  assign pend_after  = pend_count - {2'd0, pend_take};
+  assign pend_accept = spill_set & (pend_after != 3'(WriteDepth));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pend_count <= 3'd0;
+    end else begin
+      pend_count <= pend_after + {2'd0, pend_accept};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < WriteDepth; e++) begin
+      if (pend_accept & (pend_after == 3'(e))) begin
+        pend_list[e] <= cur_sel;
+        pend_a[e]    <= run_label;
+        pend_b[e]    <= head_label;
+      end else if (pend_take & (e < WriteDepth - 1)) begin
+        pend_list[e] <= pend_list[(e + 1) % WriteDepth];
+        pend_a[e]    <= pend_a[(e + 1) % WriteDepth];
+        pend_b[e]    <= pend_b[(e + 1) % WriteDepth];
       end
     end
   end
 
   // SPILL READ-BACK
-  // One mark at a time, started only while the queue has room, so that the
-  // merge finds room when its labels arrive: nothing else pushes meanwhile.
-  logic       fetch_hit;
-  logic       last_fits;
-
-  assign last_fits  = last_valid & (last_list == drain_list)
-                    & (last_index == spill_pointer[drain_list] - 9'd1);
-  assign fetch_hit  = fetch_active & write_valid & (write_list == fetch_list)
-                    & ((fetch_need_a & (write_next == fetch_index)) | (fetch_need_b & (write_index == fetch_index)));
-  assign fetch_lost = fetch_hit;
-  assign fetch_push = fetch_active & ~fetch_lost & fetch_have_a & fetch_pending[1] & ~fetch_pending_a[1];
+  // A read is issued only with room for its pair. The pair is pushed only
+  // while at most one merge is queued, because a crowded queue links its
+  // merges and leaves their combines until after the adds, which lengthens
+  // the processing.
+  logic [1:0] flight_valid;
+  logic       flight_list [2];
+  logic [1:0] flight_slot [2];
+  logic [63:0] flight_word;
+  logic [8:0] flight_a;
+  logic [8:0] flight_b;
+  logic       back_take;
+  logic [2:0] back_after;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fetch_active    <= 1'b0;
-      fetch_pending   <= 2'b00;
-      fetch_pending_a <= 2'b00;
-      last_valid      <= 1'b0;
-      pushed_delay    <= 2'b00;
+      flight_valid <= 2'b00;
     end else begin
-      fetch_pending   <= {fetch_pending[0], fetch_read};
-      fetch_pending_a <= {fetch_pending_a[0], fetch_read & fetch_need_a};
-      pushed_delay    <= {pushed_delay[0], fetch_push};
-      if (fetch_start) begin
-        fetch_active <= 1'b1;
-      end else if (fetch_push | fetch_lost) begin
-        fetch_active <= 1'b0;
-      end
-      if (fetch_push) begin
-        last_valid <= 1'b1;
-      end else if (boundary | (write_valid & (write_list == last_list) & (write_index == last_index))) begin
-        last_valid <= 1'b0;
-      end
+      flight_valid <= {flight_valid[0], back_read};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (fetch_start) begin
-      fetch_list   <= drain_list;
-      fetch_index  <= spill_pointer[drain_list];
-      fetch_need_a <= ~last_fits;
-      fetch_need_b <= 1'b1;
-      fetch_have_a <= last_fits;
-      fetch_a      <= last_label;
+    flight_list[0] <= back_list_read;
+    flight_slot[0] <= take_slot[back_list_read];
+    flight_list[1] <= flight_list[0];
+    flight_slot[1] <= flight_slot[0];
+  end
+
+  assign back_flight = {1'b0, flight_valid[0]} + {1'b0, flight_valid[1]};
+  assign flight_word = flight_list[1] ? list_read_data[1] : list_read_data[0];
+  assign flight_a    = (flight_slot[1] == 2'd0) ? flight_word[17:9]
+                     : ((flight_slot[1] == 2'd1) ? flight_word[35:27] : flight_word[53:45]);
+  assign flight_b    = (flight_slot[1] == 2'd0) ? flight_word[8:0]
+                     : ((flight_slot[1] == 2'd1) ? flight_word[26:18] : flight_word[44:36]);
+
+  assign fetch_push = (back_count != 3'd0) & ~merge_backlog;
+  assign back_take  = fetch_push;
+  assign back_after = back_count - {2'd0, back_take};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      back_count <= 3'd0;
     end else begin
-      if (fetch_read) begin
-        if (fetch_need_a) begin
-          fetch_need_a <= 1'b0;
-        end else begin
-          fetch_need_b <= 1'b0;
-        end
-      end
-      if (fetch_pending_a[1]) begin
-        fetch_a      <= fetch_word[63:55];
-        fetch_have_a <= 1'b1;
-      end
-    end
-    if (fetch_push) begin
-      last_list  <= fetch_list;
-      last_index <= fetch_index;
-      last_label <= fetch_b;
+      back_count <= back_after + {2'd0, flight_valid[1]};
     end
   end
 
-  assign fetch_word = fetch_list ? list_read_data[1] : list_read_data[0];
-  assign fetch_b    = fetch_word[63:55];
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ReadDepth; e++) begin
+      if (flight_valid[1] & (back_after == 3'(e))) begin
+        back_list[e] <= flight_list[1];
+        back_a[e]    <= flight_a;
+        back_b[e]    <= flight_b;
+      end else if (back_take & (e < ReadDepth - 1)) begin
+        back_list[e] <= back_list[(e + 1) % ReadDepth];
+        back_a[e]    <= back_a[(e + 1) % ReadDepth];
+        back_b[e]    <= back_b[(e + 1) % ReadDepth];
+      end
+    end
+  end
 
   // Merges of a parity count as waiting until a fetched one is at the queue
   // head, two cycles after its push. The flags are registered for the label
   // table's timing. A spilled merge's run is added at least four cycles after
   // the spill, and its sweep's processing ends no earlier than two cycles
   // after the sweep's last beat, so the cycle of delay is never seen.
+  logic [1:0] pushed_delay;
   logic       pushed_parity;
+  logic [1:0] pend_has;
+  logic [1:0] back_has;
+  logic [1:0] flight_has;
+
+  always_comb begin
+    pend_has   = 2'b00;
+    back_has   = 2'b00;
+    flight_has = 2'b00;
+    for (int e = 0; e < WriteDepth; e++) begin
+      pend_has = pend_has | ({pend_list[e], ~pend_list[e]} & {2{3'(e) < pend_count}});
+    end
+    for (int e = 0; e < ReadDepth; e++) begin
+      back_has = back_has | ({back_list[e], ~back_list[e]} & {2{3'(e) < back_count}});
+    end
+    for (int f = 0; f < 2; f++) begin
+      flight_has = flight_has | ({flight_list[f], ~flight_list[f]} & {2{flight_valid[f]}});
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pushed_delay <= 2'b00;
+    end else begin
+      pushed_delay <= {pushed_delay[0], fetch_push};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (fetch_push) begin
-      pushed_parity <= ~fetch_list;
+      pushed_parity <= back_list[0];
     end
   end
 
@@ -732,12 +771,13 @@ module run_walker (
       merge_waiting <= 2'b00;
     end else begin
       for (int q = 0; q < 2; q++) begin
-        merge_waiting[q] <= (spill_count[1 - q] != 10'd0)
-                          | (fetch_active & (fetch_list != q[0]))
+        merge_waiting[q] <= stack_any[q] | pend_has[q] | back_has[q] | flight_has[q]
                           | ((pushed_delay != 2'b00) & (pushed_parity == q[0]));
       end
     end
   end
+
+  assign spill_lost = (spill_set & ~pend_accept) | pend_drop | (stack_clear != 2'b00);
 
   // FLAGS
   always_ff @(posedge clk or negedge rst_n) begin
@@ -746,7 +786,7 @@ module run_walker (
       merge_dropped <= 1'b0;
     end else begin
       labels_full   <= finish & ~has_now & ~alloc_ready;
-      merge_dropped <= spill_lost | fetch_lost;
+      merge_dropped <= spill_lost;
     end
   end
 

@@ -1780,7 +1780,7 @@ module cmd_tb;
   // same burst needs a find, about five cycles, and such merges every ten
   // beats among links every two beats fill the merge queue, so that most of
   // the burst is spilled.
-  task automatic revisits_at(int base);
+  task automatic revisits_at(int base, bit continued = 0);
     sweep_c s;
     labels_start();
 
@@ -1801,14 +1801,18 @@ module cmd_tb;
     push(s);
     s = new_sweep(17, 0);
     for (int g = 0; g < 51; g++) for (int i = 0; i < 5; i++) put_run(s, base + 20 * g + 4 * i, base + 20 * g + 4 * i + 2, 3100);
+    if (continued) put_run(s, 0, 1020, 2000);
     push(s);
-    push(new_sweep(21, 0));
+    s = new_sweep(21, 0);
+    if (continued) for (int i = 0; i < 500; i++) put_run(s, 2 * i, 2 * i, 2200);
+    push(s);
     push(new_sweep(25, 0));
+    if (continued) push(new_sweep(29, 0));
     wait_idle(300);
     status_check("after the revisits");
     reg_check(REG_LABELS);
     reg_expect(REG_PLOTS, 16'(plots_sent), " (PLOTS)");
-    min_plots = 4 * 51;
+    min_plots = 4 * 51 + int'(continued);
     min_words = 3 * CELLS;
   endtask
 
@@ -1820,6 +1824,40 @@ module cmd_tb;
   // next sweep starts
   task automatic test_late_revisits();
     revisits_at(8192 - 20 * 51);
+  endtask
+
+  // The late burst again, now with a run at bins 0 to 1,020 in its last sweep
+  // that a single bin every beat continues in the next sweep from its first
+  // beat, while the spilled merges of the burst are still waiting
+  task automatic test_late_revisits_continued();
+    revisits_at(7168, 1);
+  endtask
+
+  // A bridge over 480 single-bin runs in the last 960 bins, which brings a
+  // merge every beat, and a run at bins 0 to 1,020 that a single bin every beat
+  // continues in the next sweep
+  task automatic test_late_bridge();
+    sweep_c s;
+    int first = 8192 - 2 * 480;
+    labels_start();
+    s = new_sweep(5, 0);
+    for (int i = 0; i < 480; i++) put_run(s, first + 2 * i, first + 2 * i, 2500);
+    push(s);
+    s = new_sweep(9, 0);
+    put_run(s, 0, 1020, 2000);
+    put_run(s, first, 8191, 2600);
+    push(s);
+    s = new_sweep(13, 0);
+    for (int i = 0; i < 500; i++) put_run(s, 2 * i, 2 * i, 2200);
+    push(s);
+    push(new_sweep(17, 0));
+    push(new_sweep(21, 0));
+    wait_idle(300);
+    status_check("after the late bridge");
+    reg_check(REG_LABELS);
+    reg_expect(REG_PLOTS, 16'(plots_sent), " (PLOTS)");
+    min_plots = 2;
+    min_words = 3 * CELLS;
   endtask
 
   // 100 nested U-shaped components U_j, each with its left arm beside a rank-1
@@ -2604,7 +2642,7 @@ module cmd_tb;
   initial if (is_test("status")) begin test_status(); finish_run(); end
   initial if (is_test("bridge")) begin test_bridge(); finish_run(); end
   initial if (is_test("labels")) begin test_labels(); finish_run(); end
-  initial if (is_test("pairs")) begin test_pairs(); test_revisits(); test_late_revisits(); finish_run(); end
+  initial if (is_test("pairs")) begin test_pairs(); test_revisits(); test_late_revisits(); test_late_revisits_continued(); test_late_bridge(); finish_run(); end
   initial if (is_test("nesting")) begin test_nesting(); test_finds(); finish_run(); end
 
   function automatic bit is_test(string name);

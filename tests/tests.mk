@@ -47,3 +47,8 @@ four-state-case:
 		grep -q "^FAIL $$expect" $$log || { echo "FAIL $$name: no line 'FAIL $$expect'"; tail -3 $$log; exit 1; }; \
 		echo "$$name: $$(grep -m1 "^FAIL $$expect" $$log)"; \
 	done
+
+# PROCESSING BOUND
+.PHONY: processing-bound
+processing-bound:
+	@tests/processing_bound/run.sh $(TESTS_WORK)/processing_bound
