@@ -21,9 +21,24 @@ if {![info exists ::grt_short_net_um]} { set ::grt_short_net_um 30.0 }
 # capacitance is therefore raised by this factor.
 if {![info exists ::grt_short_net_cap_scale]} { set ::grt_short_net_cap_scale 1.14 }
 
+# Nets with an antenna diode are estimated on their Steiner trees too, whatever
+# their span. A diode stands beside the pin that it protects, often in the same
+# routing cell, so the global-route estimate counts the wire to the cell centre
+# twice for each. On route-24's databases the bit-mask chain of u_feature1, whose
+# nets carry four diodes each, read 0.75 ns slower at global route than routed,
+# and 0.40 ns slower with this rule.
+
+proc net_has_master {net master} {
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getInst] getMaster] eq $master} { return 1 }
+    }
+    return 0
+}
+
 proc estimate_global_route_parasitics {} {
     estimate_parasitics -global_routing
     set block [ord::get_db_block]
+    set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
     set limit [expr {round($::grt_short_net_um * [$block getDbUnitsPerMicron])}]
     set count 0
     set missed 0
@@ -36,7 +51,7 @@ proc estimate_global_route_parasitics {} {
     foreach net [$block getNets] {
         if {[$net getSigType] ne "SIGNAL"} continue
         set box [$net getTermBBox]
-        if {[$box dx] + [$box dy] >= $limit} continue
+        if {[$box dx] + [$box dy] >= $limit && ![net_has_master $net $diode_master]} continue
         set sta_net [sta::find_net [$net getName]]
         if {$sta_net eq "NULL" || $sta_net eq ""} { incr missed; continue }
         est::estimate_parasitic_net $sta_net
@@ -47,7 +62,7 @@ proc estimate_global_route_parasitics {} {
     est::set_v_wire_signal_rc_cmd $scene $resistance $capacitance
     # The delay calculator keeps its results until told that the parasitics changed
     sta::delays_invalid
-    puts "global-route parasitics: $count signal nets under $::grt_short_net_um um estimated on their Steiner trees"
+    puts "global-route parasitics: $count signal nets under $::grt_short_net_um um or with a diode estimated on their Steiner trees"
     if {$missed} { error "global-route parasitics: $missed short nets not found in the timing graph" }
     return $count
 }
