@@ -29,11 +29,15 @@ puts "Cut spacing: Via1 to Via4 at [ord::dbu_to_microns $cut_spacing] um"
 # A_BM[53] to A_BM[60] read -0.474 ns behind 13 buf_1, and resizing on that
 # database took the block to +0.254 ns. Resizing in the session that put the diodes
 # in stops with EST-0104 (inconsistent parasitics state), so it is done here, on
-# the loaded database, before detailed routing: setup by resizing alone, to the
-# stage margin of +0.20 ns plus the 0.05 ns of legalization, then legalization and
-# an incremental global route of the moved cells' nets. The result is written as
-# 5_1_grt_sized.odb, the global-routed database that the router starts from, which
-# check-margins and check-rc read as the global route stage.
+# the loaded database, before detailed routing: setup by resizing alone, then
+# legalization and an incremental global route of the moved cells' nets. The
+# margin is 0.45 ns because the label table's endpoints read up to 0.38 ns worse
+# routed than at global route in route-24 (run_stop[2][12] +0.326 ns against
+# -0.055 ns), so a routed margin of 0 needs that much here. On route-24's
+# database this upsized 107 cells in 260 s and took the worst endpoint from
+# -0.126 to +0.40 ns (hold +0.07 ns). The result is written as 5_1_grt_sized.odb,
+# the global-routed database that the router starts from, which check-margins and
+# check-rc read as the global route stage.
 source $::env(LAYER_PARASITICS_FILE)
 source $::env(FASTROUTE_TCL)
 source flow/scripts/grt_layers.tcl
@@ -44,7 +48,7 @@ read_sdc $::env(CMD_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_global_route_parasitics
 report_worst_slack -max
-repair_timing -setup -setup_margin 0.25 -max_iterations 400 -skip_buffering -skip_buffer_removal \
+repair_timing -setup -setup_margin 0.45 -max_iterations 400 -skip_buffering -skip_buffer_removal \
     -skip_gate_cloning -skip_pin_swap
 global_route -start_incremental
 detailed_placement
