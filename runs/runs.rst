@@ -553,6 +553,22 @@ placement parasitics unless the record says otherwise.
      - detailed routing: 0 violations
      - 240,938 cells after synthesis; correlation 0.749 ns (median 0.111 ns,
        38 over)
+   * - ``route-25``
+     - 982d31c
+     - full run of 982d31c, brought to e5c7af3 before its route stage (spilled
+       merges in the run list of their own sweep; resize before detailed
+       routing at +0.45 ns; diode nets on Steiner trees; antenna repair in the
+       ECO); ``SIGNOFF PASS``; ``check-antenna`` 3 inputs at 202.04, 200.42 and
+       200.05
+     - +0.391 placed, +0.176 after the tree, +0.155 at global route, -0.232
+       before the ECO, +0.068 after it
+     - see record
+     - +0.050 after the tree, +0.065 at global route, +0.009 before the ECO,
+       +0.036 at sign-off
+     - 0
+     - detailed routing: 0 violations
+     - 224,535 cells after synthesis; correlation 0.543 ns (median 0.067 ns,
+       10 over)
    * - ``corr-2``
      - ab18a6a
      - global route against routing on ``route-11``'s databases before the
@@ -629,10 +645,11 @@ Records
 * ``g``: ``route-22.rst``, *Trial g*
 * ``route-23``: ``route-23.rst``, with ``route-23_layout.png``
 * ``route-24``: ``route-24.rst``, with ``route-24_layout.png``
+* ``route-25``: ``route-25.rst``, with ``route-25_layout.png``
 * ``units-1``: ``units-1.rst``, on ``route-8``'s placement
 * ``views-1``: ``views-1.rst``
 * ``label-1a`` to ``label-1c``, ``label-1m``: ``label-1.rst``
 
-``signoff.csv`` holds ``route-24``'s main figures as ``signoff run --record``
-wrote them (``make signoff RECORD=1`` at 92a0556, ``route-24.rst``), in place of
-``route-20``'s. The command's record check holds later runs to them.
+``signoff.csv`` holds ``route-25``'s main figures as ``signoff run --record``
+wrote them (``make signoff RECORD=1`` of 982d31c, ``route-25.rst``), in place of
+``route-24``'s. The command's record check holds later runs to them.
