@@ -64,9 +64,9 @@ follow entry at placement (``follow_parity``, +0.391 ns, then ``follow_a`` and
 
 The placement path runs from the queue's head label through the issue decision
 and back to the follow entry over about 1.3 mm: its cells stand at x 2,015 um,
-y 1,142 um, then at 2,353, 692 and at 2,760, 412, with four nets of 0.16 pF each.
-The walker change adds one signal from the queue to the walker
-(``merge_backlog``), and removes the 1,024 mark flip-flops near the walker. We
+y 1,142 um, then at 2,353, 692 and at 2,760, 412, with three nets of about
+0.16 pF. The walker change adds one signal from the queue to the walker
+(``merge_backlog``), and removes the walker's 1,024 mark flip-flops. We
 have not found why the queue was placed this far from the label table's issue
 logic, and no change for it is in the head.
 
@@ -77,13 +77,14 @@ No overflow at the first route (Metal2 59.4%, Metal3 54.6%, Metal4 23.4%,
 Metal5 13.6% of their tracks). Hold repair started from 705 endpoints and put in
 666 hold cells, against 531 in ``route-24``. The worst hold endpoint was
 ``u_run_list0``'s ``A_DIN[43]``, whose data now select between the walker's run
-word and a spilled merge. The diodes went in: 2,269 for the 2,392 SRAM inputs and 509 for the 509
-gate inputs behind SRAM outputs.
+word and a spilled merge. The diodes went in: 2,269 for the 2,392 SRAM inputs
+and 509 for the 509 gate inputs behind SRAM outputs.
 
 The resize before detailed routing read -0.28 ns in its own session, upsized 687
-cells and ended at -0.03 ns, with hold -0.18 ns in that session's view, which
-gives the SRAMs' clock pins 0.17 ns more hold uncertainty (``sram_hold.tcl``).
-``check-margins``, without that uncertainty, read hold +0.065 ns on the result.
+cells and ended at -0.03 ns, with hold -0.18 ns in that session's view.
+``check-margins`` read hold +0.065 ns on the result. The session starts from the
+SDC that global route wrote, which may carry the SRAMs' extra hold uncertainty
+of ``sram_hold.tcl`` (0.17 ns); we did not look up which endpoint read -0.18 ns.
 On ``route-24``'s database the same resize had upsized 107 cells.
 
 Detailed routing
@@ -127,8 +128,7 @@ Timing ECO
 ----------
 
 The ECO took 3,382 s in three rounds. Its first round read -0.23 ns of setup and
--0.18 ns of hold in its own session, the SRAMs' extra hold uncertainty
-included. The rounds changed 1,029, 132 and 33 cells and routed 893, 118 and 34
+-0.18 ns of hold in its own session, as the resize before detailed routing had. The rounds changed 1,029, 132 and 33 cells and routed 893, 118 and 34
 nets again; the first put in 219 hold cells. The antenna repair that each
 routing of the ECO now starts with (aaf9595) put 49 diodes on 25 nets within 10%
 of the limit in the first round and 3 in the second, and the SRAM diodes went
