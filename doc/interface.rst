@@ -780,9 +780,9 @@ and access schedules*.
        merge is spilled, as is every later merge until the spilled ones have
        been read back into the queue. A spilled merge is written as its two
        labels into the current run list, and the spilled merges are read back
-       newest first, those of the older list first. A sweep can spill all its
-       merges, and none is lost while its runs and a third of its spilled merges
-       fit in 512 entries.
+       in their order, those of the older list first. A sweep can spill all its
+       merges, and none is lost while its runs and a third of the merges that it
+       spills in one burst fit in 512 entries.
    * - Plot and a full plot queue
      - The plot is dropped with ``plot_dropped``.
    * - Plots that close after the same sweep

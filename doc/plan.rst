@@ -455,7 +455,7 @@ been read back:
   sweep fill the list from entry 0. A 4-deep queue holds it until the list's port
   is free. A beat that spills ends no run, except the last beat of the spilling
   run, so that queue never holds more than two merges.
-* The spilled merges are read back newest first, those of the older list first,
+* The spilled merges are read back in their order, those of the older list first,
   by one run-list read each, into a 4-deep buffer ahead of the merge queue. A
   read is issued only with room in that buffer.
 * While merges of the processed sweep are spilled, its adds wait, so that a run's
