@@ -454,7 +454,9 @@ been read back:
   walker saw, three merges to a word, from entry 511 down, while the runs of the
   sweep fill the list from entry 0. A 4-deep queue holds it until the list's port
   is free. A beat that spills ends no run, except the last beat of the spilling
-  run, so that queue never holds more than two merges.
+  run, so that queue should never hold more than two merges; in the bench it
+  holds one at most (``make processing-bound``). A merge that finds it full
+  would be dropped with ``merge_dropped``.
 * The spilled merges are read back in their order, those of the older list first,
   by one run-list read each, into a 4-deep buffer ahead of the merge queue. A
   read is issued only with room in that buffer.

@@ -7,6 +7,7 @@
   int probe_d_count = 0;
   int probe_spill_max [2] = '{0, 0};
   int probe_spill_runs [2] = '{0, 0};
+  int probe_pend_max = 0;
 
   always @(posedge clk) begin
     int p;
@@ -27,6 +28,7 @@
         if (cycle - probe_start[(p + 1) % 4096] > probe_d_max) probe_d_max = cycle - probe_start[(p + 1) % 4096];
       end
     end
+    if (dut.u_run_walker.pend_count > probe_pend_max) probe_pend_max = dut.u_run_walker.pend_count;
     for (int l = 0; l < 2; l++) begin
       n = 3 * dut.u_run_walker.put_word[l] + dut.u_run_walker.put_slot[l];
       if (n > probe_spill_max[l]) begin
@@ -39,6 +41,7 @@
   final begin
     $display("PROBE processing bound: %0d processings of back-to-back sweeps, largest D %0d cycles",
              probe_d_count, probe_d_max);
+    $display("PROBE spill write queue: at most %0d merges", probe_pend_max);
     for (int l = 0; l < 2; l++)
       $display("PROBE list %0d: at most %0d spilled merges held, with %0d runs written",
                l, probe_spill_max[l], probe_spill_runs[l]);
