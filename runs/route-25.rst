@@ -239,9 +239,9 @@ at the fast corner, power 103.32 mW on the workload, the worst clock pin slew
 Own checks
 ----------
 
-``make signoff`` runs the project's own checks after the command. Those below
-were run from the same clone with other output folders while the run went on,
-except the floorplan check, which is ``make signoff``'s own:
+``make signoff`` runs the project's own checks after the command. Most of them
+were also run from the same clone with other output folders while the run went
+on, and ``make signoff``'s own run of each gave the same figures:
 
 .. list-table::
    :header-rows: 1
@@ -261,6 +261,9 @@ except the floorplan check, which is ``make signoff``'s own:
      - failed as under *Stages*
    * - ``check-rc``
      - failed as under *Correlation*
+   * - ``rc-refit``
+     - passed: the RC table fitted to this run's extraction was written into the
+       build folder (the committed table is unchanged)
    * - ``check-current``
      - passed: 11.5% of the Metal1 limit on VDD and 10.3% on VSS, signal nets
        35.1%
@@ -269,13 +272,12 @@ except the floorplan check, which is ``make signoff``'s own:
    * - ``check-antenna``
      - failed as under *Antennas*
 
-Not run or not judged
----------------------
+Not found
+---------
 
-``rc-refit``, the fit of the RC table to this run's extraction, had not ended in
-``make signoff``'s own checks when this record was written, and was not run
-apart. The cause of the placement and tree misses and the 0.18 ns between the
-ECO's view of the input paths and ``check-margins`` were not found.
+We did not find the cause of the placement and tree misses, nor of the 0.18 ns
+between the ECO's view of the input paths and ``check-margins``. The kit's extra
+DRC decks and the density rules were not run, as in every layout.
 
 Layout
 ------
